@@ -3,6 +3,7 @@ export FLOW_HOME
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include flow/config.mk
+include flow/layout.mk
 include $(PLATFORM_DIR)/config.mk
 
 SHELL := /bin/bash
@@ -16,11 +17,11 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) RTL_DIR=$(RTL_DIR)
 
-COMMON := flow/common.tcl flow/config.mk
+COMMON := flow/common.tcl flow/config.mk flow/layout.mk
 SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(SDC_FILE)
 FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PIN_ORDER_FILE)
 PDN_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON)
-PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl $(COMMON) $(SDC_FILE)
+PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl $(COMMON) $(SDC_FILE)
 
 # run a stage unless the content of its inputs matches the stamp of its last good run
 # $(1) stage, $(2) inputs, $(3) output, $(4) command
@@ -39,7 +40,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place repair ci-flow check-floorplan check-floorplan-fails function early ci picture clean
+.PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route final gds \
+        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails ci-flow check-floorplan check-floorplan-fails function early ci picture clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
@@ -57,6 +59,30 @@ place: pdn
 repair: place
 	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl $(COMMON) $(SDC_FILE),$(BUILD)/placed.odb,$(OPENROAD) flow/repair.tcl)
 
+cts_tree: repair
+	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
+
+cts: cts_tree
+	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
+
+global_route: cts
+	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
+
+detail_route: global_route
+	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON),$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+final: detail_route
+	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(COMMON),$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)
+
+# the platform's KLayout technology, with the LEF paths counted from the DEF's folder, streams the DEF and
+# merges the cells' and macros' GDS
+ORFS_OBJECTS := $(BUILD)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+gds: final
+	@mkdir -p $(ORFS_OBJECTS)
+	cp $(TECH_LEF) $(ORFS_OBJECTS)/klayout_tech.lef
+	$(ORFS) do-klayout do-gds-merged
+	cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds
+
 # through placement; every stage exits non-zero on its own checks, and both modes are read again here
 ci-flow: place
 	CHECK_STAGE=place MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/check_sdc.tcl
@@ -72,6 +98,50 @@ check-floorplan-fails:
 	grep -q "^FAIL channel" $(LOGS)/moved_bank.log
 	@echo "check_floorplan fails on the moved bank, as it must"
 
+# the project's own checks; each has a twin that must fail on a broken copy
+SPARES_DB ?= $(BUILD)/place.odb
+
+check-spares:
+	CHECK_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
+
+# the check must fail on a copy without the spare clusters of a 150 um window in the east region
+check-spares-fails:
+	CHECK_SOURCE=$(BUILD)/place.odb CHECK_DB=$(BUILD)/removed_spares.odb $(OPENROAD) scripts/remove_spares.tcl
+	! CHECK_DB=$(BUILD)/removed_spares.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/removed_spares.log 2>&1
+	grep -q "^FAIL square" $(LOGS)/removed_spares.log
+	@echo "check_spares fails without the spares of one window, as it must"
+
+# the check must fail on a copy whose pins coef_data[0] and coef_data[63] trade places
+check-pins-fails:
+	CHECK_SOURCE=$(BUILD)/place.odb CHECK_DB=$(BUILD)/swapped_pins.odb $(OPENROAD) scripts/swap_pins.tcl
+	! CHECK_DB=$(BUILD)/swapped_pins.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/swapped_pins.log 2>&1
+	grep -q "^FAIL north pins" $(LOGS)/swapped_pins.log
+	@echo "check_floorplan fails on the swapped pins, as it must"
+
+SCAN_DB ?= $(BUILD)/place.odb
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB)
+
+# the shift check must fail on chain 3 alone when one of its flops is taken out of shift
+scan-shift-fails:
+	@mkdir -p $(LOGS)
+	! scripts/scan_shift.sh --cut-chain 3 $(BUILD)/place.odb > $(LOGS)/scan_shift_cut.log 2>&1
+	grep -q "^FAIL chain 3:" $(LOGS)/scan_shift_cut.log
+	test $$(grep -c "^PASS chain" $(LOGS)/scan_shift_cut.log) -eq 7
+	@echo "scan_shift fails on the cut chain 3, as it must"
+
+reset-x: synth
+	scripts/reset_x.sh $(NETLIST)
+
+# the reset check must fail when the flop that drives cs_valid has its reset tied inactive
+reset-x-fails: synth
+	@mkdir -p $(LOGS)
+	! scripts/reset_x.sh --tie-reset cs_valid $(NETLIST) > $(LOGS)/reset_x_tied.log 2>&1
+	grep -q "^UNKNOWN cs_valid" $(LOGS)/reset_x_tied.log
+	grep -q "^FAIL reset x" $(LOGS)/reset_x_tied.log
+	@echo "reset_x fails with the reset of cs_valid tied inactive, as it must"
+
 function:
 	signoff run signoff/xs_coder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/../signoff/function
 	python3 -m pytest -q model
@@ -79,7 +149,8 @@ function:
 early: place
 	signoff run signoff/xs_coder.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(BUILD)/../signoff/early
 
-ci: function ci-flow early check-floorplan check-floorplan-fails
+ci: function ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-spares check-spares-fails \
+    scan-shift scan-shift-fails reset-x reset-x-fails
 
 # layout picture of a stage's database, for the run records
 PICTURE_STAGE ?= placed
@@ -89,3 +160,7 @@ picture:
 
 clean:
 	rm -rf $(BUILD)
+
+# an OpenROAD script of one's own with the flow's settings, to inspect a stage's database
+inspect:
+	$(OPENROAD) $(SCRIPT)

@@ -125,3 +125,47 @@ proc region_group {x y} {
   }
   return NULL
 }
+
+# names of the instances in the block, to find the cells that a later step adds
+proc inst_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# new cells join the group of the region they were placed in, so that they stay there and count in its density
+proc join_regions {before} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL"} {
+      set box [$inst getBBox]
+      set group [region_group [$box xMin] [$box yMin]]
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# the flow leaves scan_en free, unlike function mode, so that repair also covers the shift paths
+proc time_scan_paths {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -max 3.3 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+  # the pclk registers take scan_en against pclk in shift mode
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+}
+
+# latest arrival of a rising clock edge at a pin, in ns
+proc clock_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_port_pin_error pin $name] vertices] 0]
+  set latest -1e9
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {$latest * 1e9}]
+}

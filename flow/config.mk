@@ -47,11 +47,3 @@ export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYERS = Metal2 Metal3
-
-# placement
-export PLACE_DENSITY = 0.70
-# the timing-driven passes of global placement stop in rebuffering (RSZ-2008) on this design
-export GPL_TIMING_DRIVEN = 0
-export SPARE_PITCH_X = 73
-export SPARE_PITCH_Y = 96
-export THREADS ?= 4

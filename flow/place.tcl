@@ -59,23 +59,19 @@ foreach inst $loose {
   $inst setPlacementStatus PLACED
 }
 
-# electrical repair
-# new buffers join no group, and a legalizer would push those inside a fence out of it, so each joins the
-# group of the region it was placed in
-foreach inst [$block getInsts] {
-  set before($inst) 1
+# from here on a region only keeps its own cells in, so spares and the buffers of later stages may sit anywhere
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
 }
+
+# scan chains, stitched along the global placement
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# electrical repair
+set before [inst_names]
 repair_design
 global_connect
-foreach inst [$block getInsts] {
-  if {![info exists before($inst)]} {
-    set box [$inst getBBox]
-    set group [region_group [$box xMin] [$box yMin]]
-    if {$group ne "NULL"} {
-      $group addInst $inst
-    }
-  }
-}
+join_regions $before
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   estimate_parasitics -placement
@@ -109,13 +105,12 @@ set row_height [[[lindex $rows 0] getSite] getHeight]
 set pitch_x [expr {min($::env(SPARE_PITCH_X) * $dbu, 100 * $dbu - $cluster_length) / $site_width * $site_width}]
 set pitch_y [expr {min($::env(SPARE_PITCH_Y) * $dbu, 100 * $dbu - $row_height) / $row_height * $row_height}]
 
-# pclk clusters go where the register file has landed
-set register_boxes {}
-foreach inst [$block getInsts] {
-  if {[string match u_regs/* [plain_name $inst]]} {
-    lappend register_boxes [$inst getBBox]
-  }
+# pclk clusters go to the register file's region and 50 um around it
+set register_region [$block findRegion regs]
+if {$register_region eq "NULL"} {
+  fail "no region regs for the pclk spare clusters"
 }
+set register_boxes [$register_region getBoundaries]
 set margin [expr {50 * $dbu}]
 set pclk_x0 [expr {[tcl::mathfunc::min {*}[lmap box $register_boxes {$box xMin}]] - $margin}]
 set pclk_y0 [expr {[tcl::mathfunc::min {*}[lmap box $register_boxes {$box yMin}]] - $margin}]
@@ -143,18 +138,14 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
     }
     set domain [expr {$x >= $pclk_x0 && $x <= $pclk_x1 && $y >= $pclk_y0 && $y <= $pclk_y1 ? "pclk" : "clk"}]
     set name spare_${domain}_[incr count($domain)]
-    set group [region_group $x $y]
-    set tie_net [odb::dbNet_create $block ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_low]
     set left $x
     dict for {role cell} $cluster {
       set inst [odb::dbInst_create $block $master($role) ${name}_$role]
       $inst setOrient $orient
       $inst setLocation $left $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       incr left [$master($role) getWidth]
-      if {$group ne "NULL"} {
-        $group addInst $inst
-      }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "INPUT" || $role eq "tie")} {
@@ -165,7 +156,7 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
         lappend untouchable [$inst getName]
       }
     }
-    lappend tie_nets ${name}_tie
+    lappend tie_nets ${name}_low
   }
 }
 

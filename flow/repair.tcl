@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build/place.odb
 read_timing_views
 read_constraints $::env(SDC_FILE)
+time_scan_paths
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -12,26 +13,14 @@ set block [ord::get_db_block]
 
 # repair, then legalise inside the regions; a second round takes back what legalisation cost
 proc repair_round {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    set before($inst) 1
-  }
+  set before [inst_names]
   estimate_parasitics -placement
   repair_design
   estimate_parasitics -placement
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
   global_connect
 
-  # new buffers join the group of the region they were placed in, or the legalizer pushes them out of the fence
-  foreach inst [$block getInsts] {
-    if {![info exists before($inst)]} {
-      set box [$inst getBBox]
-      set group [region_group [$box xMin] [$box yMin]]
-      if {$group ne "NULL"} {
-        $group addInst $inst
-      }
-    }
-  }
+  join_regions $before
   detailed_placement -max_displacement {2000 1600}
   estimate_parasitics -placement
   report_worst_slack -max -digits 3

@@ -1,4 +1,4 @@
-include = "signoff/xs_coder.limits.toml"
+include = ["signoff/xs_coder.limits.toml", "signoff/xs_coder.power.toml"]
 design = "design.json"
 patience = 4
 

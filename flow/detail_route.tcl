@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/global_route.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# plain fill before routing; decap cells break the kit's rule M1.b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -save_guide_updates -verbose 1
+write_db $build/route.odb
+
+check_antennas -report_file $reports/antenna.txt

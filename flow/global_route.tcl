@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/cts.odb
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+time_scan_paths
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# capacity
+# Metal2 carries the cells' pin access and is kept the least crowded, which shortens detailed routing most
+set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+set_macro_extension 2
+
+global_route -congestion_iterations 100 \
+  -congestion_report_file $reports/congestion.rpt -verbose
+write_db $build/global_route_raw.odb
+
+# timing at global route
+estimate_parasitics -global_routing
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+set text [sta::redirect_string_end]
+puts "before repair\n$text"
+
+# repair with global-route parasitics; the legalizer's moves are routed again incrementally
+set before [inst_names]
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+global_connect
+join_regions $before
+global_route -start_incremental
+detailed_placement -max_displacement {2000 1600}
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement
+estimate_parasitics -global_routing
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
+
+write_db $build/global_route.odb
+
+# reports
+sta::redirect_string_begin
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 1 -digits 3 -fields {fanout}
+report_checks -path_delay min -group_path_count 1 -digits 3
+set text [sta::redirect_string_end]
+set report [open $reports/global_route.txt w]
+puts $report $text
+close $report
+puts $text

@@ -1,0 +1,435 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$root/build/xs_coder/place.odb"}]
+if {![file readable $database]} {
+  puts "FAIL database $database cannot be read"
+  exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set failures {}
+
+proc failed {message} {
+  lappend ::failures $message
+  puts "FAIL $message"
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+proc micron {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# number of entries of a sorted list that are at most value
+proc count_to {values value} {
+  return [expr {[lsearch -bisect -integer $values $value] + 1}]
+}
+
+proc bounds {insts} {
+  set result {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    if {$result eq {}} {
+      set result [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $result x0 y0 x1 y1
+      set result [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  return $result
+}
+
+# cluster cells
+set roles {
+  flop sg13g2_sdfrbpq_1
+  nand sg13g2_nand2_1
+  nor sg13g2_nor2_1
+  inv sg13g2_inv_1
+  mux sg13g2_mux2_1
+  tie sg13g2_tielo
+}
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+set clusters {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(clk|pclk)_(\d+)_(\w+)$} $name -> domain index role]} {
+    continue
+  }
+  if {![dict exists $roles $role]} {
+    failed "spare cell $name has no known role"
+    continue
+  }
+  dict set clusters spare_${domain}_$index $role $inst
+}
+if {[dict size $clusters] == 0} {
+  failed "no spare clusters in $database"
+}
+
+set tie_nets {}
+dict for {cluster cells} $clusters {
+  dict for {role cell} $roles {
+    if {![dict exists $cells $role]} {
+      failed "cluster $cluster has no $role cell"
+      continue
+    }
+    set inst [dict get $cells $role]
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] ne $cell} {
+      failed "$name is [[$inst getMaster] getName], not $cell"
+    }
+    if {![$inst isPlaced]} {
+      failed "$name is not placed"
+    }
+    # the flow leaves the spare flops without dont_touch, because the clock tree builder stops on one
+    if {$role ne "flop" && ![$inst isDoNotTouch]} {
+      failed "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin $name/[$mterm getName]
+      set net [$iterm getNet]
+      if {$role eq "tie"} {
+        if {$net eq "NULL"} {
+          failed "$pin drives no net"
+        } else {
+          dict set tie_nets [$net getName] $net
+        }
+      } elseif {[$mterm getIoType] eq "INPUT"} {
+        set tied 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tie_masters} {
+              set tied 1
+              dict set tie_nets [$net getName] $net
+            }
+          }
+        }
+        if {!$tied} {
+          failed "$pin is not tied to a tie cell"
+        }
+      } elseif {$net ne "NULL"} {
+        failed "$pin drives [plain_name $net]"
+      }
+    }
+  }
+}
+dict for {name net} $tie_nets {
+  if {![$net isDoNotTouch]} {
+    failed "tie net $name is not dont_touch"
+  }
+}
+puts "spare clusters: [llength [dict keys $clusters spare_clk_*]] clk, [llength [dict keys $clusters spare_pclk_*]] pclk,\
+  [dict size $tie_nets] tie nets"
+
+# keep-outs
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [$inst getTransformedHalo]
+    if {$halo eq "NULL"} {
+      lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+  }
+}
+
+# spare pieces
+# a square with its lower left corner at (x, y) holds a piece whole exactly when x lies in [x1 - side, x0]
+# and y in [y1 - side, y0]
+set side [expr {100 * $dbu}]
+set pieces {flop nand nor inv mux cluster}
+foreach piece $pieces {
+  set spans($piece) {}
+}
+dict for {cluster cells} $clusters {
+  set placed {}
+  dict for {role inst} $cells {
+    if {$role ne "tie" && [$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend spans($role) [list [expr {[$box xMax] - $side}] [$box xMin] [expr {[$box yMax] - $side}] [$box yMin]]
+      lappend placed $inst
+    }
+  }
+  if {[llength $placed] == [llength $pieces] - 1} {
+    lassign [bounds $placed] x0 y0 x1 y1
+    if {$x1 - $x0 <= $side && $y1 - $y0 <= $side} {
+      lappend spans(cluster) [list [expr {$x1 - $side}] $x0 [expr {$y1 - $side}] $y0]
+    }
+  }
+}
+
+# sliding squares
+# squares lie on database units; what applies to a row of squares changes only at the heights collected here,
+# and along a row the count of whole pieces drops only one unit right of a span's end, so testing those heights
+# at the start of each free stretch and at those points misses no square
+set low_y [$core yMin]
+set high_y [expr {[$core yMax] - $side}]
+set breaks [list $low_y $high_y]
+foreach piece $pieces {
+  foreach span $spans($piece) {
+    lappend breaks [lindex $span 2] [expr {[lindex $span 3] + 1}]
+  }
+}
+foreach keep_out $keep_outs {
+  lassign $keep_out x0 y0 x1 y1
+  lappend breaks [expr {$y0 - $side + 1}] $y1
+}
+set heights [lsort -integer -unique [lmap y $breaks {expr {$y >= $low_y && $y <= $high_y ? $y : [continue]}}]]
+
+set tested 0
+set missing {}
+set worst {}
+foreach piece $pieces {
+  set least($piece) {}
+}
+foreach y $heights {
+  set free [list [list [$core xMin] [expr {[$core xMax] - $side}]]]
+  foreach keep_out $keep_outs {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    if {$y <= $ky0 - $side || $y >= $ky1} {
+      continue
+    }
+    set cut {}
+    foreach stretch $free {
+      lassign $stretch x0 x1
+      if {$x0 <= $kx0 - $side} {
+        lappend cut [list $x0 [expr {min($x1, $kx0 - $side)}]]
+      }
+      if {$x1 >= $kx1} {
+        lappend cut [list [expr {max($x0, $kx1)}] $x1]
+      }
+    }
+    set free $cut
+  }
+  if {[llength $free] == 0} {
+    continue
+  }
+
+  set positions {}
+  foreach piece $pieces {
+    set starts {}
+    set ends {}
+    foreach span $spans($piece) {
+      lassign $span sx0 sx1 sy0 sy1
+      if {$y >= $sy0 && $y <= $sy1} {
+        lappend starts $sx0
+        lappend ends $sx1
+      }
+    }
+    set starts [lsort -integer $starts]
+    set ends [lsort -integer $ends]
+    foreach stretch $free {
+      lassign $stretch x0 x1
+      set candidates [list [list $x0 [expr {[count_to $starts $x0] - [count_to $ends [expr {$x0 - 1}]]}]]]
+      for {set i [count_to $ends [expr {$x0 - 1}]]} {$i < [llength $ends] && [lindex $ends $i] < $x1} {} {
+        set x [expr {[lindex $ends $i] + 1}]
+        set i [count_to $ends [expr {$x - 1}]]
+        lappend candidates [list $x [expr {[count_to $starts $x] - $i}]]
+      }
+      foreach candidate $candidates {
+        lassign $candidate x count
+        lappend positions $x
+        if {$least($piece) eq {} || $count < [lindex $least($piece) 0]} {
+          set least($piece) [list $count $x $y]
+        }
+        if {$worst eq {} || $count < [lindex $worst 0]} {
+          set worst [list $count $x $y $piece]
+        }
+        if {$count == 0} {
+          dict lappend missing [list $x $y] $piece
+        }
+      }
+    }
+  }
+  incr tested [llength [lsort -unique $positions]]
+}
+foreach position [lrange [dict keys $missing] 0 9] {
+  lassign $position x y
+  failed [format "square at (%s, %s) um holds no whole %s" [micron $x] [micron $y] \
+    [join [dict get $missing $position] ", "]]
+}
+if {[dict size $missing] > 10} {
+  failed "square: [dict size $missing] square positions lack a whole piece, the first 10 are listed"
+}
+puts "squares: $tested square positions tested at [llength $heights] heights"
+foreach piece $pieces {
+  if {$least($piece) ne {}} {
+    lassign $least($piece) count x y
+    puts [format "  fewest whole %-7s %d, at (%s, %s) um" $piece $count [micron $x] [micron $y]]
+  }
+}
+if {$worst ne {}} {
+  lassign $worst count x y piece
+  puts [format "worst square at (%s, %s) um holds %d whole %s" [micron $x] [micron $y] $count $piece]
+} else {
+  failed "square: no 100 um square lies in free core"
+}
+
+# spare area
+set cell_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+puts [format "spare area %.0f um2, %.2f%% of %.0f um2 of standard cells (target about 2%%)" $spare_area \
+  [expr {100 * $spare_area / $cell_area}] $cell_area]
+
+# clock domains
+# a cluster belongs to pclk when its lower left corner lies in the register file's region widened by the same
+# 50 um margin as the flow that chose the domains
+set margin [expr {50 * $dbu}]
+set register_region [$block findRegion regs]
+if {$register_region eq "NULL"} {
+  failed "no region regs"
+  set register_box {0 0 0 0}
+} else {
+  set boxes [$register_region getBoundaries]
+  set register_box [list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+lassign $register_box rx0 ry0 rx1 ry1
+set rx0 [expr {$rx0 - $margin}]
+set ry0 [expr {$ry0 - $margin}]
+set rx1 [expr {$rx1 + $margin}]
+set ry1 [expr {$ry1 + $margin}]
+puts "register-file region with margin: ([micron $rx0], [micron $ry0]) to ([micron $rx1], [micron $ry1]) um"
+
+set region_names [lmap region [$block getRegions] {$region getName}]
+foreach name [concat $region_names none] {
+  set by_region($name,clk) 0
+  set by_region($name,pclk) 0
+}
+dict for {cluster cells} $clusters {
+  regexp {^spare_(clk|pclk)_} $cluster -> domain
+  lassign [bounds [dict values $cells]] x0 y0
+  set inside [expr {$x0 >= $rx0 && $x0 <= $rx1 && $y0 >= $ry0 && $y0 <= $ry1}]
+  if {$domain eq "pclk" && !$inside} {
+    failed "$cluster at ([micron $x0], [micron $y0]) um is outside the register-file region"
+  } elseif {$domain eq "clk" && $inside} {
+    failed "$cluster at ([micron $x0], [micron $y0]) um lies in the register-file region"
+  }
+  set home none
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x0 >= [$box xMin] && $x0 < [$box xMax] && $y0 >= [$box yMin] && $y0 < [$box yMax]} {
+        set home [$region getName]
+      }
+    }
+  }
+  incr by_region($home,$domain)
+}
+puts "clusters by region:"
+puts [format "  %-8s %5s %5s" region clk pclk]
+foreach name [concat $region_names none] {
+  puts [format "  %-8s %5d %5d" $name $by_region($name,clk) $by_region($name,pclk)]
+}
+
+# clock leaves near spare flops
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set clock_bterm [$block findBTerm clk]
+set tree 0
+if {$clock_bterm ne "NULL" && [$clock_bterm getNet] ne "NULL"} {
+  foreach iterm [loads [$clock_bterm getNet]] {
+    if {[is_buffer [$iterm getInst]]} {
+      set tree 1
+    }
+  }
+}
+if {!$tree} {
+  puts "clock leaves: not run, the clk net drives no clock buffers (no clock tree in this database)"
+} else {
+  puts "clock leaves: clock tree found on clk, leaf check run"
+  foreach domain {clk pclk} {
+    set leaves($domain) {}
+    set bterm [$block findBTerm $domain]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      failed "no $domain port net"
+      continue
+    }
+    # down through buffers and clock gates; a leaf is a buffer that drives anything but buffers
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
+          set output [$inst getFirstOutput]
+          if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+          }
+          set below [loads [$output getNet]]
+          lappend nets [$output getNet]
+          if {[is_buffer $inst] && [llength [lmap load $below {expr {[is_buffer [$load getInst]] ? [continue] : $load}}]] > 0} {
+            set box [$inst getBBox]
+            lappend leaves($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+              [expr {([$box yMin] + [$box yMax]) / 2}] [llength $below]]
+          }
+        }
+      }
+    }
+    puts "  $domain: [llength $leaves($domain)] leaf buffers"
+  }
+  set checked 0
+  dict for {cluster cells} $clusters {
+    if {![dict exists $cells flop] || ![regexp {^spare_(clk|pclk)_} $cluster -> domain]} {
+      continue
+    }
+    set flop [dict get $cells flop]
+    set box [$flop getBBox]
+    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach leaf $leaves($domain) {
+      lassign $leaf inst lx ly sinks
+      set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
+      if {$distance <= $side && ($nearest eq {} || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $inst $sinks]
+      }
+    }
+    incr checked
+    if {$nearest eq {}} {
+      failed "leaf: [$flop getName] has no $domain leaf buffer within 100 um"
+    } elseif {[lindex $nearest 2] > 7} {
+      failed [format "leaf: nearest %s leaf of %s, %s at %s um, has %d sinks, above 7" $domain [$flop getName] \
+        [plain_name [lindex $nearest 1]] [micron [lindex $nearest 0]] [lindex $nearest 2]]
+    }
+  }
+  puts "  $checked spare flops checked"
+}
+
+if {[llength $failures] > 0} {
+  puts "check_spares: [llength $failures] failures in $database"
+  exit 1
+}
+puts "check_spares: passed on $database"
+exit 0
