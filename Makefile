@@ -40,8 +40,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route final gds \
-        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails ci-flow check-floorplan check-floorplan-fails function early ci picture clean
+.PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route final gds views signoff \
+        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function early ci picture clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
@@ -83,6 +83,20 @@ gds: final
 	$(ORFS) do-klayout do-gds-merged
 	cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds
 
+# hand-off views: LEF, netlist, SPEF and SDC, and a Liberty view for each corner
+views: final
+	for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done
+
+# the whole flow to GDS, the project's own checks on the final database, then the sign-off command
+signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
+	signoff run signoff/xs_coder.toml -j $(THREADS) || status=1; \
+	exit $$status
+
 # through placement; every stage exits non-zero on its own checks, and both modes are read again here
 ci-flow: place
 	CHECK_STAGE=place MODE_SDC=$(SDC_FILE) $(OPENROAD) flow/check_sdc.tcl
@@ -118,6 +132,51 @@ check-pins-fails:
 	grep -q "^FAIL north pins" $(LOGS)/swapped_pins.log
 	@echo "check_floorplan fails on the swapped pins, as it must"
 
+BREAK_SOURCE ?= $(BUILD)/place.odb
+
+# every item of check_floorplan must fail, and fail alone, on a copy of the database or the settings with one fault
+check-floorplan-breaks:
+	@mkdir -p $(LOGS); failed=0; \
+	for entry in \
+	  "orientation|u_coef_store/g_bank\[0\]\.u_sram/u_macro is R270, its pin edge must face east into channel 0" \
+	  "pin_side|port apb_sel is on the elsewhere edge, not west" \
+	  "density|region input density .* is more than" \
+	  "utilization|utilization .* is outside" \
+	  "halo|u_count_store/g_table\[1\]\.u_table/u_macro has no halo" \
+	  "scan|1 flops have no scan input" \
+	  "routing_layer|MAX_ROUTING_LAYER is TopMetal2, above Metal5" \
+	  "pin_layer|pin layer TopMetal1 is above Metal5" \
+	  "scan_chains|SCAN_CHAINS is 7, the specification has 8"; do \
+	  kind=$${entry%%|*}; pattern=$${entry#*|}; log=$(LOGS)/broken_$$kind.log; \
+	  database=$(BUILD)/broken_$$kind.odb; config=flow/config.mk; \
+	  case $$kind in \
+	    routing_layer) edit='s/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = TopMetal2/' ;; \
+	    pin_layer) edit='s/^export PIN_LAYERS = .*/export PIN_LAYERS = Metal2 Metal3 TopMetal1/' ;; \
+	    scan_chains) edit='s/^export SCAN_CHAINS = .*/export SCAN_CHAINS = 7/' ;; \
+	    *) edit= ;; \
+	  esac; \
+	  rm -f $$log $$database; \
+	  if [ -n "$$edit" ]; then \
+	    database=$(BREAK_SOURCE); config=$(BUILD)/broken_$$kind.mk; \
+	    sed "$$edit" flow/config.mk > $$config; \
+	  else \
+	    CHECK_SOURCE=$(BREAK_SOURCE) CHECK_DB=$$database BREAK=$$kind \
+	      $(OPENROAD) scripts/break_floorplan.tcl >> $$log 2>&1; \
+	  fi; \
+	  if [ ! -f $$database ]; then \
+	    echo "$$kind: $$database is missing, see $$log"; failed=1; \
+	  elif CHECK_CONFIG=$$config CHECK_DB=$$database $(OPENROAD) scripts/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "$$kind: check_floorplan passed on the broken copy"; failed=1; \
+	  elif ! grep -q "^FAIL $$pattern" $$log; then \
+	    echo "$$kind: check_floorplan failed without FAIL $$pattern"; failed=1; \
+	  elif [ "$$(grep -c '^FAIL' $$log)" != 1 ]; then \
+	    echo "$$kind: check_floorplan reported more than the one fault"; failed=1; \
+	  else \
+	    echo "$$kind: $$(grep '^FAIL' $$log)"; \
+	  fi; \
+	done; \
+	exit $$failed
+
 SCAN_DB ?= $(BUILD)/place.odb
 
 scan-shift:
@@ -149,7 +208,7 @@ function:
 early: place
 	signoff run signoff/xs_coder.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(BUILD)/../signoff/early
 
-ci: function ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-spares check-spares-fails \
+ci: function ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails
 
 # layout picture of a stage's database, for the run records

@@ -26,6 +26,13 @@ drop to them, and the block's static IR drop of at most 3% on each rail is
 reckoned from those crossings. The chip's own allowance must leave room for
 the block's 3%, since the two drops add.
 
+The block's figure assumes horizontal TopMetal2 straps of each net every
+100 um, VDD at 25 um above the die's lower edge and VSS at 75 um, with a
+drop at every crossing with a TopMetal1 pin of the same net. A chip with
+wider strap pitches must recompute the drop. The feed points are generated
+from the power grid by ``scripts/power_sources.tcl`` into
+``signoff/xs_coder.power.toml``.
+
 Timing at the boundary
 ----------------------
 

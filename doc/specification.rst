@@ -375,6 +375,45 @@ within 5%, and chain 7 holds the pclk domain, so no chain crosses clocks and
 none ends on a synchronizer's first stage. Clock gates are
 ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 
+Every flop is replaced by ``sg13g2_sdfrbpq_1`` before the power grid is
+built, and the chains are stitched after global placement. The clk flops
+are cut by x position into seven strips of equal count, one chain per strip,
+and each chain runs a serpentine of 20 um bands over its strip. The chains
+hold 1,265 or 1,266 flops (0 to 6) and 561 flops (7). Each scan output is
+driven by a buffer of its own. Spare flops are in no chain.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``test_mode``
+     - 1 in shift and capture: both reset synchronizers are bypassed
+   * - ``scan_en``
+     - 1 shifts every chain and opens every clock gate
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
+
+Clock tree
+----------
+
+Each clock has its own tree, built after timing repair at placement. Leaves
+drive at most seven sinks, so that any leaf can take one spare flop within
+Liberty's fanout limit of eight. The gated branches (one gate per lane, the
+input unit and the packer) get trees of their own below their gates and are
+balanced against the free branch. Repeaters stand every 200 um on the
+trunk, and each root buffer is moved next to its port, so the chip's driver
+sees one buffer input.
+
+The 512x64 read binds the core clock. Its clock-to-output leaves about
+1.1 ns for the wire and the capture flop, while the SRAM inputs have setup
+to spare, so the SRAM clock pins are left out of the register tree and then
+joined to tree nets of an earlier level. Each pin first goes to the net
+whose arrival is nearest to its capture registers' mean arrival less
+0.5 ns, within 400 um. A second pass moves it to the net that best balances
+the read path's slack against the worst slack at the SRAM's inputs, taken
+after that first placement of the pin.
+
 Sizing
 ------
 
@@ -438,13 +477,14 @@ Spare cells
 Spare cells come in clusters of one scan flop, NAND2, NOR2, inverter and
 2-input mux (one row, about 27 um long) on a grid of at most 73 x 96 um over
 free core, so that every 100 um square of free core, at any position, holds
-a whole cluster. Channels narrower than 100 um hold no such square. About
-155 clusters make about 2% of the cell area. Spares are placed after global
-placement with inputs tied, outputs open and ``dont_touch``. Spare flops
-stay off the clock tree and the chains until B0 uses them. Clock leaves near
-spares have at most seven sinks, so that a spare flop can join one within
-the fanout limit of eight. The register file's region gets pclk-domain
-clusters and the search controller's region clk-domain clusters.
+a whole cluster. Channels narrower than 100 um hold no such square. On the
+measured core the grid gives 279 clusters, 2.8% of the cell area, more than
+the 2% that the plan expected for a smaller core. Spares are placed after
+global placement with inputs tied, outputs open and ``dont_touch``, and
+stay fixed in place. Spare flops stay off the clock tree and the chains until
+B0 uses them, and every clock leaf has at most seven sinks. Clusters within
+50 um of the register file's region are of the pclk domain and the rest of
+the clk domain.
 
 Late changes
 ------------

@@ -28,10 +28,9 @@ foreach name [split [string trim [read $file]] "\n"] {
 close $file
 
 # sram clock branches
-# each SRAM's clock pin joins the tree buffer output within SRAM_CLOCK_REACH whose arrival is nearest to its
-# capture registers' mean arrival less SRAM_CLOCK_LEAD, so the read path gains that lead from the write path,
-# which has slack to spare; the reach keeps long wires off the tree's inner nets
-set lead $::env(SRAM_CLOCK_LEAD)
+# each SRAM's clock pin first joins the tree buffer output whose arrival is nearest to its capture registers'
+# mean arrival less SRAM_CLOCK_LEAD; a second pass moves it to the output that best balances the read path's
+# slack against the slack at its inputs, since an earlier clock gives the read path what it takes from the writes
 set tree_names {}
 foreach inst $tree_cells {
   dict set tree_names [$inst getName] 1
@@ -54,10 +53,54 @@ proc tree_root {inst} {
     set inst $driver
   }
 }
+
+# tree buffer outputs below a root net, within reach of a pin, with room for one more sink; {inst net arrival um}
+proc branch_candidates {root x y} {
+  upvar #0 tree_cells tree_cells dbu dbu
+  set found {}
+  foreach inst $tree_cells {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
+    if {[llength [$net getITerms]] > 8 || $distance > $::env(SRAM_CLOCK_REACH) || [tree_root $inst] ne $root} {
+      continue
+    }
+    lappend found [list $inst $net [clock_arrival [$inst getName]/X] $distance]
+  }
+  return $found
+}
+
+# candidate whose arrival, with 0.5 ns for each millimetre of wire, is nearest a target
+proc nearest_branch {candidates target} {
+  set best ""
+  set best_cost 1e9
+  foreach candidate $candidates {
+    lassign $candidate inst net arrival distance
+    set cost [expr {abs($arrival + $distance * 0.0005 - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+proc worst_slack_at {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set lead $::env(SRAM_CLOCK_LEAD)
 set report [open $reports/sram_clocks.txt w]
 foreach entry $macro_clocks {
   lassign $entry macro net_name
-  set macro_box [$macro getBBox]
   set pin_box [[$macro findITerm A_CLK] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -88,57 +131,50 @@ foreach entry $macro_clocks {
     set nets $next
   }
   if {[llength $arrivals] == 0} {
-    fail "no capture register found for [$macro getName]"
+    fail "no capture register found for [plain_name $macro]"
   }
   set capture [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set target [expr {$capture - $lead}]
-
-  # candidates: outputs of the new tree buffers below the SRAM's own clock net, with room for one more sink
-  set best ""
-  set best_cost 1e9
-  foreach inst $tree_cells {
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set net [$output getNet]
-    if {[llength [$net getITerms]] > 8 || [tree_root $inst] ne $net_name} {
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [expr {(abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)) / double($dbu)}]
-    if {$distance > $::env(SRAM_CLOCK_REACH)} {
-      continue
-    }
-    set arrival [clock_arrival [$inst getName]/X]
-    # a millimetre of wire is taken as 0.5 ns
-    set cost [expr {abs($arrival + $distance * 0.0005 - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $inst $net $arrival $distance]
-    }
-  }
-  if {$best eq ""} {
+  set candidates($macro) [branch_candidates $net_name $pin_x $pin_y]
+  if {[llength $candidates($macro)] == 0} {
     fail "no tree buffer within $::env(SRAM_CLOCK_REACH) um of [plain_name $macro]"
   }
-  lassign $best driver net arrival distance
-  [$macro findITerm A_CLK] connect $net
-  puts $report [format "%s: capture %.3f ns, target %.3f ns, joins %s (%.3f ns at its output, %.0f um away)" \
-    [plain_name $macro] $capture $target [$net getName] $arrival $distance]
+  set best [nearest_branch $candidates($macro) [expr {$capture - $lead}]]
+  [$macro findITerm A_CLK] connect [lindex $best 1]
+  puts $report [format "%s: capture registers at %.3f ns, first joins %s" [plain_name $macro] $capture [[lindex $best 1] getName]]
 }
-close $report
+
 estimate_parasitics -placement
 foreach entry $macro_clocks {
   set macro [lindex $entry 0]
-  puts [format "%s/A_CLK arrival %.3f ns" [plain_name $macro] [clock_arrival [$macro getName]/A_CLK]]
+  set name [$macro getName]
+  set read [worst_slack_at [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max]]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set write [worst_slack_at [find_timing_paths -to $inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]]
+  set arrival [clock_arrival $name/A_CLK]
+  set target [expr {$arrival - ($write - $read) / 2}]
+  set best [nearest_branch $candidates($macro) $target]
+  [$macro findITerm A_CLK] connect [lindex $best 1]
+  puts $report [format "%s: read slack %.3f ns, input slack %.3f ns at %.3f ns; target %.3f ns, joins %s (%.3f ns, %.0f um away)" \
+    [plain_name $macro] $read $write $arrival $target [[lindex $best 1] getName] [lindex $best 2] [lindex $best 3]]
 }
+close $report
+estimate_parasitics -placement
 
 # timing repair with the tree built
 # hold is repaired at the fast corner and setup at the slow one, both in one session
 set before [inst_names]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+# the two larger delay cells overshoot most hold misses here by half a nanosecond and take that from setup, so
+# hold is mended with the smallest one
+# cs_ready feeds both a few short paths and the packer's longest, so any delay cell on its net breaks setup;
+# its short paths are mended on the routed database instead
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_false_path -hold -from [get_ports cs_ready]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_path_exceptions -hold -from [get_ports cs_ready]
+unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
 global_connect
 join_regions $before
 detailed_placement -max_displacement {2000 1600}

@@ -67,6 +67,29 @@ foreach region [$block getRegions] {
 # scan chains, stitched along the global placement
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# port buffers
+# every switching port gets a buffer of its own; buffer_ports passes over inputs under case analysis (test_mode and
+# scan_en), which get theirs by hand, and the clock ports get the root buffers of their trees
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in {clk pclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match sg13g2_buf_* $masters])} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax], [$pin xMin])) / double($dbu)}]
+  set y [expr {max([$core yMin], min([$core yMax], [$pin yMin])) / double($dbu)}]
+  insert_buffer -net [get_nets [list [$net getName]]] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered -location [list $x $y]
+}
+
 # electrical repair
 set before [inst_names]
 repair_design

@@ -1,7 +1,8 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 # flow settings
-set file [open $root/flow/config.mk]
+set settings [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "$root/flow/config.mk"}]
+set file [open $settings]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^export\s+(?:override\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
     set setting($name) $value

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# one corner a session, since with several loaded the fast view takes the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+set views $build/views
+file mkdir $views
+
+read_db $build/final.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty [sram_view $lib]
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {$corner eq "slow"} {
+  write_spef $views/xs_coder.spef
+  write_abstract_lef -bloat_occupied_layers $views/xs_coder.lef
+  write_verilog -remove_cells $::env(FILL_CELLS) $views/xs_coder.v
+  file copy -force $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $views
+}
+write_timing_model -library_name xs_coder_$corner $views/xs_coder_$corner.lib
