@@ -174,7 +174,10 @@ set_false_path -hold -from [get_ports cs_ready]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_path_exceptions -hold -from [get_ports cs_ready]
 unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
+# timing repair can take buffers out, so the fanout and slew limits are repaired once more
+repair_design
 global_connect
 join_regions $before
 detailed_placement -max_displacement {2000 1600}

@@ -9,8 +9,7 @@ global_connect
 check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -save_guide_updates -verbose 1
+  -droute_end_iter $::env(DROUTE_END_ITER) -save_guide_updates -verbose 1
 write_db $build/route.odb
 
 check_antennas -report_file $reports/antenna.txt

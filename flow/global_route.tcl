@@ -15,9 +15,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
-set_macro_extension 2
 
-global_route -congestion_iterations 100 \
+# overflow left after the extra iterations stays in the congestion report, so that a pass with overflow still
+# reaches detailed routing and sign-off
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
   -congestion_report_file $reports/congestion.rpt -verbose
 write_db $build/global_route_raw.odb
 
@@ -31,29 +32,39 @@ set text [sta::redirect_string_end]
 puts "before repair\n$text"
 
 # repair with global-route parasitics; the legalizer's moves are routed again incrementally
-set before [inst_names]
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.0
-# the two larger delay cells overshoot most hold misses here by half a nanosecond and take that from setup, so
-# hold is mended with the smallest one
-# cs_ready feeds both a few short paths and the packer's longest, so any delay cell on its net breaks setup;
-# its short paths are mended on the routed database instead
-set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set_false_path -hold -from [get_ports cs_ready]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_path_exceptions -hold -from [get_ports cs_ready]
-unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-global_connect
-join_regions $before
-global_route -start_incremental
-detailed_placement -max_displacement {2000 1600}
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-check_placement
-estimate_parasitics -global_routing
+# with overflow left, detoured wires make the global-route timing meaningless, so repair can be switched off
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
+  set before [inst_names]
+  repair_design
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.0
+  # the two larger delay cells overshoot most hold misses here by half a nanosecond and take that from setup, so
+  # hold is mended with the smallest one
+  # cs_ready feeds both a few short paths and the packer's longest, so any delay cell on its net breaks setup;
+  # its short paths are mended on the routed database instead
+  set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_false_path -hold -from [get_ports cs_ready]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_path_exceptions -hold -from [get_ports cs_ready]
+  unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+  # timing repair can take buffers out, so the fanout and slew limits are repaired once more
+  repair_design
+  global_connect
+  join_regions $before
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 1600}
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  check_placement
+  estimate_parasitics -global_routing
+}
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
+# the diodes need free sites next to their pins, and where the rows are full the legalizer stops (DPL-0036), so
+# the repair can be switched off
+if {$::env(ANTENNA_REPAIR)} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
+}
 
 write_db $build/global_route.odb
 

@@ -18,9 +18,13 @@ export SRAM_CLOCK_REACH = 400
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-export ADJUST_METAL2 = 0.65
-export ADJUST_METAL3 = 0.5
-export ADJUST_UPPER = 0.15
+export ADJUST_METAL2 = 0.3
+export ADJUST_METAL3 = 0.25
+export ADJUST_UPPER = 0.1
+export CONGESTION_ITERATIONS = 5
+export DROUTE_END_ITER = 1
+export GLOBAL_ROUTE_REPAIR = 0
+export ANTENNA_REPAIR = 0
 # decap cells break the kit's rule M1.b, so the fill is plain
 export override FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

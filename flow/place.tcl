@@ -14,6 +14,29 @@ set core [$block getCoreArea]
 check_unconstrained
 
 
+# tie cells
+# synthesis leaves one tie cell for each constant, with up to a thousand loads across the die, so every load gets
+# its own, placed with it and in its load's group
+set before [inst_names]
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        set group [[$load getInst] getGroup]
+        if {$load ne $iterm && $group ne "NULL"} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+  }
+}
+
 # global placement
 # with fences, global placement leaves the cells outside every region piled up (their overflow stays near 1),
 # so a first pass without regions seeds every cell, and a second pass moves the groups into their regions
