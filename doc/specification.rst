@@ -447,8 +447,11 @@ coefficient pins, the search controller between, and the packer under the
 codestream pins. Each unit group gets a placement region, and each region's
 density is reported and kept within 10 points of 53%.
 
-The outline is derived in the floorplan script from the placed-area
-estimate and fixed at RTL freeze.
+The outline is fixed at RTL freeze from the standard-cell area of the first
+full pass (run R1), 1,259,896 um2 after the clock tree, at 53% of the core
+less the macros: core 2,212.32 x 1,704.78 um, die 2,232.48 x 1,727.46 um.
+Before the clock tree the placed design is held to 53% over the 9% that the
+tree and its repairs added in that run.
 
 Pins
    The coefficient input and the codestream output are on the north edge
@@ -478,7 +481,7 @@ Spare cells come in clusters of one scan flop, NAND2, NOR2, inverter and
 2-input mux (one row, about 27 um long) on a grid of at most 73 x 96 um over
 free core, so that every 100 um square of free core, at any position, holds
 a whole cluster. Channels narrower than 100 um hold no such square. On the
-measured core the grid gives 279 clusters, 2.8% of the cell area, more than
+core of run R1 the grid gave 279 clusters, 2.8% of the cell area, more than
 the 2% that the plan expected for a smaller core. Spares are placed after
 global placement with inputs tied, outputs open and ``dont_touch``, and
 stay fixed in place. Spare flops stay off the clock tree and the chains until

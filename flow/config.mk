@@ -41,6 +41,11 @@ export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 3
 export REGION_TOLERANCE = 10
 export ASPECT_RATIO = 1.3
+# outline fixed at RTL freeze: the routed cell area of the first full pass at 53% of the core less the macros
+export CORE_WIDTH = 2212.32
+export CORE_HEIGHT = 1704.78
+# cell area that the clock tree and its repairs add after placement, measured in the first full pass
+export LATER_GROWTH = 1.09
 export CHANNEL_MIN = 60
 export MACRO_HALO = 10
 export SCAN_CHAINS = 8

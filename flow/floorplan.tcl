@@ -106,8 +106,13 @@ set row_height 3.78
 # estimate at the target utilization on a core of the given aspect ratio; the height follows from the ratio
 set row_width [expr {8 * $bank_width + 4 * $channel}]
 set area_width [expr {sqrt($aspect * ($macro_area + $placed_area / $target))}]
-set core_width [expr {ceil(max($row_width, $area_width) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+
+# the core is fixed at RTL freeze from the routed cell area; the estimate above is only reported
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {$core_width < $row_width} {
+  fail "the frozen core ($core_width um) is narrower than the bank row ($row_width um)"
+}
 
 # about 10 um between die and core, on the site and row grid
 set margin_x [expr {21 * $site_width}]

@@ -1,10 +1,10 @@
 First full pass
 ===============
 
-The first pass takes the full design from synthesis through scan
-stitching, the clock trees, global and detailed routing to GDS, and runs
-the sign-off command on the result in both modes. Each stage was run with
-``make`` at eight threads. Slack is at the slow corner for setup and the
+Run R1 took the full design from synthesis through scan stitching and the
+clock trees to global and detailed routing. It did not reach GDS, because
+the design did not route on its floorplan. Each stage was run with ``make``
+at eight threads, detailed routing at fourteen. Slack is at the slow corner for setup and the
 fast corner for hold, with the flow's constraints (``scan_en`` free), unless
 a line says otherwise.
 
@@ -110,9 +110,9 @@ their read paths stay the tightest.
 Global routing
 --------------
 
-The first global route (adjustments 0.65, 0.5 and 0.15, macro extension 2)
-did not converge: after 13 extra iterations at about 40 s each it was
-stopped. One pass without extra iterations showed why::
+The first global route, G1 (adjustments 0.65, 0.5 and 0.15, macro
+extension 2), did not converge: after 13 extra iterations at about 40 s each it was
+stopped. One pass without extra iterations (G2)::
 
    Metal2   318124  266719   83.84%   2 / 40 /  74310
    Metal3   464917  439491   94.53%  52 /  1 / 172304
@@ -125,6 +125,92 @@ overflow halved, and with no adjustment at all it was still 243,495, in
 the north band (up to 3,700 per 200 um square) and along the bank channels.
 The wire demand, 10.4 m at global route, is beyond what four routing layers
 carry over the free core at 57 to 60% density, so this pass routes with
-overflow left (5 extra iterations, adjustments 0.3, 0.25 and 0.1) and
+overflow left (G3: 5 extra iterations, adjustments 0.3, 0.25 and 0.1) and
 without timing repair at global route, where detours made the slack
 meaningless (-6.259 ns, TNS -3,620 ns).
+
+Detailed routing
+----------------
+
+Detailed routing started from that global route with plain fill placed
+first, at 14 threads, stopped after its first iterations
+(``DROUTE_END_ITER`` = 1). Iteration 0 took about 65 minutes and ended with
+846,936 violations; iteration 1 was still running at about 1.25 million
+when this record was written::
+
+   Completing 80% with 846936 violations.
+   Completing 10% with 1251607 violations.
+
+No routed database, GDS or sign-off report exists from this pass, so the
+routing, antenna, parasitic timing, power, IR-drop, DRC and LVS figures of
+the targets are not measured. The sign-off command was not run on a routed
+database.
+
+Diagnosis and next run
+----------------------
+
+The block does not route on this floorplan. The wire demand at global
+route (10.4 m, 12.7 m after the detours) meets about 67% average usage
+over the free core, and the overflow lies in the north band, where the
+count buses cross from the tables to the eight lanes, and along the bank
+channels. The first pass also placed at 56.9% and ended the clock tree at
+62.3% utilization, against the specification's 53%, because the tie cells
+(10,308), the port buffers, the clock trees (about 2,100 buffers) and the
+hold and repair buffers were not in the floorplan's estimate.
+
+The outline is therefore fixed at RTL freeze from the measured area (see
+the README), which brings the final utilization to 53%. The next pass
+starts from that outline and judges routability at global route before
+any detailed routing: overflow by region from the congestion report, the
+count-bus bundles in the north band, and the channel mouths.
+
+.. list-table:: Figures of this pass
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - std-cell area (um2)
+     - utilization
+   * - placement (place.odb)
+     - -7.065
+     - not reported
+     - -0.475
+     - not run
+     - 1,152,238
+     - 56.9%
+   * - timing repair (placed.odb)
+     - -0.916
+     - not reported
+     - -0.475
+     - not run
+     - not reported
+     - not reported
+   * - clock tree and repair (cts.odb)
+     - -0.219
+     - -1.749
+     - +0.049
+     - not run
+     - 1,259,896
+     - 62.3%
+   * - global route, no repair
+     - -6.259
+     - -3,620.3
+     - -0.524
+     - 262,327
+     - 1,259,896
+     - 62.3%
+   * - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 846,936 router violations after iteration 0
+     - not measured
+     - not measured
+
+Placement and repair slack use ideal clocks, the others propagated clocks,
+all with placement or global-route parasitics and the flow's constraints.
+The clock-tree hold figure leaves out the short paths from ``cs_ready``,
+which hold repair skips (-0.015 ns before repair).

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the full design (eight lanes, ten
-macros). Slack is at the slow corner with placement parasitics and ideal
-clocks. Overflow and DRC are not measured before routing.
+macros). Slack is at the slow corner, hold at the fast corner, with
+placement or global-route parasitics. P1 to P5 use ideal clocks, C1 to G3
+propagated clocks. Overflow and DRC are not measured before routing.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +63,82 @@ clocks. Overflow and DRC are not measured before routing.
      - not run
      - not run
      - 1,103,649
+   * - C1
+     - scan stitched, first clock-tree stage
+     - clock tree and repair
+     - -1.604
+     - -2,845
+     - +0.050
+     - not run
+     - not run
+     - not reported
+   * - C2
+     - as C1
+     - clock tree, repeaters every 200 um, roots at the ports
+     - -1.517
+     - -45.6
+     - -0.010
+     - not run
+     - not run
+     - not reported
+   * - C3
+     - as C1
+     - SRAM clock pins balanced, small delay cells for hold
+     - -0.203
+     - -1.868
+     - +0.030
+     - not run
+     - not run
+     - not reported
+   * - C4 (R1)
+     - as C1
+     - port buffers and a tie cell for each load, cts.odb
+     - -0.219
+     - -1.749
+     - +0.049
+     - not run
+     - not run
+     - 1,259,896
+   * - G1
+     - as C1
+     - global route on C3, stopped after 13 extra iterations
+     - not reported
+     - not reported
+     - not reported
+     - not converging
+     - not run
+     - not reported
+   * - G2
+     - as C1
+     - global route on C4, no extra iteration
+     - not reported
+     - not reported
+     - not reported
+     - 422,014 (305,845 without macro extension)
+     - not run
+     - 1,259,896
+   * - G3 (R1)
+     - as C1
+     - global route on C4, 5 extra iterations, no repair
+     - -6.259
+     - -3,620.3
+     - -0.524
+     - 262,327
+     - not run
+     - 1,259,896
+   * - R1
+     - as C1
+     - detailed route, stopped in iteration 1
+     - not measured
+     - not measured
+     - not measured
+     - 262,327
+     - 846,936 router violations after iteration 0
+     - 1,259,896
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
 run record is the Trial placement record in this folder.
+
+C1 to R1 are the first full pass, whose record is the First full pass
+record in this folder.

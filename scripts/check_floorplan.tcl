@@ -44,9 +44,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $cell_area / ([area [$core dx] [$core dy]] - $macro_area)}]
-puts [format "utilization %.1f%% (target %s +- %s)" $utilization $setting(UTILIZATION_TARGET) $setting(UTILIZATION_TOLERANCE)]
-if {abs($utilization - $setting(UTILIZATION_TARGET)) > $setting(UTILIZATION_TOLERANCE)} {
-  failed [format "utilization %.1f%% is outside %s +- %s%%" $utilization $setting(UTILIZATION_TARGET) $setting(UTILIZATION_TOLERANCE)]
+
+# before the clock tree the target is lower by the growth that the tree and its repairs bring
+set target $setting(UTILIZATION_TARGET)
+set tree 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    set tree 1
+  }
+}
+if {!$tree} {
+  set target [format %.1f [expr {$target / $setting(LATER_GROWTH)}]]
+}
+puts [format "utilization %.1f%% (target %s +- %s)" $utilization $target $setting(UTILIZATION_TOLERANCE)]
+if {abs($utilization - $target) > $setting(UTILIZATION_TOLERANCE)} {
+  failed [format "utilization %.1f%% is outside %s +- %s%%" $utilization $target $setting(UTILIZATION_TOLERANCE)]
 }
 
 # region densities

@@ -8,61 +8,99 @@ budget with eight candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![placed layout](runs/placed.png)
+![layout after the clock tree](runs/cts.png)
 
-The picture is the placed database of run P5 (`make repair` then
-`make picture`): lanes 0 to 3 west (orange), lanes 4 to 7 east (blue), input
-unit, search controller and packer in the middle column, the count tables at
-the centre and the eight banks upright along the south edge with their
-capture logic in the channels (red). Spare clusters are green.
+The picture is the clock-tree database of run R1 (`make cts`, then `make
+picture PICTURE_STAGE=cts`): lanes 0 to 3 west (orange), lanes 4 to 7 east
+(blue), input unit, search controller and packer in the middle column, the
+count tables at the centre and the eight banks upright along the south edge
+with their capture logic in the channels (red). Spare clusters are green.
 
-**Status: not signed off.** The design is placed with timing repaired at the
-slow corner; the clock tree, routing, GDS and the whole sign-off run are the
-next work.
+**Status: not signed off, and not routed.** The first full pass (R1) went
+through scan stitching, the clock trees and global routing, but detailed
+routing of that floorplan left hundreds of thousands of violations and was
+stopped. No GDS exists yet, and `signoff run` has not been run on a routed
+database. The outline is now fixed at RTL freeze from the pass's measured
+area; the next pass starts from it. The record is
+[runs/first_pass.rst](runs/first_pass.rst).
+
+## RTL freeze
+
+The RTL is frozen. Later RTL changes need a reason from a report, a review
+or a failing test. The outline is fixed from the standard-cell area of
+R1, measured by `scripts/freeze_outline.tcl` on the clock-tree database
+(the routing stages of R1 added no cell): 1,259,896 um2 of standard cells
+and 1,387,180 um2 of macros. At 53% of the core less the macros and 1.3 to
+1, long edge north:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 2,212.32 | 1,704.78 | 3,771,519 |
+| die | 2,232.48 | 1,727.46 | 3,856,520 |
+
+The floorplan takes these from `flow/config.mk` (`CORE_WIDTH`,
+`CORE_HEIGHT`). Placed on this outline, the design reads 48.5%
+utilization before the clock tree, against 53% over the 9% growth that the
+tree and its repairs brought in R1.
+
+The block is flat, so no timing across levels of a hierarchy is needed.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | placed WNS -0.320 ns, TNS -1.653 ns (ideal clocks) | P5 |
-| APB clock | 20 ns | placed worst pclk slack +3.699 ns | P5 |
-| clock crossings | max delay 8.0 ns | +5.420 ns | P5 |
-| hold, fast corner | met | not run (no clock tree); -0.503 ns at placement, slow corner | P5 |
+| core clock, slow corner | 8.333 ns | WNS -0.219 ns, TNS -1.749 ns after the clock tree (placement parasitics, flow constraints); not measured routed | R1 (C4) |
+| APB clock | 20 ns | worst pclk slack +3.575 ns after the clock tree | R1 (C4) |
+| clock crossings | max delay 8.0 ns | +5.221 ns after the clock tree | R1 (C4) |
+| hold, fast corner | met | +0.049 ns after the clock tree, without the cs_ready short paths (-0.015 ns unmended) | R1 (C4) |
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload, dense at 8.0 bpp) | bench |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 59,227 cells at synthesis | P5 |
-| utilization | 53% of core less macros | 53.1% placed, 54.5% after repair | P5 |
-| outline | rectangle 1.3 to 1, long edge north | die 2,123.52 x 1,644.30 um (1.29 to 1) | P5 |
-| region densities | within 10 points of 53% | 58.2 to 60.4% | P5 |
-| pins | streams north in spine order, APB and scan west | as specified, checked by `make check-floorplan` | P5 |
-| signal layers | Metal1 to Metal5 | routing not run | - |
-| static IR drop | 3% per rail | not run | - |
-| spare cells | about 2%, one cluster in every 100 um square | 264 clk and 15 pclk clusters placed; square check not written yet | P5 |
+| planned size | 62,000 cells (locked) | 59,227 cells at synthesis | R1 |
+| utilization | 53% of core less macros | 62.3% after the clock tree on the R1 outline; outline now frozen for 53% | R1 |
+| outline | rectangle 1.3 to 1, long edge north | frozen: die 2,232.48 x 1,727.46 um | freeze |
+| region densities | within 10 points of 53% | 59.7 to 62.0% at placement on the R1 outline | R1 |
+| pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R1 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,265 to 1,266 flops (clk), 561 (pclk); shift simulation passes | R1 |
+| signal layers | Metal1 to Metal5 | global route on Metal2 to Metal5; not routed | R1 |
+| static IR drop | 3% per rail | not measured (no routed database) | - |
+| spare cells | about 2%, one cluster in every 100 um square | 279 clusters, 2.8% of cell area, every square holds one | R1 |
 
-Figures of P1 to P5 are in [runs/runs.rst](runs/runs.rst) and the record of
-the placement runs in [runs/trial_placement.rst](runs/trial_placement.rst).
+Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
 ## Test command
 
     make ci
 
 This is what `.ci/run` calls. It runs `signoff run signoff/xs_coder.toml --only
-lock,design,bench,coverage,mutants`, the reference model's unit tests, the flow
-through detailed placement with both modes' constraints read again, `signoff
-run --early` on the placed database, the floorplan check, and the floorplan
-check on a copy with a moved bank, which must fail.
+lock,design,bench,coverage,mutants`, the reference model's unit tests, the
+flow through detailed placement (with scan stitching) with both modes'
+constraints read again, `signoff run --early` on the placed database, and
+the project's own checks, each beside a twin that must fail on a broken
+copy:
 
-`make repair` adds the timing-repair stage and `make picture` draws
-`runs/placed.png` from its database.
+| check | script | broken copy |
+|---|---|---|
+| floorplan, pins, macros, layers, utilization, regions, scan flops | `scripts/check_floorplan.tcl` | `make check-floorplan-fails`, `check-pins-fails`, `check-floorplan-breaks` |
+| spare clusters, sliding 100 um squares, domains, clock leaves | `scripts/check_spares.tcl` | `make check-spares-fails` |
+| scan shift through every chain on the placed netlist | `scripts/scan_shift.sh` | `make scan-shift-fails` |
+| four-state reset simulation in Icarus, control outputs known | `scripts/reset_x.sh` | `make reset-x-fails` |
+
+`make signoff` runs the whole flow to GDS, the own checks on the final
+database and the whole sign-off command; `make views` writes the hand-off
+views. Neither has completed yet, since the design does not route on the
+R1 floorplan. The stages can be run one by one (`make place`, `make cts`,
+`make global_route`, `make detail_route`, `make gds`), and each is skipped
+when the content of its inputs is unchanged.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command: the project's sign-off. Only
   SIGNOFF PASS is signed off.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the IHP SG13G2 kit
-  (`$PDK_ROOT`), Yosys with `read_slang`, Verilator, Python 3 with pytest (from
-  PyPI, installed by `.ci/run`).
+  (`$PDK_ROOT`), Yosys with `read_slang`, Verilator, Icarus Verilog (the
+  own netlist simulations), KLayout (GDS), Python 3 with pytest (from PyPI,
+  installed by `.ci/run`).
 
 ## Layout of the repository
 
@@ -70,24 +108,42 @@ check on a copy with a moved bank, which must fail.
 |---|---|
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan-shift and reset benches for netlists |
 | `model/` | bit-exact reference model, its tests and the program generator |
 | `tests/cases/` | testbench programs generated by `model/xs_cases.py` |
 | `constraints/` | SDC for modes func and shift, north-edge pin order |
-| `flow/` | synthesis settings and the floorplan, power-grid, placement and repair stages |
-| `scripts/` | floorplan check and layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | synthesis and layout settings, and the floorplan, power-grid, placement, repair, clock-tree, routing, final and view stages |
+| `scripts/` | own checks and their broken-copy scripts, outline, power feed points, layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the generated power feed points |
 | `runs/` | runs table and run records |
 
 ## Open items
 
-- Clock tree, routing, GDS, scan stitching, hold repair and the whole
-  `signoff run` are not done yet; no routed or signed-off figure exists.
+- The design does not route on the R1 floorplan (global-route overflow
+  262,327, detailed routing stopped with about a million violations). The
+  next pass starts from the frozen outline and is judged at global route.
+- No sign-off report of a routed database exists: slack with extracted
+  parasitics, clocks, electrical limits, routing, antennas, power, IR drop,
+  DRC, LVS, gate-level simulation and equivalence are all unmeasured.
+- Timing repair at global route and antenna repair are switched off in
+  `flow/layout.mk` for R1 (the first because detours made the slack
+  meaningless, the second because its diodes found no free sites). Both
+  must be on for sign-off.
+- The short paths from `cs_ready` to `u_packer/pk_done` and
+  `u_packer/u_bits/cs_valid` miss hold by up to 0.015 ns before repair and
+  are left to an ECO on the routed database, since a delay cell on the
+  port's net breaks the packer's longest setup path.
+- Banks 0 and 4 find no earlier tree net within 400 um, so their read paths
+  get no clock lead (read slack -0.248 and -0.094 ns before repair in C3).
+- The free branch of the clk tree spreads over 0.7 ns, the bank channels
+  latest.
+- Spares are 2.8% of the cell area, above the specification's "about 2%",
+  because the 73 x 96 um grid that every 100 um square needs is fixed by
+  the square rule, not by the area.
 - The requirements speak of about 31,000 cells while the locked planned size
   is 62,000; synthesis gives 59,227 at eight lanes. LANES stays at the planned
   eight, since six lanes would not come near 31,000 and would add a fourth
   search pass.
-- The block is flat, so no flat timing across levels is needed.
 - Conformance of the codestream to JPEG XS is not claimed: the subpacket
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
@@ -102,3 +158,5 @@ check on a copy with a moved bank, which must fail.
   register (the count word of the input unit) is now written slot by slot.
 - Timing-driven global placement stops OpenROAD in rebuffering (RSZ-2008)
   and is off; placement is routability-driven in two passes.
+- The scan-shift simulation checks shift only (no capture cycle), and the
+  reset simulation runs on the synthesized netlist from one idle sequence.
