@@ -47,11 +47,6 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
-# scan_en has a budget against each clock, and each domain's registers are timed against their own clock's
-# event alone, so neither event is taken across the domain boundary
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
-
 # apb at its function budget
 set_input_delay {*}$outside -max 9.0 [get_ports apb_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0.0 [get_ports apb_* -filter "direction == input"]

@@ -59,6 +59,15 @@ driver = "sg13g2_buf_2"
 name = "test_mode"
 driver = "sg13g2_buf_2"
 
+# the scan ports keep the core budget in function, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # function ports keep their function budgets in shift
 [[timing.port]]
 name = "coef_*"

@@ -133,6 +133,13 @@ when the content of its inputs is unchanged.
   `u_packer/u_bits/cs_valid` miss hold by up to 0.015 ns before repair and
   are left to an ECO on the routed database, since a delay cell on the
   port's net breaks the packer's longest setup path.
+- In shift mode, `scan_en` carries the specification's 10 ns budget against
+  clk into the pclk registers, where the crossing bound of 8.0 ns applies:
+  about -8.75 ns on `u_regs/*/SCE` (measured on the clock-tree database of
+  C1). Holding each domain's `scan_en` paths to its own clock with a false
+  path removed the bound, which the sign-off command's crossing rule
+  rejects, so the shift constraints stay as they are until the crossing
+  bounds are written for register startpoints only.
 - Banks 0 and 4 find no earlier tree net within 400 um, so their read paths
   get no clock lead (read slack -0.248 and -0.094 ns before repair in C3).
 - The free branch of the clk tree spreads over 0.7 ns, the bank channels
