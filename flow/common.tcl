@@ -169,3 +169,15 @@ proc clock_arrival {name} {
   $paths finish
   return [expr {$latest * 1e9}]
 }
+
+# hold repair
+# the two larger delay cells overshoot most hold misses here by half a nanosecond and take that from setup, so
+# hold is mended with the smallest one; cs_ready feeds both a few short paths and the packer's longest, so any
+# delay cell on its net breaks setup, and its short paths are mended on the routed database instead
+proc repair_hold {} {
+  set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_false_path -hold -from [get_ports cs_ready]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  unset_path_exceptions -hold -from [get_ports cs_ready]
+  unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}

@@ -37,15 +37,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   set before [inst_names]
   repair_design
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.0
-  # the two larger delay cells overshoot most hold misses here by half a nanosecond and take that from setup, so
-  # hold is mended with the smallest one
-  # cs_ready feeds both a few short paths and the packer's longest, so any delay cell on its net breaks setup;
-  # its short paths are mended on the routed database instead
-  set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  set_false_path -hold -from [get_ports cs_ready]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  unset_path_exceptions -hold -from [get_ports cs_ready]
-  unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  repair_hold
 
   # timing repair can take buffers out, so the fanout and slew limits are repaired once more
   repair_design

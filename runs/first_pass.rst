@@ -134,12 +134,14 @@ Detailed routing
 
 Detailed routing started from that global route with plain fill placed
 first, at 14 threads, stopped after its first iterations
-(``DROUTE_END_ITER`` = 1). Iteration 0 took about 65 minutes and ended with
-846,936 violations; iteration 1 was still running at about 1.25 million
-when this record was written::
+(``DROUTE_END_ITER`` = 1, which still runs iterations 0 and 1). Iteration
+0 took about 65 minutes and ended with 846,936 violations. Iteration 1 rose
+to 1.25 million, and it was stopped at half way, 85 minutes into the stage,
+since it could not converge on this global route::
 
    Completing 80% with 846936 violations.
    Completing 10% with 1251607 violations.
+   Completing 50% with 1218915 violations.
 
 No routed database, GDS or sign-off report exists from this pass, so the
 routing, antenna, parasitic timing, power, IR-drop, DRC and LVS figures of
