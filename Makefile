@@ -4,6 +4,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include flow/config.mk
 include flow/layout.mk
+include flow/route.mk
 include $(PLATFORM_DIR)/config.mk
 
 SHELL := /bin/bash
@@ -40,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route final gds views signoff \
+.PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route eco final gds views signoff \
         scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function early ci picture clean
 
 synth:
@@ -66,13 +67,17 @@ cts: cts_tree
 	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
 
 detail_route: global_route
-	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON),$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
+	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) flow/route.mk,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-final: detail_route
-	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(COMMON),$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)
+# the last timing repairs on the routed database, with extracted parasitics
+eco: detail_route
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)
 
 # the platform's KLayout technology, with the LEF paths counted from the DEF's folder, streams the DEF and
 # merges the cells' and macros' GDS
@@ -105,7 +110,7 @@ ci-flow: place
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# the check must fail on a copy whose bank 4 is moved 20 um into its channel
+# the check must fail on a copy whose bank 4 leaves channel 0 20 um narrower than the least width
 check-floorplan-fails:
 	CHECK_SOURCE=$(BUILD)/place.odb CHECK_DB=$(BUILD)/moved_bank.odb $(OPENROAD) scripts/move_bank.tcl
 	! CHECK_DB=$(BUILD)/moved_bank.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/moved_bank.log 2>&1

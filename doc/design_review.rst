@@ -41,8 +41,8 @@ First review
      - config: written mid-frame and mid-search, applied from the next row 0
    * - R5
      - high
-     - after rst_n a row-201 precinct was predicted from stale or unknown counts t
-     - input dropped until the next row 0; prediction only for an accepted precinct of row above 0; he committed set is asked for again
+     - after rst_n a row-201 precinct was predicted from stale or unknown counts
+     - input dropped until the next row 0; prediction only for an accepted precinct of row above 0; the committed set is asked for again
      - core_reset, order; the four-state reset simulation (not built yet)
    * - R6
      - medium
@@ -51,8 +51,8 @@ First review
      - model unit test (bands of 60 and 30 groups); modes
    * - R7
      - medium
-     - pclk spares 900 um from any pclk leaf; a leaf at the fanout limit cannot take a spare flop n
-     - pclk clusters at the register file, clk clusters at the search controller, leaves ear spares at most seven sinks
+     - pclk spares 900 um from any pclk leaf; a leaf at the fanout limit cannot take a spare flop
+     - pclk clusters at the register file, clk clusters at the search controller, leaves near spares at most seven sinks
      - spare-cell check by region and leaf sinks (placement run); B0 ECO run (not built yet)
    * - R8
      - high
@@ -94,8 +94,8 @@ Second review
      - test or run
    * - S1
      - high
-     - with a separate sign subpacket, a group of magnitudes 9, 1, 0, 2 at T = 3 sends four signs where a JPEG XS decoder reads one d
-     - signs of each significant group are sent inside the data subpacket ahead of its planes (the JPEG XS arrangement with Fs = 0), so no ecoder reads signs of later groups
+     - with a separate sign subpacket, a group of magnitudes 9, 1, 0, 2 at T = 3 sends four signs where a JPEG XS decoder reads one
+     - signs of each significant group are sent inside the data subpacket ahead of its planes (the JPEG XS arrangement with Fs = 0), so no decoder reads signs of later groups
      - every run against the model; conformance to JPEG XS is still not claimed, since no JPEG XS decoder was run (open)
    * - S2
      - high
@@ -104,16 +104,54 @@ Second review
      - model unit test; modes
    * - S3
      - high
-     - a 4,801-byte precinct had no defined end in 32-bit words t
-     - every precinct is padded with zero bytes to four bytes, counted in Lprc, the totals and he buffer model
+     - a 4,801-byte precinct had no defined end in 32-bit words
+     - every precinct is padded with zero bytes to four bytes, counted in Lprc, the totals and the buffer model
      - model unit test; every run checks cs_last and the word count
    * - S4
      - high
-     - rst_n or presetn during a transfer loaded a mixture of two configuration sets t
-     - a committed set without reset, frozen while a transfer is outstanding; the clk side asks for he committed set after rst_n                  s
-     - reset_sweep, core_reset, apb_reset; a cut transfer's outcome is argued from the tructure and not observed
+     - rst_n or presetn during a transfer loaded a mixture of two configuration sets
+     - a committed set without reset, frozen while a transfer is outstanding; the clk side asks for the committed set after rst_n
+     - reset_sweep, core_reset, apb_reset; a cut transfer's outcome is argued from the structure and not observed
    * - S5
      - medium
-     - B0's 16 bytes taken off the budget only were given back by the buffer model i
-     - the rate credit is a register of its own ahead of the buffer model, and B0 subtracts at its nput
+     - B0's 16 bytes taken off the budget only were given back by the buffer model
+     - the rate credit is a register of its own ahead of the buffer model, and B0 subtracts at its input
      - B0 ECO run (not built yet)
+
+Review of the bank-channel change
+---------------------------------
+
+The bank channels were widened for the first routed pass so that they hold
+the whole coefficient store. The change was reviewed in the same way, from
+the requirements, the plan and the floorplan script, and each fault was
+shown on the floorplan report of the frozen outline.
+
+.. list-table:: Findings of the bank-channel review
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - high
+     - channels that take all the width the row leaves (136.02 um) hold channels 0, 1 and 3 at 28 to 30% against 53 +- 10 points
+     - each channel and the west row end are as wide as their cells need at 53%; the east row end takes the rest
+     - ``make check-floorplan`` on the placed database (region densities)
+   * - F2
+     - medium
+     - the channel width ignored the snapping of each bank to the site grid, so with a register file 0.3% larger bank 7 left the core by 0.30 um
+     - one site of allowance for each bank in the row width, and a stop when the row passes the core edge
+     - floorplan stage (stops on a macro outside the core)
+   * - F3
+     - medium
+     - one region over all four channels counted the six inner banks as free area (1,350,175 um2 at 10.1%), and legalization did not end
+     - one region for each channel, between its banks' halos
+     - placement stage run time and ``check_placement``
+   * - F4
+     - low
+     - the register file's 52,561 um2 at 53% need 126.4 um, not the 134 um first stated
+     - figure taken from the floorplan report
+     - none

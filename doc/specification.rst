@@ -434,18 +434,37 @@ The macros fix the width. The eight banks stand upright (rotated, 191.34 x
 784.48 um) in one row along the south edge, in pairs whose pin edges face a
 shared vertical channel. Channel ``c`` holds banks ``c`` and ``c + 4``, so
 the groups of a beat spread over all four channels. The row needs
-8 x 191.34 = 1,531 um of macros plus four channels; with 80 um channels the
-core is at least 1,851 um wide, and the plan takes 60 um (1,771 um) as the
-least that routes. Each channel holds its banks' capture flops and write
-holding registers.
+8 x 191.34 = 1,531 um of macros plus four channels of at least 60 um, the
+least that routes.
 
-The north band holds the logic. The two count tables (784.48 x 118.78 um,
-unrotated) sit at its centre with their pin edges facing a shared horizontal
-channel. Lanes 0 to 3 and the register file fill the west side, lanes 4 to 7
-the east side, and the middle column takes the input unit under the
-coefficient pins, the search controller between, and the packer under the
-codestream pins. Each unit group gets a placement region, and each region's
-density is reported and kept within 10 points of 53%.
+The channels hold the whole coefficient store: bank wrappers (capture flops,
+write holding registers, address and write-data selection) and the
+read-port selection that gathers the eight banks' capture registers for the
+packer's two read ports. Each channel has a placement region between the
+10 um halos of its banks. A bank wrapper belongs to its bank's channel, and
+a cell of the read-port selection to the channel whose capture registers
+drive most of its fan-in. The cells fed by every channel alike, with the
+read-port output registers, belong to the channel nearest the packer
+(channel 2). The west row end holds the register file. The row end and the
+channels are as wide as their cells need at 53%, from the estimate at the
+floorplan, and the east row end takes the rest. On the frozen outline this
+gives channels of 83.22, 86.58, 127.38 and 84.66 um, a west row end of
+125.28 um, and about 160 um at the east end.
+
+The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
+4 to 7 its east side. The middle column takes the input unit under the
+coefficient pins, the search controller, and the packer, from the bank row
+up. The two count tables (784.48 x 118.78 um, unrotated) stand at the north
+edge of the middle column with their pin edges facing a shared horizontal
+channel, so the wires from the bank channels run north through the middle
+regions, over which no macro blocks Metal2 to Metal4. The codestream pins
+are placed east of the tables. Each of these unit groups gets a placement
+region, and each region's density is reported and kept within 10 points of
+53%. The count store and the configuration synchronizer, beside and between
+the count tables, have no region. The global placer counts macros inside a
+region's box as free area, so it stacked their cells on the tables, where
+the legalizer could not place them, and they keep their places from a first
+global placement without regions.
 
 The outline is fixed at RTL freeze from the standard-cell area of the first
 full pass (run R1), 1,259,896 um2 after the clock tree, at 53% of the core
@@ -480,9 +499,9 @@ Spare cells
 Spare cells come in clusters of one scan flop, NAND2, NOR2, inverter and
 2-input mux (one row, about 27 um long) on a grid of at most 73 x 96 um over
 free core, so that every 100 um square of free core, at any position, holds
-a whole cluster. Channels narrower than 100 um hold no such square. On the
-core of run R1 the grid gave 279 clusters, 2.8% of the cell area, more than
-the 2% that the plan expected for a smaller core. Spares are placed after
+a whole cluster. Channels narrower than 100 um between their halos hold no
+such square. On the core of run R1 the grid gave 279 clusters, 2.8% of the
+cell area, more than the 2% that the plan expected for a smaller core. Spares are placed after
 global placement with inputs tied, outputs open and ``dont_touch``, and
 stay fixed in place. Spare flops stay off the clock tree and the chains until
 B0 uses them, and every clock leaf has at most seven sinks. Clusters within

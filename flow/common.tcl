@@ -157,6 +157,18 @@ proc time_scan_paths {} {
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
+# views, constraints and wire models of the stages after the clock tree, whose port budgets follow the tree
+proc read_timing_with_tree {} {
+  read_timing_views
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  time_scan_paths
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
 # latest arrival of a rising clock edge at a pin, in ns
 proc clock_arrival {name} {
   sta::worst_slack_cmd max
@@ -180,4 +192,38 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_path_exceptions -hold -from [get_ports cs_ready]
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
+
+# runs a script with the placement regions lifted and puts them back, with the cells that the script added in the
+# region they were placed in; the legalizer inside repair_antennas cannot place diodes, which join no group, in a
+# region
+proc without_regions {script} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend regions [list [$region getName] [$region getRegionType] $boxes [$group getInsts]]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  set before [inst_names]
+  set code [catch {uplevel 1 $script} message]
+  foreach entry $regions {
+    lassign $entry name type boxes insts
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+  }
+  join_regions $before
+  return -code $code $message
 }

@@ -47,6 +47,8 @@ export CORE_HEIGHT = 1704.78
 # cell area that the clock tree and its repairs add after placement, measured in the first full pass
 export LATER_GROWTH = 1.09
 export CHANNEL_MIN = 60
+# the bank channels carry all the banks' wiring north, so the bank row is filled below the target
+export BANK_ROW_UTILIZATION = 45
 export MACRO_HALO = 10
 export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2

@@ -1,14 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/cts_tree.odb
-read_timing_views
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-time_scan_paths
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_propagated_clock [all_clocks]
+read_timing_with_tree
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

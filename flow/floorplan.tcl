@@ -47,7 +47,7 @@ if {[llength $banks] != 8 || [llength $tables] != 2} {
 }
 
 # unit groups
-set groups {west east input search packer tables regs}
+set groups {west east input search packer tables regs coef}
 set lanes 0
 foreach inst [$block getInsts] {
   if {[regexp {^g_lane\[(\d+)\]\.} [plain_name $inst] -> index]} {
@@ -74,6 +74,8 @@ foreach inst [$block getInsts] {
     lappend members(packer) $inst
   } elseif {[regexp {^u_(count_store|config_sync|core_reset|apb_reset)/} $name]} {
     lappend members(tables) $inst
+  } elseif {[string match u_coef_store/* $name]} {
+    lappend members(coef) $inst
   }
 }
 
@@ -158,18 +160,57 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# bank row
-# channel c holds the pin edges of banks c (R90, pins east) and c + 4 (R270, pins west), so the four
-# groups of every beat read through different channels; extra width goes to the row ends
-set x [snap_x [expr {$core_x0 + ($core_width - $row_width) / 2}]]
-set row_x0 $x
-for {set c 0} {$c < 4} {incr c} {
-  place_at [lindex $banks $c] $x $core_y0 R90
-  set x [snap_x [expr {$x + $bank_width + $channel}]]
-  place_at [lindex $banks [expr {$c + 4}]] $x $core_y0 R270
-  set x [snap_x [expr {$x + $bank_width}]]
+# coefficient store by channel
+# a bank wrapper joins its bank's channel, and a cell of the read-port selection the channel whose capture
+# registers drive most of its fan-in; cells fed by several channels alike join the packer, which reads them,
+# since no wire crosses a bank at the bank row (its supply vias fill Metal5 over it)
+proc fan_in_channels {inst} {
+  upvar #0 fan_in memo
+  if {[info exists memo($inst)]} {
+    return $memo($inst)
+  }
+  set weights {0 0 0 0}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      set name [plain_name $source]
+      if {[regexp {^u_coef_store/g_bank\[(\d+)\]\.} $name -> bank]} {
+        lset weights [expr {$bank % 4}] [expr {[lindex $weights [expr {$bank % 4}]] + 1}]
+      } elseif {[string match u_coef_store/* $name] && ![regexp {^sg13g2_(s?df|dl|s?lgcp)} [[$source getMaster] getName]]} {
+        set weights [lmap mine $weights theirs [fan_in_channels $source] {expr {$mine + $theirs}}]
+      }
+    }
+  }
+  set memo($inst) $weights
+  return $weights
 }
-set row_x1 $x
+
+foreach c {0 1 2 3} {
+  set members(channel$c) {}
+}
+foreach inst $members(coef) {
+  set name [plain_name $inst]
+  if {[regexp {^u_coef_store/g_bank\[(\d+)\]\.} $name -> bank]} {
+    set home [expr {$bank % 4}]
+  } else {
+    set weights [fan_in_channels $inst]
+    set most [tcl::mathfunc::max {*}$weights]
+    set home [lsearch $weights $most]
+    if {$most == 0 || [llength [lsearch -all $weights $most]] > 1} {
+      lappend members(packer) $inst
+      set need(packer) [expr {$need(packer) + [std_cell_area [list $inst]] * $growth}]
+      continue
+    }
+  }
+  lappend members(channel$home) $inst
+}
 
 # north band budget
 # every region of the band gets the same density, which is above the target because the halos and the
@@ -181,14 +222,6 @@ set stack_height [expr {2 * $table_height + $channel + 2 * $halo}]
 set free_area [expr {$core_width * $band_height - 2 * $stack_width * ($table_height + 2 * $halo)}]
 set middle_need [expr {$need(input) + $need(search) + $need(packer)}]
 
-# the register file takes the top of the west row end when the bank row leaves one wide enough, else it
-# shares the west region with lanes 0 to 3
-set strip_width [expr {max(0.0, $row_x0 - $halo - $core_x0)}]
-set regs_in_strip [expr {$strip_width >= 40 && $need(regs) / $target < $strip_width * ($band_y0 - $core_y0)}]
-if {!$regs_in_strip} {
-  set need(west) [expr {$need(west) + $need(regs)}]
-  set members(west) [concat $members(west) $members(regs)]
-}
 set density [expr {($need(west) + $need(east) + $middle_need + $need(tables)) / $free_area}]
 set west_width [expr {$need(west) / $density / $band_height}]
 set east_width [expr {$need(east) / $density / $band_height}]
@@ -201,15 +234,76 @@ if {$middle_width < $stack_width} {
 set middle_x0 [snap_x [expr {$core_x0 + $west_width}]]
 set middle_x1 [snap_x [expr {$core_x1 - $east_width}]]
 set middle_width [expr {$middle_x1 - $middle_x0}]
-set middle_y0 [snap_y [expr {$core_y1 - $middle_need / ($density * $middle_width)}]]
-if {$middle_y0 - $band_y0 < $stack_height} {
-  fail "the count tables do not fit under the middle regions ([format %.1f [expr {$middle_y0 - $band_y0}]] um)"
+set middle_y1 [snap_y [expr {$band_y0 + $middle_need / ($density * $middle_width)}]]
+if {$core_y1 - $middle_y1 < $stack_height} {
+  fail "the count tables do not fit above the middle regions ([format %.1f [expr {$core_y1 - $middle_y1}]] um)"
+}
+
+# input under the coefficient pins, the search controller between, the packer under the codestream pins
+set x $middle_x0
+foreach group {input search packer} {
+  set next [expr {$group eq "packer" ? $middle_x1 : [snap_x [expr {$x + $middle_width * $need($group) / $middle_need}]]}]
+  set span($group) [list $x $next]
+  set x $next
+}
+
+
+# the west row end and the bank channels hold their cells at the bank row's utilization, below the target since
+# all the wiring of the banks runs north through the channels, or all at one higher density if the core is too
+# narrow for that; the east row end takes what is left
+set free_width [expr {$core_width - 8 * ($bank_width + $site_width) - 9 * $halo}]
+set row_need $need(regs)
+# placement gives each tied bank pin a tie cell of its own in the channel
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+foreach c {0 1 2 3} {
+  set tied 0
+  foreach bank [list [lindex $banks $c] [lindex $banks [expr {$c + 4}]]] {
+    foreach iterm [$bank getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            incr tied
+          }
+        }
+      }
+    }
+  }
+  set need(channel$c) [expr {[std_cell_area $members(channel$c)] * $growth + $tied * $tie_area}]
+  set row_need [expr {$row_need + $need(channel$c)}]
+}
+set row_density [expr {max($::env(BANK_ROW_UTILIZATION) / 100.0, $row_need / ($free_width * ($bank_height + $halo)))}]
+set strip_width [expr {ceil($need(regs) / ($row_density * ($bank_height + $halo)) / $site_width) * $site_width}]
+foreach c {0 1 2 3} {
+  set width($c) [expr {ceil($need(channel$c) / ($row_density * ($bank_height + $halo)) / $site_width) * $site_width + 2 * $halo}]
+  if {$width($c) < $channel} {
+    fail [format "channel %d would be %.2f um, below %s um" $c $width($c) $channel]
+  }
+}
+
+# bank row
+# channel c holds the pin edges of banks c (R90, pins east) and c + 4 (R270, pins west), so the four
+# groups of every beat read through different channels
+set x [snap_x [expr {$core_x0 + $strip_width + $halo}]]
+set row_x0 $x
+for {set c 0} {$c < 4} {incr c} {
+  place_at [lindex $banks $c] $x $core_y0 R90
+  set x [snap_x [expr {$x + $bank_width + $width($c)}]]
+  place_at [lindex $banks [expr {$c + 4}]] $x $core_y0 R270
+  set x [snap_x [expr {$x + $bank_width}]]
+}
+set row_x1 $x
+
+if {$row_x1 > $core_x1 + $halo} {
+  fail "the bank row ends [format %.2f [expr {$row_x1 - $core_x1}]] um beyond the core"
 }
 
 # count tables
-# table A is mirrored so that both pin edges face the shared channel between them
+# the stack stands against the north edge, clear of the bank channels, whose wires run north through the middle
+# regions; table A is mirrored so that both pin edges face the shared channel between them
 set stack_x [snap_x [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
-set stack_y [snap_y [expr {$band_y0 + ($middle_y0 - $band_y0 - $stack_height) / 2 + $halo}]]
+set stack_y [snap_y [expr {$core_y1 - $stack_height + $halo - $row_height}]]
 place_at [lindex $tables 0] $stack_x $stack_y MX
 set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
 place_at [lindex $tables 1] $stack_x $upper_y R0
@@ -227,6 +321,9 @@ proc add_region {name boxes insts} {
   $region setRegionType EXCLUSIVE
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
+    if {$x0 < $::core_x0 || $y0 < $::core_y0 || $x1 > $::core_x1 || $y1 > $::core_y1} {
+      fail "region $name leaves the core"
+    }
     odb::dbBox_create $region [micron $x0] [micron $y0] [micron $x1] [micron $y1]
   }
   set group [odb::dbGroup_create $region $name]
@@ -241,23 +338,24 @@ set west_boxes [list [list $core_x0 $band_y0 $middle_x0 $core_y1]]
 set east_boxes [list [list $middle_x1 $band_y0 $core_x1 $core_y1]]
 add_region west $west_boxes $members(west)
 add_region east $east_boxes $members(east)
-set regs_y0 $band_y0
-if {$regs_in_strip} {
-  set regs_y0 [snap_y [expr {$band_y0 - $need(regs) / ($density * $strip_width)}]]
-  add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + floor($strip_width / $site_width) * $site_width}] $band_y0]] $members(regs)
-}
-
-# input under the coefficient pins, the search controller between, the packer under the codestream pins
-set x $middle_x0
+set regs_y0 $core_y0
+add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + $strip_width}] $band_y0]] $members(regs)
 foreach group {input search packer} {
-  set next [expr {$group eq "packer" ? $middle_x1 : [snap_x [expr {$x + $middle_width * $need($group) / $middle_need}]]}]
-  set span($group) [list $x $next]
-  add_region $group [list [list $x $middle_y0 $next $core_y1]] $members($group)
-  set x $next
+  lassign $span($group) x0 x1
+  add_region $group [list [list $x0 $band_y0 $x1 $middle_y1]] $members($group)
 }
 
-# count store and configuration sync around the count tables, below the middle regions
-add_region tables [list [list $middle_x0 $band_y0 $middle_x1 $middle_y0]] $members(tables)
+# count store and configuration sync around the count tables, without a region
+# the global placer counts macros inside a region's box as free area and stacks cells on the count tables, which
+# the legalizer then cannot place within reach, so these cells keep their places from the unfenced first pass
+
+
+# coefficient store in the channels, between the banks' halos
+foreach c {0 1 2 3} {
+  set west_edge [expr {[[[lindex $banks $c] getBBox] xMax] / double($dbu) + $halo}]
+  set east_edge [expr {[[[lindex $banks [expr {$c + 4}]] getBBox] xMin] / double($dbu) - $halo}]
+  add_region channel$c [list [list $west_edge $core_y0 $east_edge $band_y0]] $members(channel$c)
+}
 
 # north pins
 set order_file [open $::env(PIN_ORDER_FILE)]
@@ -270,7 +368,9 @@ if {[llength $order] != [llength $coef_pins] + [llength $stream_pins]
   fail "$::env(PIN_ORDER_FILE) must list the coef_ pins, then the cs_ pins"
 }
 set north_pins {}
-foreach {pins group} [list $coef_pins input $stream_pins packer] {
+# the codestream pins keep to the part of the packer's span east of the count tables
+set span(stream) [list [expr {max([lindex $span(packer) 0], $stack_x + $table_width + $halo)}] [lindex $span(packer) 1]]
+foreach {pins group} [list $coef_pins input $stream_pins stream] {
   lassign $span($group) x0 x1
   set pitch [expr {max(1.44, ($x1 - $x0) / [llength $pins])}]
   set x [expr {($x0 + $x1 - $pitch * ([llength $pins] - 1)) / 2}]
@@ -334,7 +434,7 @@ puts $report [format "bank row %.2f um, width at %.0f%% and %.2f:1 %.2f um" $row
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um"
 puts $report [format "row ends %.2f um, north band %.2f um high, band density %.1f%%" $strip_width $band_height [expr {$density * 100}]]
-foreach group [expr {$regs_in_strip ? $groups : [lrange $groups 0 end-1]}] {
+foreach group [concat [lsearch -all -inline -not $groups coef] channel0 channel1 channel2 channel3] {
   puts $report [format "group %-7s %6d cells %9.0f um2" $group [llength $members($group)] $need($group)]
 }
 close $report

@@ -1,14 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $build/cts.odb
-read_timing_views
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-time_scan_paths
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_timing_with_tree
 
 # capacity
 # Metal2 carries the cells' pin access and is kept the least crowded, which shortens detailed routing most
@@ -51,10 +44,10 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
 }
 
 # antennas
-# the diodes need free sites next to their pins, and where the rows are full the legalizer stops (DPL-0036), so
-# the repair can be switched off
 if {$::env(ANTENNA_REPAIR)} {
-  repair_antennas -iterations 5 -ratio_margin 30
+  without_regions {
+    repair_antennas -iterations 5 -ratio_margin 30
+  }
   check_placement
 }
 

@@ -16,17 +16,3 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_REACH = 400
 export HOLD_SLACK_MARGIN = 0.05
-
-# routing
-export ADJUST_METAL2 = 0.3
-export ADJUST_METAL3 = 0.25
-export ADJUST_UPPER = 0.1
-export CONGESTION_ITERATIONS = 5
-export DROUTE_END_ITER = 1
-export GLOBAL_ROUTE_REPAIR = 0
-export ANTENNA_REPAIR = 0
-# decap cells break the kit's rule M1.b, so the fill is plain
-export override FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# stream
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK_MACRO).gds $(PLATFORM_DIR)/gds/$(TABLE_MACRO).gds

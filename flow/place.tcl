@@ -37,35 +37,50 @@ foreach inst [$block getInsts] {
   }
 }
 
+# tie cells of macro pins
+# a tie cell has one light net, so global placement lets it drift far from a macro pin into empty core; it is set
+# just outside the halo in front of its pin and held there through global placement
+set macro_ties {}
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set macro [$load getInst]
+      if {$load eq $iterm || ![[$macro getMaster] isBlock]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set box [$macro getBBox]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 {set x [expr {[$box xMin] - $halo - $width}]}
+        1 {set x [expr {[$box xMax] + $halo}]}
+        2 {set y [expr {[$box yMin] - $halo - $height}]}
+        3 {set y [expr {[$box yMax] + $halo}]}
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend macro_ties $inst
+    }
+  }
+}
+
 # global placement
 # with fences, global placement leaves the cells outside every region piled up (their overflow stays near 1),
 # so a first pass without regions seeds every cell, and a second pass moves the groups into their regions
 # while the other cells keep their seeded places
-set regions {}
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  lappend regions [list [$region getName] [$region getRegionType] $boxes [$group getInsts]]
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+without_regions {
+  global_placement -density $::env(PLACE_DENSITY)
 }
-global_placement -density $::env(PLACE_DENSITY)
 
-foreach entry $regions {
-  lassign $entry name type boxes insts
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-}
 set loose {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
@@ -78,11 +93,16 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   lappend modes -timing_driven
 }
 global_placement -skip_initial_place {*}$modes -density $::env(PLACE_DENSITY)
-foreach inst $loose {
+foreach inst [concat $loose $macro_ties] {
   $inst setPlacementStatus PLACED
 }
 
-# from here on a region only keeps its own cells in, so spares and the buffers of later stages may sit anywhere
+# the legalizer keeps cells without a group out of every region, so the loose cells that the first pass left
+# inside one, such as the tie cells at the bank pins, join its group
+join_regions {}
+
+# from here on a region only keeps its own cells in; the legalizer still keeps cells of no group out of every
+# region, so each later stage adds its new cells to the group of the region they land in
 foreach region [$block getRegions] {
   $region setRegionType INCLUSIVE
 }

@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/route.odb
+read_timing_with_tree
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build/$name.spef
+  read_spef -corner slow $::build/$name.spef
+  read_spef -corner fast $::build/$name.spef
+}
+
+proc report_slack {title} {
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  set text [sta::redirect_string_end]
+  puts "$title\n$text"
+  return "$title\n$text"
+}
+
+extract route
+set summary [report_slack "routed"]
+
+# every net with its pins and their cells' masters and places, to find the nets that the repair touches
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
+
+if {$setup_miss || $hold_miss} {
+  remove_fillers
+  set before [net_signatures]
+  set names [inst_names]
+  global_route -start_incremental
+
+  # hold first with the smallest delay cell, cs_ready included, then setup
+  set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
+  unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  join_regions $names
+  detailed_placement
+  check_placement
+
+  # wires of the changed nets are taken out and routed again
+  set after [net_signatures]
+  set touched 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: [expr {[llength [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/eco_maze.log \
+    -droute_end_iter $::env(DROUTE_END_ITER) -save_guide_updates -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  extract eco
+  append summary "\n" [report_slack "after the eco"]
+} else {
+  append summary "\nno repair needed"
+}
+
+write_db $build/eco.odb
+
+set report [open $reports/eco.txt w]
+puts $report $summary
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 1 -digits 3 -fields {fanout}
+report_checks -path_delay min -group_path_count 1 -digits 3
+puts $report [sta::redirect_string_end]
+close $report
