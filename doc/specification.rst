@@ -452,19 +452,18 @@ gives channels of 83.22, 86.58, 127.38 and 84.66 um, a west row end of
 125.28 um, and about 160 um at the east end.
 
 The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
-4 to 7 its east side. The middle column takes the input unit under the
-coefficient pins, the search controller, and the packer, from the bank row
-up. The two count tables (784.48 x 118.78 um, unrotated) stand at the north
-edge of the middle column with their pin edges facing a shared horizontal
-channel, so the wires from the bank channels run north through the middle
-regions, over which no macro blocks Metal2 to Metal4. The codestream pins
-are placed east of the tables. Each of these unit groups gets a placement
+4 to 7 its east side. The two count tables (784.48 x 118.78 um, unrotated)
+sit at the foot of the middle column with their pin edges facing a shared
+horizontal channel, and above them the middle column takes the input unit
+under the coefficient pins, the search controller between, and the packer
+under the codestream pins. Each of these unit groups gets a placement
 region, and each region's density is reported and kept within 10 points of
-53%. The count store and the configuration synchronizer, beside and between
-the count tables, have no region. The global placer counts macros inside a
-region's box as free area, so it stacked their cells on the tables, where
-the legalizer could not place them, and they keep their places from a first
-global placement without regions.
+53%. The count store and the configuration synchronizer around the count
+tables have no region. The global placer counts macros inside a region's box
+as free area, so it stacked their cells on the tables, where the legalizer
+could not place them, and they keep their places from a first global
+placement without regions. The count tables cover the mouths of bank
+channels 1 and 2, whose wires pass under them.
 
 The outline is fixed at RTL freeze from the standard-cell area of the first
 full pass (run R1), 1,259,896 um2 after the clock tree, at 53% of the core

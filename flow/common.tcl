@@ -113,17 +113,50 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
-# group of the placement region that holds a point, or NULL
+# group of the placement region that holds a point; a point outside the core or on a macro or its halo takes the
+# nearest region, since the legalizer would move a cell of no group from there to the nearest free site outside
+# every region, which can lie a millimetre away; NULL elsewhere
 proc region_group {x y} {
   set block [ord::get_db_block]
+  set nearest NULL
+  set distance 1e12
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax] + 1)}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax] + 1)}]
+      if {$dx + $dy == 0} {
         return [lindex [$region getGroups] 0]
+      }
+      if {$dx + $dy < $distance} {
+        set distance [expr {$dx + $dy}]
+        set nearest [lindex [$region getGroups] 0]
       }
     }
   }
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]} {
+    return $nearest
+  }
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $nearest
+    }
+  }
   return NULL
+}
+
+proc find_macro_boxes {} {
+  set ::macro_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
 }
 
 # names of the instances in the block, to find the cells that a later step adds
@@ -137,8 +170,9 @@ proc inst_names {} {
 
 # new cells join the group of the region they were placed in, so that they stay there and count in its density
 proc join_regions {before} {
+  find_macro_boxes
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set group [region_group [$box xMin] [$box yMin]]
       if {$group ne "NULL"} {

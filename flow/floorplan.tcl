@@ -234,9 +234,9 @@ if {$middle_width < $stack_width} {
 set middle_x0 [snap_x [expr {$core_x0 + $west_width}]]
 set middle_x1 [snap_x [expr {$core_x1 - $east_width}]]
 set middle_width [expr {$middle_x1 - $middle_x0}]
-set middle_y1 [snap_y [expr {$band_y0 + $middle_need / ($density * $middle_width)}]]
-if {$core_y1 - $middle_y1 < $stack_height} {
-  fail "the count tables do not fit above the middle regions ([format %.1f [expr {$core_y1 - $middle_y1}]] um)"
+set middle_y0 [snap_y [expr {$core_y1 - $middle_need / ($density * $middle_width)}]]
+if {$middle_y0 - $band_y0 < $stack_height} {
+  fail "the count tables do not fit under the middle regions ([format %.1f [expr {$middle_y0 - $band_y0}]] um)"
 }
 
 # input under the coefficient pins, the search controller between, the packer under the codestream pins
@@ -303,7 +303,7 @@ if {$row_x1 > $core_x1 + $halo} {
 # the stack stands against the north edge, clear of the bank channels, whose wires run north through the middle
 # regions; table A is mirrored so that both pin edges face the shared channel between them
 set stack_x [snap_x [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
-set stack_y [snap_y [expr {$core_y1 - $stack_height + $halo - $row_height}]]
+set stack_y [snap_y [expr {$band_y0 + ($middle_y0 - $band_y0 - $stack_height) / 2 + $halo}]]
 place_at [lindex $tables 0] $stack_x $stack_y MX
 set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
 place_at [lindex $tables 1] $stack_x $upper_y R0
@@ -342,7 +342,7 @@ set regs_y0 $core_y0
 add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + $strip_width}] $band_y0]] $members(regs)
 foreach group {input search packer} {
   lassign $span($group) x0 x1
-  add_region $group [list [list $x0 $band_y0 $x1 $middle_y1]] $members($group)
+  add_region $group [list [list $x0 $middle_y0 $x1 $core_y1]] $members($group)
 }
 
 # count store and configuration sync around the count tables, without a region
@@ -368,9 +368,7 @@ if {[llength $order] != [llength $coef_pins] + [llength $stream_pins]
   fail "$::env(PIN_ORDER_FILE) must list the coef_ pins, then the cs_ pins"
 }
 set north_pins {}
-# the codestream pins keep to the part of the packer's span east of the count tables
-set span(stream) [list [expr {max([lindex $span(packer) 0], $stack_x + $table_width + $halo)}] [lindex $span(packer) 1]]
-foreach {pins group} [list $coef_pins input $stream_pins stream] {
+foreach {pins group} [list $coef_pins input $stream_pins packer] {
   lassign $span($group) x0 x1
   set pitch [expr {max(1.44, ($x1 - $x0) / [llength $pins])}]
   set x [expr {($x0 + $x1 - $pitch * ([llength $pins] - 1)) / 2}]

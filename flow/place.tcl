@@ -111,6 +111,7 @@ foreach region [$block getRegions] {
 source [file join [file dirname [info script]] scan_chains.tcl]
 
 # port buffers
+set before [inst_names]
 # every switching port gets a buffer of its own; buffer_ports passes over inputs under case analysis (test_mode and
 # scan_en), which get theirs by hand, and the clock ports get the root buffers of their trees
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
@@ -134,7 +135,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # electrical repair
-set before [inst_names]
 repair_design
 global_connect
 join_regions $before

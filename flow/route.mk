@@ -3,7 +3,7 @@ export ADJUST_METAL2 = 0.3
 export ADJUST_METAL3 = 0.25
 export ADJUST_UPPER = 0.1
 export CONGESTION_ITERATIONS = 20
-export DROUTE_END_ITER = 64
+export DROUTE_END_ITER = 40
 export GLOBAL_ROUTE_REPAIR = 0
 export ANTENNA_REPAIR = 1
 # decap cells break the kit's rule M1.b, so the fill is plain
