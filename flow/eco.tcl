@@ -41,7 +41,7 @@ proc net_signatures {} {
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
-if {$setup_miss || $hold_miss} {
+if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
@@ -77,7 +77,7 @@ if {$setup_miss || $hold_miss} {
   check_placement
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
-  append summary "\nno repair needed"
+  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
 write_db $build/eco.odb
