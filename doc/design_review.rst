@@ -138,7 +138,7 @@ shown on the floorplan report of the frozen outline.
    * - F1
      - high
      - channels that take all the width the row leaves (136.02 um) hold channels 0, 1 and 3 at 28 to 30% against 53 +- 10 points
-     - each channel and the west row end are as wide as their cells need at 53%; the east row end takes the rest
+     - each channel and the west row end are as wide as their cells need (at 45% in the end); the east row end takes the rest
      - ``make check-floorplan`` on the placed database (region densities)
    * - F2
      - medium

@@ -437,19 +437,18 @@ the groups of a beat spread over all four channels. The row needs
 8 x 191.34 = 1,531 um of macros plus four channels of at least 60 um, the
 least that routes.
 
-The channels hold the whole coefficient store: bank wrappers (capture flops,
-write holding registers, address and write-data selection) and the
-read-port selection that gathers the eight banks' capture registers for the
-packer's two read ports. Each channel has a placement region between the
-10 um halos of its banks. A bank wrapper belongs to its bank's channel, and
-a cell of the read-port selection to the channel whose capture registers
-drive most of its fan-in. The cells fed by every channel alike, with the
-read-port output registers, belong to the channel nearest the packer
-(channel 2). The west row end holds the register file. The row end and the
-channels are as wide as their cells need at 53%, from the estimate at the
-floorplan, and the east row end takes the rest. On the frozen outline this
-gives channels of 83.22, 86.58, 127.38 and 84.66 um, a west row end of
-125.28 um, and about 160 um at the east end.
+The channels hold the coefficient store. Each channel has a placement
+region between the 10 um halos of its banks, with the bank wrappers of its
+two banks (capture flops, write holding registers, address and write-data
+selection) and the cells of the read-port selection whose fan-in comes
+mostly from its own capture registers. Selection cells fed by several
+channels alike, with the read-port output registers, belong to the packer,
+which reads them. The west row end holds the register file. The row end
+and the channels are as wide as their cells and the tie cells of the bank
+pins need at 45%, below the 53% target because all the wiring of the banks
+runs north through the channels, and the east row end takes the rest. On
+the frozen outline this gives channels of 102.90 to 103.38 um, a west row
+end of 147.36 um, and 110.58 um at the east end.
 
 The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
 4 to 7 its east side. The two count tables (784.48 x 118.78 um, unrotated)

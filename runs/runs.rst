@@ -135,6 +135,33 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 262,327
      - 846,936 router violations after iteration 0
      - 1,259,896
+   * - G5
+     - as C1, R2 floorplan with tie cells at the bank pins
+     - global route, 5 extra iterations
+     - -3.938
+     - -411.1
+     - -0.355
+     - 64,915
+     - not run
+     - not reported
+   * - G8
+     - as C1, R2 floorplan with legalizer-safe regions
+     - clock tree and repair, cts.odb
+     - -1.180
+     - -22.3
+     - -0.034
+     - not run
+     - not run
+     - 1,252,842
+   * - G11 (R2)
+     - as G8
+     - global route, 5 extra iterations, adjustments 0.1, 0.1, 0.05
+     - -5.374
+     - -845.9
+     - -1.739
+     - 57,974
+     - not run
+     - 1,252,842
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -142,3 +169,7 @@ run record is the Trial placement record in this folder.
 
 C1 to R1 are the first full pass, whose record is the First full pass
 record in this folder.
+
+G5 to G11 are the floorplan and routing runs of the second pass, whose
+record is the Second pass record in this folder; that record also lists the
+runs that stopped before global route.

@@ -8,20 +8,23 @@ budget with eight candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![layout after the clock tree](runs/cts.png)
+![routed layout of run R2](runs/final.png)
 
-The picture is the clock-tree database of run R1 (`make cts`, then `make
-picture PICTURE_STAGE=cts`): lanes 0 to 3 west (orange), lanes 4 to 7 east
+The picture is the final database of run R2 (`make gds`, then `make
+picture PICTURE_STAGE=final`): lanes 0 to 3 west (orange), lanes 4 to 7 east
 (blue), input unit, search controller and packer in the middle column, the
-count tables at the centre and the eight banks upright along the south edge
-with their capture logic in the channels (red). Spare clusters are green.
+count tables at its foot with the count store around them (grey), the
+register file in the west row end (magenta) and the eight banks upright
+along the south edge with the coefficient store in their channels (red).
+Spare clusters are green.
 
-**Status: not signed off, and not routed.** The first full pass (R1) went
-through scan stitching, the clock trees and global routing, but detailed
-routing of that floorplan left hundreds of thousands of violations and was
-stopped. No GDS exists yet, and `signoff run` has not been run on a routed
-database. The outline is now fixed at RTL freeze from the pass's measured
-area; the next pass starts from it. The record is
+**Status: routed with violations, not signed off.** The second pass (R2)
+went from a new floorplan through routing, GDS and the whole `signoff run`
+in both modes. Global route left an overflow of 57,974 at the bank row, and
+detailed routing, capped at two iterations, ended with 275,326 router
+violations, so routing, antenna, DRC, LVS, slack and electrical checks
+fail and stand in `signoff/pending`. The record is
+[runs/second_pass.rst](runs/second_pass.rst); the first pass is
 [runs/first_pass.rst](runs/first_pass.rst).
 
 ## RTL freeze
@@ -49,10 +52,10 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | WNS -0.219 ns, TNS -1.749 ns after the clock tree (placement parasitics, flow constraints); not measured routed | R1 (C4) |
+| core clock, slow corner | 8.333 ns | setup -10.605 ns (func, slow, extracted from the unfinished route); -1.180 ns after the clock tree | R2 |
 | APB clock | 20 ns | worst pclk slack +3.575 ns after the clock tree | R1 (C4) |
 | clock crossings | max delay 8.0 ns | +5.221 ns after the clock tree | R1 (C4) |
-| hold, fast corner | met | +0.049 ns after the clock tree, without the cs_ready short paths (-0.015 ns unmended) | R1 (C4) |
+| hold, fast corner | met | -0.870 ns (func, fast, extracted), no ECO repair | R2 |
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload, dense at 8.0 bpp) | bench |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
@@ -62,8 +65,8 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 | region densities | within 10 points of 53% | 59.7 to 62.0% at placement on the R1 outline | R1 |
 | pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R1 |
 | scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,265 to 1,266 flops (clk), 561 (pclk); shift simulation passes | R1 |
-| signal layers | Metal1 to Metal5 | global route on Metal2 to Metal5; not routed | R1 |
-| static IR drop | 3% per rail | not measured (no routed database) | - |
+| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, 275,326 router violations | R2 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS at the workload's power | R2 |
 | spare cells | about 2%, one cluster in every 100 um square | 279 clusters, 2.8% of cell area, every square holds one | R1 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
@@ -118,6 +121,17 @@ when the content of its inputs is unchanged.
 | `runs/` | runs table and run records |
 
 ## Open items
+
+- R2 does not route clean: the read-port selection of the coefficient
+  store mixes banks of different channels in one gate, so capture bits
+  cross the bank row, where the banks' supply vias leave no Metal5, and the
+  count tables close the mouths of channels 1 and 2. The next floorplan
+  must remove both before detailed routing.
+- The whole sign-off run on R2 also fails items outside routing: 21 unread
+  APB bits not listed under `[[allow]]`, the configuration crossings
+  without `[[crossing]]` entries, and 21 count-store fan-out registers whose
+  next state differs from the RTL (not yet diagnosed). These are in
+  `signoff/pending`.
 
 - The design does not route on the R1 floorplan (global-route overflow
   262,327, detailed routing stopped with about a million violations). The
