@@ -27,6 +27,29 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-stage reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift, test_mode takes each reset past its synchronizer to every flip-flop of its domain, so the tester drives reset directly; it is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.cfg_ack", "u_config_sync.cfg_need", "u_config_sync.sts_req", "u_regs.cfg_req", "u_regs.sts_ack"]
+reason = "request and acknowledge levels of the configuration and status handshakes, each through a two-stage synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.sts_data"]
+to = ["u_regs.status_capture"]
+reason = "status snapshot held by the clk side from its request until the acknowledge; the pclk side captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_data"]
+to = ["u_config_sync.pend_set"]
+reason = "committed set held by the pclk side while its transfer is outstanding; the clk side loads it on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -37,6 +60,11 @@ reason = "scan flops and chains are added after synthesis; the RTL declares the 
 what = "unread_input"
 names = ["apb_prot"]
 reason = "PPROT carries no meaning for this register file"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_strb[2]", "apb_strb[3]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the register map has fields in bytes 0 and 1 only; bits 13 to 31 of a write are reserved and not stored"
 
 # clocks, resets and the test mode pin come from the chip's own buffers
 [[timing.port]]
