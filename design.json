@@ -9,6 +9,7 @@
     "rtl/xs_sram_256x64.sv",
     "rtl/xs_input.sv",
     "rtl/xs_coef_store.sv",
+    "rtl/xs_band_table.sv",
     "rtl/xs_count_store.sv",
     "rtl/xs_lane.sv",
     "rtl/xs_search.sv",

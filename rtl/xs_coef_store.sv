@@ -83,6 +83,9 @@ module xs_coef_store (
   end
 
   // port selection one edge after the capture, as an and-or over one-hot selects
+  // banks c and c + 4 are combined first, in their channel, and the four channel results then; the channel
+  // results are kept so that synthesis puts no bank of one channel in a gate with a bank of another (in run R2
+  // such gates put the capture wires across the bank row, where the banks' supply vias leave no Metal5)
   logic [7:0] bank0_sampled;
   logic [7:0] bank0_captured;
   logic [7:0] bank1_sampled;
@@ -91,6 +94,8 @@ module xs_coef_store (
   logic [1:0] valid1;
   logic [63:0] selected0;
   logic [63:0] selected1;
+  (* keep *) logic [3:0][63:0] channel0;
+  (* keep *) logic [3:0][63:0] channel1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,12 +108,12 @@ module xs_coef_store (
   end
 
   always_comb begin
-    selected0 = '0;
-    selected1 = '0;
-    for (int j = 0; j < 8; j++) begin
-      selected0 = selected0 | (captured[j] & {64{bank0_captured[j]}});
-      selected1 = selected1 | (captured[j] & {64{bank1_captured[j]}});
+    for (int c = 0; c < 4; c++) begin
+      channel0[c] = (captured[c] & {64{bank0_captured[c]}}) | (captured[c + 4] & {64{bank0_captured[c + 4]}});
+      channel1[c] = (captured[c] & {64{bank1_captured[c]}}) | (captured[c + 4] & {64{bank1_captured[c + 4]}});
     end
+    selected0 = channel0[0] | channel0[1] | channel0[2] | channel0[3];
+    selected1 = channel1[0] | channel1[1] | channel1[2] | channel1[3];
   end
 
   always_ff @(posedge clk) begin

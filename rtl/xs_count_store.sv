@@ -248,6 +248,16 @@ module xs_count_store
   logic        beat_last_packet;
   logic        beat_last;
   logic [3:0]  beat_real;
+  logic [7:0]  band_first;
+  logic [7:0]  band_last;
+  logic [3:0]  band_real;
+
+  xs_band_table u_band_table (
+    .band(band),
+    .first_beat(band_first),
+    .last_beat(band_last),
+    .last_real(band_real)
+  );
 
   always_comb begin
     emit = read_captured || high_pending;
@@ -255,11 +265,11 @@ module xs_count_store
     word_tops = counts_in_b ? capture[0] : capture[1];
     beat_counts = beat[0] ? word_counts[63:32] : word_counts[31:0];
     beat_tops = beat[0] ? word_tops[63:32] : word_tops[31:0];
-    beat_first_band = beat == band_first_beat(band);
-    beat_last_band = beat == band_last_beat(band);
+    beat_first_band = beat == band_first;
+    beat_last_band = beat == band_last;
     beat_last_packet = beat_last_band && (band == 5'd7 || band == 5'd15 || band == 5'd23);
     beat_last = beat == last_beat;
-    beat_real = beat_last_band ? band_last_real(band) : 4'd8;
+    beat_real = beat_last_band ? band_real : 4'd8;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
