@@ -50,6 +50,10 @@ export CHANNEL_MIN = 60
 # the bank channels carry all the banks' wiring north, so the bank row is filled below the target
 export BANK_ROW_UTILIZATION = 45
 export MACRO_HALO = 10
+# height kept clear of macros between the bank row's halo and the count tables' halo, for the wires of the
+# channels under the tables (run R2 had 13 um there, and overflow at the channel mouths); the third pass's
+# trials took 30 um, which costs the middle regions no height, over 60 and 100 um, which raised their density
+export TABLE_CORRIDOR = 30
 export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -162,8 +162,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # coefficient store by channel
 # a bank wrapper joins its bank's channel, and a cell of the read-port selection the channel whose capture
-# registers drive most of its fan-in; cells fed by several channels alike join the packer, which reads them,
-# since no wire crosses a bank at the bank row (its supply vias fill Metal5 over it)
+# registers drive all of its fan-in; cells fed by several channels join the packer, which reads them, since no
+# wire crosses a bank at the bank row (its supply vias fill Metal5 over it)
 proc fan_in_channels {inst} {
   upvar #0 fan_in memo
   if {[info exists memo($inst)]} {
@@ -203,7 +203,7 @@ foreach inst $members(coef) {
     set weights [fan_in_channels $inst]
     set most [tcl::mathfunc::max {*}$weights]
     set home [lsearch $weights $most]
-    if {$most == 0 || [llength [lsearch -all $weights $most]] > 1} {
+    if {[llength [lsearch -all -not $weights 0]] != 1} {
       lappend members(packer) $inst
       set need(packer) [expr {$need(packer) + [std_cell_area [list $inst]] * $growth}]
       continue
@@ -235,8 +235,14 @@ set middle_x0 [snap_x [expr {$core_x0 + $west_width}]]
 set middle_x1 [snap_x [expr {$core_x1 - $east_width}]]
 set middle_width [expr {$middle_x1 - $middle_x0}]
 set middle_y0 [snap_y [expr {$core_y1 - $middle_need / ($density * $middle_width)}]]
-if {$middle_y0 - $band_y0 < $stack_height} {
-  fail "the count tables do not fit under the middle regions ([format %.1f [expr {$middle_y0 - $band_y0}]] um)"
+# the wires of channels 1 and 2 run west and east under the count tables to pass them, so the stack stands
+# TABLE_CORRIDOR above the bank row's halo; the middle regions give up height for it if they must
+set corridor $::env(TABLE_CORRIDOR)
+if {$middle_y0 - $band_y0 < $corridor + $stack_height} {
+  set middle_y0 [snap_y [expr {$band_y0 + $corridor + $stack_height}]]
+}
+if {$middle_y0 > $core_y1 - 100} {
+  fail "the count tables and their corridor leave the middle regions [format %.1f [expr {$core_y1 - $middle_y0}]] um"
 }
 
 # input under the coefficient pins, the search controller between, the packer under the codestream pins
@@ -283,14 +289,16 @@ foreach c {0 1 2 3} {
 }
 
 # bank row
-# channel c holds the pin edges of banks c (R90, pins east) and c + 4 (R270, pins west), so the four
-# groups of every beat read through different channels
+# channel c holds the pin edges of banks c (R90, pins east) and c + 4 (MXR90, pins west), so the four
+# groups of every beat read through different channels; MXR90 is R90 mirrored, so that the pins of a bit stand
+# at the same height on both sides of the channel (in run R2, R270 put them at mirrored heights and the capture
+# wires of every bit ran along the channel)
 set x [snap_x [expr {$core_x0 + $strip_width + $halo}]]
 set row_x0 $x
 for {set c 0} {$c < 4} {incr c} {
   place_at [lindex $banks $c] $x $core_y0 R90
   set x [snap_x [expr {$x + $bank_width + $width($c)}]]
-  place_at [lindex $banks [expr {$c + 4}]] $x $core_y0 R270
+  place_at [lindex $banks [expr {$c + 4}]] $x $core_y0 MXR90
   set x [snap_x [expr {$x + $bank_width}]]
 }
 set row_x1 $x
@@ -300,10 +308,10 @@ if {$row_x1 > $core_x1 + $halo} {
 }
 
 # count tables
-# the stack stands against the north edge, clear of the bank channels, whose wires run north through the middle
-# regions; table A is mirrored so that both pin edges face the shared channel between them
+# the stack stands at the foot of the middle column, above the corridor, centred in what is left of the band;
+# table A is mirrored so that both pin edges face the shared channel between them
 set stack_x [snap_x [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
-set stack_y [snap_y [expr {$band_y0 + ($middle_y0 - $band_y0 - $stack_height) / 2 + $halo}]]
+set stack_y [snap_y [expr {$band_y0 + $corridor + ($middle_y0 - $band_y0 - $corridor - $stack_height) / 2 + $halo}]]
 place_at [lindex $tables 0] $stack_x $stack_y MX
 set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
 place_at [lindex $tables 1] $stack_x $upper_y R0
@@ -430,7 +438,8 @@ set cells [llength [lsearch -all -inline -not [lmap inst [$block getInsts] {[[$i
 puts $report [format "cells %d, cell area %.0f um2, placed-area estimate %.0f um2" $cells $cell_area $placed_area]
 puts $report [format "bank row %.2f um, width at %.0f%% and %.2f:1 %.2f um" $row_width [expr {$target * 100}] $aspect $area_width]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um"
+puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um, corridor under the tables [format %.2f [expr {$stack_y - $halo - $band_y0}]] um"
+puts $report [format "middle regions from %.2f um, density %.1f%%" $middle_y0 [expr {100 * $middle_need / ($middle_width * ($core_y1 - $middle_y0))}]]
 puts $report [format "row ends %.2f um, north band %.2f um high, band density %.1f%%" $strip_width $band_height [expr {$density * 100}]]
 foreach group [concat [lsearch -all -inline -not $groups coef] channel0 channel1 channel2 channel3] {
   puts $report [format "group %-7s %6d cells %9.0f um2" $group [llength $members($group)] $need($group)]

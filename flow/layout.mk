@@ -3,6 +3,9 @@ export PORT_BUFFER = sg13g2_buf_4
 export PLACE_DENSITY = 0.70
 # the timing-driven passes of global placement stop in rebuffering (RSZ-2008) on this design
 export GPL_TIMING_DRIVEN = 0
+# the channel cells wired to a bank pin are held in front of it through the second global placement
+# (0: they are only seeded there, and the second pass moves them)
+export SEED_CHANNELS_FIRM ?= 1
 export SPARE_PITCH_X = 73
 export SPARE_PITCH_Y = 96
 export THREADS ?= 4

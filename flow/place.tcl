@@ -81,6 +81,206 @@ without_regions {
   global_placement -density $::env(PLACE_DENSITY)
 }
 
+# channel cells start from the height of their bank pins
+# from the first pass's places, the fenced pass left the capture registers a median 60 to 120 um from their bank pins (third
+# pass, trials C and E), and the channels ran out of vertical tracks; so a cell wired to a bank pin starts in front of it, and
+# the other cells of a channel at the mean place of their seeded neighbours, before the second pass
+proc seed_channel {group} {
+  upvar #0 dbu dbu
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set inset [expr {round(8 * $dbu)}]
+  set seeded {}
+  set pinned {}
+  set rest {}
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      # the clock is not yet typed as one here, and reaches every bank; wide nets are left out
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          lassign [$other getAvgXY] found x y
+          if {$found} {
+            set sum_x [expr {$sum_x + min(max($x, $x0 + $inset), $x1 - $inset)}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+          }
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      dict set seeded $inst 1
+      lappend pinned $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set middle [expr {($x0 + $x1) / 2}]
+  for {set round 0} {$round < 3 && [llength $rest]} {incr round} {
+    set left {}
+    set placed {}
+    foreach inst $rest {
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[dict exists $seeded [$other getInst]]} {
+            set sum_y [expr {$sum_y + [lindex [[$other getInst] getLocation] 1]}]
+            incr count
+          }
+        }
+      }
+      if {$count} {
+        lappend placed [list $inst [expr {round($sum_y / $count)}]]
+      } else {
+        lappend left $inst
+      }
+    }
+    foreach entry $placed {
+      lassign $entry inst y
+      $inst setLocation $middle $y
+      dict set seeded $inst 1
+    }
+    set rest $left
+  }
+  puts "seeded [dict size $seeded] cells of [$group getName] from the bank pins, [llength $rest] left at their places"
+  return $pinned
+}
+# marks the sites of a held cell in a channel's site map
+proc mark {rows usedname inst} {
+  upvar 1 $usedname used
+  set b [$inst getBBox]
+  set index 0
+  foreach row $rows {
+    lassign $row y first count site
+    if {[$b yMin] < $y + 1 && [$b yMax] > $y} {
+      for {set s [expr {max(0, ([$b xMin] - $first) / $site)}]} {$s < $count && $first + $s * $site < [$b xMax]} {incr s} {
+        set used($index,$s) 1
+      }
+    }
+    incr index
+  }
+}
+
+# the cells wired to a bank pin are set on free sites next to their seeds and held through the second pass, which
+# would spread them along the channel, where every place costs the same wire length; the site map of the channel's
+# rows starts with the cells already held there (the tie cells of the bank pins)
+proc pin_cells {group insts} {
+  upvar #0 dbu dbu block block
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] >= [$box yMin] && [$rbox yMax] <= [$box yMax] && [$rbox xMax] > [$box xMin] && [$rbox xMin] < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      set first [expr {[$rbox xMin] + int(ceil(double(max(0, [$box xMin] - [$rbox xMin])) / $site)) * $site}]
+      set last [expr {min([$rbox xMax], [$box xMax])}]
+      lappend rows [list [$rbox yMin] $first [expr {($last - $first) / $site}] $site [$row getOrient]]
+    }
+  }
+  set index 0
+  foreach row $rows {
+    lassign $row y first count site
+    for {set s 0} {$s < $count} {incr s} {
+      set used($index,$s) 0
+    }
+    incr index
+  }
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      mark $rows used $inst
+    }
+  }
+  set pinned 0
+  foreach inst $insts {
+    lassign [$inst getLocation] tx ty
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set cost 1e18
+    set index 0
+    foreach row $rows {
+      lassign $row y first count site orient
+      set dy [expr {abs($y - $ty)}]
+      if {$dy < $cost} {
+        set need [expr {int(ceil(double($width) / $site))}]
+        set centre [expr {max(0, min($count - $need, round(($tx - $first) / double($site))))}]
+        for {set step 0} {$step < $count} {incr step} {
+          set free 0
+          foreach s [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+            if {$s < 0 || $s + $need > $count} {
+              continue
+            }
+            set free 1
+            for {set k 0} {$k < $need} {incr k} {
+              if {$used($index,[expr {$s + $k}])} {
+                set free 0
+                break
+              }
+            }
+            if {$free} {
+              break
+            }
+          }
+          if {$free && $s >= 0 && $s + $need <= $count} {
+            set c [expr {$dy + abs($first + $s * $site - $tx)}]
+            if {$c < $cost} {
+              set cost $c
+              set best [list $index $s $need]
+            }
+            break
+          }
+        }
+      }
+      incr index
+    }
+    if {$best eq {}} {
+      continue
+    }
+    lassign $best index s need
+    lassign [lindex $rows $index] y first count site orient
+    for {set k 0} {$k < $need} {incr k} {
+      set used($index,[expr {$s + $k}]) 1
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {$first + $s * $site}] $y
+    $inst setPlacementStatus FIRM
+    # a held cell leaves its group until the second pass is done, so that the pass sees it as a fixed cell
+    # outside every region, as it sees the loose cells (not tried with the cell left in its group)
+    $group removeInst $inst
+    lappend ::held [list $inst $group]
+    incr pinned
+  }
+  puts "held [format %d $pinned] of [llength $insts] cells of [$group getName] on sites next to their bank pins"
+  return $pinned
+}
+
+set seeded {}
+set held {}
+foreach group [$block getGroups] {
+  if {[string match channel* [$group getName]]} {
+    set pins [seed_channel $group]
+    if {$::env(SEED_CHANNELS_FIRM)} {
+      pin_cells $group $pins
+      set seeded [concat $seeded $pins]
+    }
+  }
+}
+
 set loose {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
@@ -93,8 +293,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   lappend modes -timing_driven
 }
 global_placement -skip_initial_place {*}$modes -density $::env(PLACE_DENSITY)
-foreach inst [concat $loose $macro_ties] {
+foreach inst [concat $loose $macro_ties $seeded] {
   $inst setPlacementStatus PLACED
+}
+foreach entry $held {
+  lassign $entry inst group
+  $group addInst $inst
 }
 
 # the legalizer keeps cells without a group out of every region, so the loose cells that the first pass left
