@@ -433,22 +433,29 @@ edge north.
 The macros fix the width. The eight banks stand upright (rotated, 191.34 x
 784.48 um) in one row along the south edge, in pairs whose pin edges face a
 shared vertical channel. Channel ``c`` holds banks ``c`` and ``c + 4``, so
-the groups of a beat spread over all four channels. The row needs
+the groups of a beat spread over all four channels. Bank ``c`` stands R90
+(pins east) and bank ``c + 4`` MXR90 (pins west, in the same order), so
+that the pins of a bit stand at the same height on both sides of the
+channel. The row needs
 8 x 191.34 = 1,531 um of macros plus four channels of at least 60 um, the
 least that routes.
 
 The channels hold the coefficient store. Each channel has a placement
 region between the 10 um halos of its banks, with the bank wrappers of its
 two banks (capture flops, write holding registers, address and write-data
-selection) and the cells of the read-port selection whose fan-in comes
-mostly from its own capture registers. Selection cells fed by several
-channels alike, with the read-port output registers, belong to the packer,
-which reads them. The west row end holds the register file. The row end
+selection) and the first stage of the read-port selection, which combines
+the channel's two banks for each port; the RTL keeps that stage's result,
+so that no gate takes banks of two channels. The second stage, which
+combines the four channels, and the read-port output registers belong to
+the packer, which reads them. The cells wired to a bank pin are set on
+free sites in front of their pins after a first global placement and held
+through the second, since every place along a channel costs the same wire
+length and the placer would otherwise spread them along it. The west row end holds the register file. The row end
 and the channels are as wide as their cells and the tie cells of the bank
 pins need at 45%, below the 53% target because all the wiring of the banks
 runs north through the channels, and the east row end takes the rest. On
-the frozen outline this gives channels of 102.90 to 103.38 um, a west row
-end of 147.36 um, and 110.58 um at the east end.
+the frozen outline this gives channels of 104.82 to 105.78 um and a west
+row end of 147.36 um.
 
 The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
 4 to 7 its east side. The two count tables (784.48 x 118.78 um, unrotated)
@@ -462,7 +469,8 @@ tables have no region. The global placer counts macros inside a region's box
 as free area, so it stacked their cells on the tables, where the legalizer
 could not place them, and they keep their places from a first global
 placement without regions. The count tables cover the mouths of bank
-channels 1 and 2, whose wires pass under them.
+channels 1 and 2, whose wires pass under them through a corridor of 30 um
+between the bank row's halo and the tables' halo.
 
 The outline is fixed at RTL freeze from the standard-cell area of the first
 full pass (run R1), 1,259,896 um2 after the clock tree, at 53% of the core

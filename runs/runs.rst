@@ -162,6 +162,24 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 57,974
      - not run
      - 1,252,842
+   * - R2 final
+     - as G8
+     - detailed routing capped at two iterations, GDS, whole sign-off (extracted)
+     - -10.605
+     - -3710
+     - -0.870
+     - 57,974 at global route
+     - 31,518
+     - 1,252,841
+   * - K
+     - selection by channel, band lookups in a module
+     - global route (third pass trial), banks c + 4 MXR90, 30 um corridor, channel cells held at their pins
+     - -6.065
+     - -739.9
+     - -2.130
+     - 3,668
+     - not run
+     - not reported
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -173,3 +191,12 @@ record in this folder.
 G5 to G11 are the floorplan and routing runs of the second pass, whose
 record is the Second pass record in this folder; that record also lists the
 runs that stopped before global route.
+
+R2 final is the whole sign-off run on R2's GDS (both modes, every corner);
+its TNS is the sum of the func misses at the slow corner, and its hold the
+fast corner's. K is the best of the third pass's global-route trials, whose
+record is the Third pass trials record in this folder.
+
+``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
+--record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
+main figures are held to it by the sign-off check ``record``.

@@ -106,6 +106,52 @@ The routed database is not clean, so the ECO stage ran without repair
 (``ECO_REPAIR`` = 0) and the final, GDS and sign-off stages ran on it to
 give the first report of a routed database in both modes.
 
+Sign-off report
+---------------
+
+The whole ``signoff run signoff/xs_coder.toml`` on the final database and
+GDS of R2 (both modes, every corner; 5,056 s of it in DRC) ended
+``SIGNOFF FAIL``: open under ``signoff/pending`` were rtl, structure,
+crossings, routing, antenna, drc, lvs, slack, clocks and electrical, and
+record failed, since ``runs/signoff.csv`` had no row yet. Its figures::
+
+   cell_area_um2=1.2528e+06 placed_cells=77881 wire_length_um=9.3272e+06
+   router_violations=37369 drc_violations=31518 power_mw=61.323
+   ir_drop_pct=0.114 clock_latency_ns=2.538 port_skew_ns=1.830
+
+Slack with extracted parasitics, no ECO repair (worst, and the sum of the
+misses)::
+
+   setup/func/slow_1p08V_125C:  -10.605 ns; 2330 of 19610 endpoints miss, by 3710 ns in all
+   setup/func/typ_1p20V_25C:     -2.370 ns; 43 of 19610 endpoints miss, by 34.42 ns in all
+   setup/func/fast_1p32V_m40C:   +1.805 ns
+   setup/shift/slow_1p08V_125C: -10.692 ns; 9432 of 29040 endpoints miss, by 6.856e+04 ns in all
+   setup/shift/typ_1p20V_25C:    -7.252 ns; 9432 of 29040 endpoints miss, by 4.94e+04 ns in all
+   setup/shift/fast_1p32V_m40C:  -5.289 ns; 9432 of 29040 endpoints miss, by 3.835e+04 ns in all
+   hold/func/fast_1p32V_m40C:    -0.870 ns; 378 of 19603 endpoints miss, by 98.42 ns in all
+   hold/func/slow_1p08V_125C:    -1.304 ns; 221 of 19603 endpoints miss, by 79.43 ns in all
+   recovery/func/slow_1p08V_125C: -0.871 ns; 21 of 1486 endpoints miss, by 9.906 ns in all
+
+The worst func path runs from the bank selects to the read-port output
+registers over detoured wires; the shift misses all start at ``scan_en``.
+LVS found 1,734 shorts and one wire touching a bank's inner Metal3; IR drop
+was 0.09% on VDD and 0.11% on VSS. The routed standard-cell area is
+1,252,841 um2, 52.5% of the frozen core less the macros.
+
+Three misses outside routing were mended after this run, in the sign-off
+configuration: the 21 unread APB write bits (bytes 2 and 3 of the register
+map are reserved) are listed as unread inputs, and the configuration and
+status crossings are listed as synchronizers and as data held by them;
+``signoff run --only structure,crossings`` then passed on the same
+database. The rtl miss was traced to synthesis: the count store's band
+lookups became ROMs, and a copy of the band register was merged into their
+read ports as an address register, which leaves 12 registers under new
+names and 21 registers whose next state the comparison cannot prove. A
+``[[retimed]]`` entry for the band register was tried and failed, since no
+random cycle moved it; the RTL now keeps the lookups in a module of their
+own, which synthesis keeps as a level of hierarchy, and the third pass's
+synthesis has no such registers. No routed pass has used it yet.
+
 Next run
 --------
 

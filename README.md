@@ -20,12 +20,18 @@ Spare clusters are green.
 
 **Status: routed with violations, not signed off.** The second pass (R2)
 went from a new floorplan through routing, GDS and the whole `signoff run`
-in both modes. Global route left an overflow of 57,974 at the bank row, and
-detailed routing, capped at two iterations, ended with 275,326 router
-violations, so routing, antenna, DRC, LVS, slack and electrical checks
-fail and stand in `signoff/pending`. The record is
-[runs/second_pass.rst](runs/second_pass.rst); the first pass is
-[runs/first_pass.rst](runs/first_pass.rst).
+in both modes, which ends `SIGNOFF OPEN`: every miss stands in
+`signoff/pending` with its figure. Global route left an overflow of 57,974
+at the bank row, detailed routing was capped at two iterations, and the GDS
+reads 31,518 DRC violations and 1,734 LVS shorts. The record is
+[runs/second_pass.rst](runs/second_pass.rst).
+
+The committed flow is one step further than R2: trials of a third pass,
+judged at global route, brought the overflow to 3,668 (trial K) with the
+read-port selection combined by channel, mirrored banks, a corridor under
+the count tables and the channel cells held at their bank pins
+([runs/third_pass_trials.rst](runs/third_pass_trials.rst)). No routed
+pass has used it yet.
 
 ## RTL freeze
 
@@ -52,7 +58,7 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup -10.605 ns (func, slow, extracted from the unfinished route); -1.180 ns after the clock tree | R2 |
+| core clock, slow corner | 8.333 ns | setup -10.605 ns (func, slow, extracted from the unfinished route); -0.018 ns after the clock tree in trial K | R2, K |
 | APB clock | 20 ns | worst pclk slack +3.575 ns after the clock tree | R1 (C4) |
 | clock crossings | max delay 8.0 ns | +5.221 ns after the clock tree | R1 (C4) |
 | hold, fast corner | met | -0.870 ns (func, fast, extracted), no ECO repair | R2 |
@@ -65,7 +71,7 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 | region densities | within 10 points of 53% | 59.7 to 62.0% at placement on the R1 outline | R1 |
 | pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R1 |
 | scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,265 to 1,266 flops (clk), 561 (pclk); shift simulation passes | R1 |
-| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, 275,326 router violations | R2 |
+| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, 275,326 router violations, 31,518 DRC violations on the GDS | R2 |
 | static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS at the workload's power | R2 |
 | spare cells | about 2%, one cluster in every 100 um square | 279 clusters, 2.8% of cell area, every square holds one | R1 |
 
@@ -91,8 +97,9 @@ copy:
 
 `make signoff` runs the whole flow to GDS, the own checks on the final
 database and the whole sign-off command; `make views` writes the hand-off
-views. Neither has completed yet, since the design does not route on the
-R1 floorplan. The stages can be run one by one (`make place`, `make cts`,
+views. The stages of `make signoff` ran to GDS in R2 (detailed routing
+capped at two iterations), and the whole sign-off command ran on its GDS;
+`make views` has not run, since no pass routes clean. The stages can be run one by one (`make place`, `make cts`,
 `make global_route`, `make detail_route`, `make gds`), and each is skipped
 when the content of its inputs is unchanged.
 
@@ -122,23 +129,22 @@ when the content of its inputs is unchanged.
 
 ## Open items
 
-- R2 does not route clean: the read-port selection of the coefficient
-  store mixes banks of different channels in one gate, so capture bits
-  cross the bank row, where the banks' supply vias leave no Metal5, and the
-  count tables close the mouths of channels 1 and 2. The next floorplan
-  must remove both before detailed routing.
-- The whole sign-off run on R2 also fails items outside routing: 21 unread
-  APB bits not listed under `[[allow]]`, the configuration crossings
-  without `[[crossing]]` entries, and 21 count-store fan-out registers whose
-  next state differs from the RTL (not yet diagnosed). These are in
-  `signoff/pending`.
-
-- The design does not route on the R1 floorplan (global-route overflow
-  262,327, detailed routing stopped with about a million violations). The
-  next pass starts from the frozen outline and is judged at global route.
-- No sign-off report of a routed database exists: slack with extracted
-  parasitics, clocks, electrical limits, routing, antennas, power, IR drop,
-  DRC, LVS, gate-level simulation and equivalence are all unmeasured.
+- No pass routes clean yet. R2's misses are in `signoff/pending`: routing,
+  antenna (998 nets), DRC (31,518), LVS (1,734 shorts and a wire touching a
+  bank's inner Metal3), slack (setup -10.605 ns func and -10.692 ns shift
+  at the slow corner, hold -0.870 ns at the fast corner), electrical,
+  clocks and rtl.
+- The committed floorplan (trial K) still leaves an overflow of 3,668 at the
+  foot of the middle column, under and beside the count tables, and its
+  worst global-route path (-6.065 ns, no repair at global route) runs into
+  count table B through slew-bound stages in the corridor. The same code
+  with a 60 um corridor (trial L) diverged in global route and was not
+  diagnosed.
+- The rtl miss of R2 (21 count-store registers after a ROM merge in
+  synthesis) is mended in the RTL, but only a new routed pass can show it
+  in sign-off.
+- In shift, every setup miss starts at `scan_en` (-10.692 ns at the slow
+  corner on R2), whose tree reaches all 9,421 scan flops.
 - Timing repair at global route and antenna repair are switched off in
   `flow/layout.mk` for R1 (the first because detours made the slack
   meaningless, the second because its diodes found no free sites). Both
