@@ -168,11 +168,13 @@ proc inst_names {} {
   return $names
 }
 
-# new cells join the group of the region they were placed in, so that they stay there and count in its density
-proc join_regions {before} {
+# new cells join the group of the region they were placed in, so that they stay there and count in its density;
+# the cells named in keep_out (a dictionary of names) stay without a group
+proc join_regions {before {keep_out {}}} {
   find_macro_boxes
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]] && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    if {![dict exists $before [$inst getName]] && ![dict exists $keep_out [$inst getName]]
+        && [$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set group [region_group [$box xMin] [$box yMin]]
       if {$group ne "NULL"} {

@@ -301,9 +301,40 @@ foreach entry $held {
   $group addInst $inst
 }
 
+# the count store and the configuration synchronizer have no region; the cells of theirs that the first pass
+# left inside the middle regions are set down at the foot of those regions, in the band around the count tables,
+# and those left on the count tables join no region, so that the legalizer spreads them all in the band (in the
+# third pass's floorplan, 45,000 um2 of them joined the packer's region, which read 63.6% against 53 +- 10)
+set band_cells {}
+set middle_boxes {}
+foreach region [$block getRegions] {
+  if {[$region getName] in {input search packer}} {
+    foreach box [$region getBoundaries] {
+      lappend middle_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set moved 0
+foreach inst $loose {
+  if {![regexp {^u_(count_store|config_sync|core_reset|apb_reset)/} [plain_name $inst]]} {
+    continue
+  }
+  dict set band_cells [$inst getName] 1
+  lassign [$inst getLocation] x y
+  foreach box $middle_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $inst setLocation $x [expr {$y0 - [[$inst getMaster] getHeight]}]
+      incr moved
+      break
+    }
+  }
+}
+puts "moved $moved count-store cells out of the middle regions"
+
 # the legalizer keeps cells without a group out of every region, so the loose cells that the first pass left
 # inside one, such as the tie cells at the bank pins, join its group
-join_regions {}
+join_regions {} $band_cells
 
 # from here on a region only keeps its own cells in; the legalizer still keeps cells of no group out of every
 # region, so each later stage adds its new cells to the group of the region they land in
