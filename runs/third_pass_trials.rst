@@ -188,6 +188,24 @@ um, middle regions from 1,156.68 um at 52.1%, and channels of 104.82 to
 
 What is left of the overflow lies at the foot of the middle column, under
 and beside the count tables (y 600 to 1,000 um), and it is the next thing
-to take out before detailed routing. A trial of detailed routing on K was
-started at ten threads; its first iteration left 106,446 router violations
-(R2: 314,896). It is not part of any landed result.
+to take out before detailed routing. A trial of detailed routing on K at
+ten threads (``DROUTE_END_ITER`` = 20) left 106,446, 73,048 and 70,647
+router violations after iterations 0 to 2 (R2: 314,896 and 275,326 after
+0 and 1) and was stopped there, about 65 minutes in, to free the machine.
+It is not part of any landed result.
+
+Count store after K
+-------------------
+
+On K's floorplan the project's check failed in CI: the packer region read
+63.8% against 53 +- 10 (R2's read 62.9%). Of its cells, 46,195 um2 were the
+count store's, which has no region: the first pass of global placement had
+left them inside the packer's box or on the count tables, and the cells on
+a macro joined the nearest region, the packer's. The committed placement
+now sets the count-store cells found inside the middle regions down at
+their foot and keeps all of them out of every region, so the legalizer
+spreads them in the band (trial M, placement only): the packer region
+reads 54.9%, search 54.4%, input 54.9%, and ``check_floorplan`` passes; the
+legalizer moved cells 22.1 um on average and 639 um at most (K: 6.7 and
+313.9). M has not been taken to global route, so the committed flow's
+overflow is not measured; K's 3,668 is the nearest figure.

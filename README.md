@@ -30,8 +30,9 @@ The committed flow is one step further than R2: trials of a third pass,
 judged at global route, brought the overflow to 3,668 (trial K) with the
 read-port selection combined by channel, mirrored banks, a corridor under
 the count tables and the channel cells held at their bank pins
-([runs/third_pass_trials.rst](runs/third_pass_trials.rst)). No routed
-pass has used it yet.
+([runs/third_pass_trials.rst](runs/third_pass_trials.rst)); the committed
+placement adds one later step (trial M), judged at placement only. No
+routed pass has used it yet.
 
 ## RTL freeze
 
@@ -134,7 +135,11 @@ when the content of its inputs is unchanged.
   bank's inner Metal3), slack (setup -10.605 ns func and -10.692 ns shift
   at the slow corner, hold -0.870 ns at the fast corner), electrical,
   clocks and rtl.
-- The committed floorplan (trial K) still leaves an overflow of 3,668 at the
+- The committed placement differs from trial K in one step (count-store
+  cells kept out of the packer's region, trial M, placement only), so its
+  overflow is not measured; it raised the legalizer's moves to 22.1 um on
+  average and 639 um at most.
+- Trial K still leaves an overflow of 3,668 at the
   foot of the middle column, under and beside the count tables, and its
   worst global-route path (-6.065 ns, no repair at global route) runs into
   count table B through slew-bound stages in the corridor. The same code
