@@ -191,7 +191,8 @@ and beside the count tables (y 600 to 1,000 um), and it is the next thing
 to take out before detailed routing. A trial of detailed routing on K at
 ten threads (``DROUTE_END_ITER`` = 20) left 106,446, 73,048 and 70,647
 router violations after iterations 0 to 2 (R2: 314,896 and 275,326 after
-0 and 1) and was stopped there, about 65 minutes in, to free the machine.
+0 and 1). The log ends there, since its logging process was ended about 65
+minutes in; the router itself was stopped later, to free the machine.
 It is not part of any landed result.
 
 Count store after K
