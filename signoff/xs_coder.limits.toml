@@ -78,3 +78,14 @@ max = 1440
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# outline, fixed at RTL freeze: a rectangle of 1.3 to 1, no larger than the first freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3856530
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.28
+max = 1.32
