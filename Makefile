@@ -42,7 +42,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route eco final gds views signoff \
-        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function early ci picture clean
+        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function gate-enables-fail early ci picture clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
@@ -210,10 +210,14 @@ function:
 	signoff run signoff/xs_coder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/../signoff/function
 	python3 -m pytest -q model
 
+# the clock-gate assertions must fail on copies of the RTL whose input unit or packer keeps its enable high while idle
+gate-enables-fail:
+	WORK=$(BUILD)/broken_gates THREADS=$(THREADS) scripts/gate_enables_fail.sh
+
 early: place
 	signoff run signoff/xs_coder.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(BUILD)/../signoff/early
 
-ci: function ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
+ci: function gate-enables-fail ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails
 
 # layout picture of a stage's database, for the run records

@@ -61,6 +61,7 @@ def test_layout_matches_package():
     assert package_case(text, "band_first_beat") == [band.first_beat for band in xm.LAYOUT]
     assert package_case(text, "band_groups") == [band.groups for band in xm.LAYOUT]
     assert package_case(text, "band_last_real") == [band.last_real for band in xm.LAYOUT]
+    assert int(re.search(r"localparam int LANES = (\d+);", text).group(1)) == xm.LANES
 
 
 def test_half_groups_are_forced():
@@ -137,6 +138,10 @@ def test_budget_floor_and_buffer():
     assert xm.level_after(480, 600) == 0
 
 
+def step_sizes(threshold):
+    return lambda s: 100 if s < threshold else 0
+
+
 def test_search_finds_smallest_fit_of_monotone_sizes():
     for budget in (500, 1000, 3333, 5760, 9000, 10000):
         result = xm.search(lambda s: 10000 - 24 * s, budget)
@@ -144,6 +149,28 @@ def test_search_finds_smallest_fit_of_monotone_sizes():
         assert result.fit and result.setting == fitting[0] and len(result.passes) == 3
     result = xm.search(lambda s: 9000, 5760)
     assert result == (399, False, result.passes) and len(result.passes) == 1
+
+
+def test_search_passes_at_seven_lanes():
+    assert xm.search_strides(7) == (57, 57, 8)
+    passes = xm.search(step_sizes(0), 0, 7).passes
+    assert passes[0].settings == (57, 114, 171, 228, 285, 342, 399)
+    assert passes[1].settings == (7, 15, 23, 31, 39, 47, 55)
+    assert passes[2].settings == (0, 1, 2, 3, 4, 5, 6)
+
+
+@pytest.mark.parametrize("lanes", range(7, 13))
+def test_search_reaches_every_setting(lanes):
+    for threshold in range(xm.SETTINGS):
+        result = xm.search(step_sizes(threshold), 0, lanes)
+        assert result.fit and result.setting == threshold and len(result.passes) == 3
+        tested = sorted(s for p in result.passes for s, used in zip(p.settings, p.used) if used)
+        assert len(tested) == len(set(tested))
+
+
+def test_search_misses_settings_at_six_lanes():
+    missed = [t for t in range(xm.SETTINGS) if xm.search(step_sizes(t), 0, 6).setting != t]
+    assert len(missed) == 111
 
 
 def test_packed_length_equals_lane_total():

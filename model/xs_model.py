@@ -3,7 +3,7 @@ from collections import namedtuple
 BANDS = 24
 BEATS = 243
 SLOTS = 8
-LANES = 8
+LANES = 7
 SETTINGS = 400
 LAST_SETTING = 399
 ROWS = 540
@@ -259,22 +259,32 @@ SearchPass = namedtuple("SearchPass", "settings used fits")
 SearchResult = namedtuple("SearchResult", "setting fit passes")
 
 
-def search(length, budget):
+def search_strides(lanes=LANES):
+    # pass 1 ends on the last setting, and pass 2 spreads over the longest run it leaves
+    first = SETTINGS // lanes
+    lowest = LAST_SETTING - (lanes - 1) * first
+    longest = max(lowest, first - 1)
+    second = (longest + lanes + 1) // (lanes + 1)
+    return first, lowest, second
+
+
+def search(length, budget, lanes=LANES):
+    first, lowest, second = search_strides(lanes)
     passes = []
     base = 0
     bound = SETTINGS
     for number in range(3):
         if number == 0:
-            settings = [50 * lane + 49 for lane in range(LANES)]
-            used = [True] * LANES
+            settings = [lowest + first * lane for lane in range(lanes)]
+            used = [True] * lanes
         else:
-            step = 6 if number == 1 else 1
-            offset = 5 if number == 1 else 0
-            settings = [base + step * lane + offset for lane in range(LANES)]
+            step = second if number == 1 else 1
+            offset = second - 1 if number == 1 else 0
+            settings = [min(base + step * lane + offset, LAST_SETTING) for lane in range(lanes)]
             used = [setting < bound for setting in settings]
-        fits = [used[lane] and length(settings[lane]) <= budget for lane in range(LANES)]
+        fits = [used[lane] and length(settings[lane]) <= budget for lane in range(lanes)]
         passes.append(SearchPass(tuple(settings), tuple(used), tuple(fits)))
-        used_lanes = [lane for lane in range(LANES) if used[lane]]
+        used_lanes = [lane for lane in range(lanes) if used[lane]]
         fitting = [lane for lane in used_lanes if fits[lane]]
         if fitting:
             lane = fitting[0]

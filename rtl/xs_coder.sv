@@ -119,6 +119,17 @@ module xs_coder
     .busy(input_busy)
   );
 
+  // gate enables low while their unit is idle
+  logic input_quiet;
+
+  assign input_quiet = !coef_valid && coef_ready && !grp_wr_valid && !cnt_wr_valid
+                     && !prc_done && !err_order && !err_overrun;
+
+  // the input unit settles within four cycles of its last visible activity
+  assert property (@(posedge clk) !core_rst_n || !input_busy
+                   || !(input_quiet && $past(input_quiet, 1) && $past(input_quiet, 2)
+                        && $past(input_quiet, 3) && $past(input_quiet, 4)));
+
   // coefficient store
   logic        rd0_valid;
   logic [2:0]  rd0_bank;
@@ -411,6 +422,10 @@ module xs_coder
     .cs_valid(cs_valid),
     .cs_ready(cs_ready)
   );
+
+  // the packer is idle from the cycle after it finishes a precinct until its next start
+  assert property (@(posedge clk) !core_rst_n || !$past(packer_done) || !packer_busy);
+  assert property (@(posedge clk) !core_rst_n || $past(packer_busy) || $past(packer_start) || !packer_busy);
 
   // register file
   xs_regs u_regs (

@@ -1,7 +1,7 @@
 package xs_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 7;
   localparam int PASSES = 3;
 
   // precinct layout

@@ -58,6 +58,20 @@ module xs_search
   localparam logic [12:0] CREDIT_RESET = 13'(CREDIT_PER_RATE * RATE_RESET);
   localparam logic [15:0] BUDGET_FLOOR = 16'(CREDIT_PER_RATE * RATE_MIN);
 
+  // pass strides
+  // pass 1 ends on the last setting, so the run below lane 0 can be one
+  // longer than the others. Pass 2 spreads its lanes over the longest run.
+  localparam int FIRST_STRIDE = SETTINGS / LANES;
+  localparam int FIRST_SETTING = LAST_SETTING - (LANES - 1) * FIRST_STRIDE;
+  localparam int LONGEST_RUN = (FIRST_SETTING > FIRST_STRIDE - 1) ? FIRST_SETTING : FIRST_STRIDE - 1;
+  localparam int SECOND_STRIDE = (LONGEST_RUN + LANES + 1) / (LANES + 1);
+  localparam int CARRIES = (25 + LANES * SECOND_STRIDE - 1) / 25;
+
+  // pass 3 must find at most one setting for each lane in any run pass 2 leaves
+  if (SECOND_STRIDE - 1 > LANES || LONGEST_RUN - LANES * SECOND_STRIDE > LANES) begin : g_lanes_check
+    $error("xs_search: %0d lanes leave settings that three search passes do not reach", LANES);
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     CREDIT,
@@ -317,19 +331,18 @@ module xs_search
   always_comb begin
     logic [6:0] offset;
     logic [6:0] residue;
-    logic [1:0] carry;
+    logic [4:0] carry;
     logic [4:0] quantization;
     for (int j = 0; j < LANES; j++) begin
-      offset = (pass_number == 2'd2) ? 7'(6 * j + 5) : 7'(j);
+      offset = (pass_number == 2'd2) ? 7'(SECOND_STRIDE * j + SECOND_STRIDE - 1) : 7'(j);
       residue = 7'(base_r) + offset;
-      if (residue >= 7'd50) begin
-        carry = 2'd2;
-      end else if (residue >= 7'd25) begin
-        carry = 2'd1;
-      end else begin
-        carry = 2'd0;
+      carry = '0;
+      for (int c = 1; c <= CARRIES; c++) begin
+        if (residue >= 7'(25 * c)) begin
+          carry = 5'(c);
+        end
       end
-      quantization = 5'(base_q) + 5'(carry);
+      quantization = 5'(base_q) + carry;
       next_q[j] = quantization[3:0];
       next_r[j] = 5'(7'd24 + 7'd25 * 7'(carry) - residue);
       // settings above the last one are never used, so they stay at it
@@ -343,8 +356,8 @@ module xs_search
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
       if (search_begin) begin
-        lane_q[4*j +: 4] <= 4'(2 * j + 1);
-        lane_r[5*j +: 5] <= 5'd0;
+        lane_q[4*j +: 4] <= 4'((FIRST_SETTING + FIRST_STRIDE * j) / 25);
+        lane_r[5*j +: 5] <= 5'(24 - (FIRST_SETTING + FIRST_STRIDE * j) % 25);
       end else if (state == SETUP) begin
         lane_q[4*j +: 4] <= next_q[j];
         lane_r[5*j +: 5] <= next_r[j];
