@@ -155,3 +155,47 @@ shown on the floorplan report of the frozen outline.
      - the register file's 52,561 um2 at 53% need 126.4 um, not the 134 um first stated
      - figure taken from the floorplan report
      - none
+
+Review of the seven-lane change
+-------------------------------
+
+The lane count went from eight to seven, with search passes at
+``57 j + 57``, ``a + 8 j + 7`` and ``a + j``. The change was reviewed in the
+same way, from the requirements and the specification. The turnaround
+cases were then simulated on the RTL, and the precinct numbers in the last
+column are those that the testbench prints for the run.
+
+.. list-table:: Findings of the seven-lane review
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - L1
+     - high
+     - three rows at rate 128, luma and Cb at gain 0 and priority 31, Cr at gain 15. Row 2 has eight planes in every luma and Cb group and 13 in every Cr group and fits at s = 175 in 5,220 bytes. Its one-plane data phases are bound by the group rate, so the stated bound of 3,470 cycles, which took the data phases as at most 243 + 1,440 cycles, was not established
+     - the bound is taken from simulation of the slowest arrangement found (Cr predicted with 14 or 15 planes, 5,760 bytes): 3,424 cycles, 3,454 with cs_ready low for 30 cycles. The reviewed case takes 3,177 cycles. Arrangements that mix one-plane and large groups in one beat were not simulated
+     - rates: precinct 9, 3,177 cycles; precinct 12, 3,424 cycles
+   * - L2
+     - medium
+     - gain 15 and priority 31 on every band, every magnitude 0x7FFF: no setting fits, and s = 399 is sent in 16,360 bytes, far above the 5,760 that the scheduling bound assumed
+     - none in the design. The requirements set no limit on gains or magnitudes that excludes the case, so it is an open miss of the 3,500-cycle turnaround. The specification now limits the scheduling bound to precincts that fit and gives the size at s = 399 against the gains
+     - rates: precinct 13, 4,459 cycles, beyond 3,500
+   * - L3
+     - medium
+     - the outline in Floorplan comes from the eight-lane pass R1, and at seven lanes the utilization would be about 49.9%
+     - outline derived again from the seven-lane pass R3
+     - pass R3
+   * - L4
+     - medium
+     - Scan gave chains of 1,265 or 1,266 flops and one of 561, the eight-lane figures, while seven lanes hold 8,971 flops
+     - Scan section figures from the seven-lane pass R3. The section now gives the balancing rule, and the flow reports the lengths
+     - pass R3
+   * - L5
+     - low
+     - Precinct scheduling said that precinct k + 2 uses the count region of precinct k, while the memory map gives region k mod 4
+     - wording: precinct k + 2 shares the bank half of precinct k, and a count region is written again by precinct k + 4
+     - none needed beyond the wording

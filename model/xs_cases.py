@@ -92,6 +92,12 @@ def planed_group(generator, planes):
                  spread_coefficient(generator, 0, planes) for position in range(4))
 
 
+def leading_group(generator, planes):
+    # the lead stays in position 0, which the narrowest bands keep
+    return (spread_coefficient(generator, planes, planes),) + tuple(spread_coefficient(generator, 0, planes)
+                                                                   for _ in range(3))
+
+
 def planes_with_sum(generator, count, total, low, high):
     planes = [generator.randint(low, high) for _ in range(count)]
     while sum(planes) != total:
@@ -290,6 +296,35 @@ def rates():
     luma_cost = significance_cost(xm.Precinct(0, groups).counts, xm.PACKETS[0])
     require(not coded.fit and coded.evaluation.raw[0] and luma_cost == 3844, "rates: Y raw margin")
     program.status()
+
+    # slow packing at the budget cap. luma and Cb groups of eight planes keep one plane each at Q = 7, so
+    # their beats take four cycles of counts and four of data for ten bytes, and Cr at gain 15 is predicted
+    # from the row before and fills the rest of the budget
+    program.configure(128, (0,) * 16 + (15,) * 8, (31,) * xm.BANDS)
+    program.commit()
+    chroma = [index for index, band in enumerate(xm.TRANSFER_BANDS) if band >= 16]
+    for heavy in (0, 236):
+        above = [0] * xm.GROUPS
+        for number, index in enumerate(chroma):
+            above[index] = 14 if number < heavy else 13
+        below = [8] * xm.GROUPS
+        for index in chroma:
+            below[index] = above[index] if heavy == 0 else above[index] + 1
+        for row, planes in enumerate(([0] * xm.GROUPS, above, below)):
+            groups = [leading_group(program.random, count) if count else (0, 0, 0, 0) for count in planes]
+            coded = program.precinct(groups, row)
+        lprc = 5220 if heavy == 0 else 5760
+        require(coded.setting == 175 and coded.evaluation.lprc == lprc and coded.budget == 5760,
+                f"rates: slow packing at {coded.setting}, {coded.evaluation.lprc} bytes")
+    program.status()
+
+    # gain 15 everywhere and full-scale content fit no setting, and the precinct far exceeds the cap
+    program.configure(128, (15,) * xm.BANDS, (31,) * xm.BANDS)
+    program.commit()
+    groups = [tuple(0x7FFF | (program.random.getrandbits(1) << 15) for _ in range(4)) for _ in range(xm.GROUPS)]
+    coded = program.precinct(groups, 0)
+    require(not coded.fit and coded.evaluation.lprc == 16360, f"rates: full scale at {coded.evaluation.lprc}")
+    program.status()
     program.end()
     return program
 
@@ -320,7 +355,7 @@ def modes():
     program.status()
 
     # row 0 fits no setting and is coded at s = 399, so T' = 6. row 1 first fits at s = 349 (lane 6 of
-    # pass 1), where T = 4, because priority 0 drops every T to 3 at s = 348. band 12 has M' = 5 and M = 6,
+    # pass 3), where T = 4, because priority 0 drops every T to 3 at s = 348. band 12 has M' = 5 and M = 6,
     # so its top comes from T' alone and every residual is 0
     predicted = 12
     program.configure(96, (9,) * xm.BANDS, (0,) * xm.BANDS)
@@ -638,8 +673,18 @@ def overrun():
     program.precinct(scene.groups(), 2, count=40, overrun=True)
     program.drain()
 
-    program.precinct(scene.groups(), 0)
-    program.precinct(scene.groups(), 1)
+    # recovery under a new set: band 10's priority of 16 sets its truncation point at row 0 (R = 21),
+    # and row 1 is taken from lane 2 with a Cr data subpacket of more than 512 bytes
+    priorities = list(range(xm.BANDS))
+    priorities[10] = 16
+    program.configure(118, WORKLOAD_GAINS, tuple(priorities))
+    program.commit()
+    coded = program.precinct(scene.groups(), 0)
+    require(coded.setting == 228, f"overrun: recovery row 0 at {coded.setting}")
+    coded = program.precinct(scene.groups(), 1)
+    last_pass = coded.search.passes[-1]
+    require(coded.setting == last_pass.settings[2] and last_pass.fits.index(True) == 2
+            and coded.evaluation.data_bytes[2] & 0x200, "overrun: recovery row 1 not from lane 2")
     program.status()
     require(program.model.overruns == 1, "overrun: overrun count")
     program.end()

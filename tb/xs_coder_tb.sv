@@ -300,6 +300,7 @@ module xs_coder_tb;
           awaiting_first_word = 1'b1;
           previous_last_cycle = cycle;
           if (last_head != last_tail) begin
+            $display("precinct %0d turnaround %0d cycles", last_head + 1, cycle - last_send_cycles[last_head % LAST_DEPTH]);
             if (cycle - last_send_cycles[last_head % LAST_DEPTH] > turnaround_cycles) begin
               turnaround_cycles = cycle - last_send_cycles[last_head % LAST_DEPTH];
             end
