@@ -217,7 +217,7 @@ gate-enables-fail:
 early: place
 	signoff run signoff/xs_coder.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(BUILD)/../signoff/early
 
-ci: function gate-enables-fail ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
+ci: function gate-enables-fail b0-function b0-fails ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails
 
 # layout picture of a stage's database, for the run records
@@ -232,3 +232,39 @@ clean:
 # an OpenROAD script of one's own with the flow's settings, to inspect a stage's database
 inspect:
 	$(OPENROAD) $(SCRIPT)
+
+# B0 respin: the patches of eco/ on copies of rtl/ and the bench in B0_BUILD, never on rtl/ or tb/
+B0_BUILD ?= build/b0
+B0_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: b0-rtl b0-cases b0-function b0-fails
+
+b0-rtl:
+	rm -rf $(B0_BUILD)/rtl $(B0_BUILD)/tb
+	mkdir -p $(B0_BUILD)/tb
+	cp -r rtl $(B0_BUILD)/rtl
+	cp tb/xs_coder_tb.sv $(B0_BUILD)/tb/
+	patch -s -p1 -d $(B0_BUILD) < eco/b0_rtl.patch
+	patch -s -p1 -d $(B0_BUILD) < eco/b0_tb.patch
+
+# the B0 programs, tests/cases/b0_*.hex
+b0-cases:
+	python3 eco/b0_cases.py
+
+# model tests, programs as generated, the A0 runs with B0's expectations and B0's own runs, the register
+# file's bit alone, and the gate count of each change
+b0-function: b0-rtl
+	python3 -m pytest -q eco/test_model_b0.py
+	rm -rf $(B0_BUILD)/cases
+	python3 eco/b0_cases.py --output $(B0_BUILD)/cases > /dev/null
+	for file in $(B0_BUILD)/cases/*.hex; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "tests/cases/$$(basename $$file) is stale, run make b0-cases"; exit 1; }; \
+	done
+	mapfile -t runs < <($(B0_RUNS)); \
+	eco/b0_bench.sh $(B0_BUILD)/rtl $(B0_BUILD)/tb/xs_coder_tb.sv $(B0_BUILD)/bench "$${runs[@]}" "+test=reserve" "+test=no_fit"
+	eco/b0_regs.sh $(B0_BUILD)/rtl $(B0_BUILD)/regs
+	eco/b0_gates.sh rtl $(B0_BUILD)/rtl $(B0_BUILD)/gates
+
+# every B0 check must fail on a copy with one fault
+b0-fails: b0-rtl
+	eco/b0_fails.sh $(B0_BUILD)

@@ -227,3 +227,47 @@ Requests that meet
                                                whole before the request dropped
    rst_n or presetn during a status transfer   the transfer ends; the next snapshot is sent after release
    =========================================== ================================================================
+
+B0 respin
+---------
+
+B0 codes every precinct as A0 does, with a budget 16 bytes smaller (the
+specification's Late changes), and adds one status bit. Everything else in
+this document holds for B0 unchanged.
+
+.. table:: B0 field of CONTROL
+
+   ============== ======== ====== ============================================================= ===========
+   register       address  access fields                                                        reset
+   ============== ======== ====== ============================================================= ===========
+   CONTROL        0x004    RW1C   [10] NO_FIT, a precinct was sent at ``s`` = 399 because no    0
+                                  setting fits its budget
+   ============== ======== ====== ============================================================= ===========
+
+NO_FIT sets for every precinct whose search finds no setting within its
+budget. Its search ends before the first word of its codestream is offered.
+The event crosses to pclk through a two-stage synchronizer, and the bit sets
+on the third or fourth rising edge of pclk after the search ends (40 to
+80 ns). The read data of an APB read is taken when its setup phase ends, so
+a read whose setup phase ends on the fourth edge or later returns 1, and one
+that ends on the third edge may return either value.
+
+A write with ``apb_strb[1]`` high and bit 10 at 1 clears NO_FIT at the end of
+its access phase. A write of 0 to bit 10, or one with ``apb_strb[1]`` low,
+leaves it unchanged. COMMIT and NO_FIT are independent bits of one write.
+
+.. table:: B0 outcomes
+
+   =========================================== ================================================================
+   case                                        outcome
+   =========================================== ================================================================
+   a set on the pclk edge that ends a clearing  the set wins and NO_FIT reads 1
+   write's access phase
+   rst_n alone                                 NO_FIT keeps its value, and the reset sets nothing. A precinct
+                                               whose search ended before rst_n was asserted sets the bit even if
+                                               its codestream is cut; one still in arrival or search does not
+   presetn alone                               NO_FIT clears. A search that ends while presetn is low, or
+                                               before it, sets nothing after the release, and one that ends more
+                                               than one pclk cycle after presetn rises sets the bit
+   both together                               NO_FIT clears and sets again only for a later search
+   =========================================== ================================================================

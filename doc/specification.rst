@@ -200,28 +200,41 @@ The buffer model holds a level ``L`` of unspent bytes. For every precinct::
    budget = min(L + credit, 5760)
    L      = budget >= Lprc ? budget - Lprc : 0
 
-The cap of 5,760 bytes (46,080 bits, 12 bpp) bounds the packing time. The
-budget is never below 480 bytes. When no setting fits, the precinct is
-coded with the coarsest setting (``s = 399``) and its size may exceed the
-budget.
+The cap of 5,760 bytes (46,080 bits, 12 bpp) bounds the packing time of
+every precinct that fits. The budget is never below 480 bytes.
+
+When no setting fits, the precinct is coded with the coarsest setting
+(``s = 399``) and its size may exceed the budget. Neither the budget nor
+the cap then limits it. At ``s = 399`` the truncation point of band ``b``
+is ``15 - G[b]``, so the size depends only on the gains and the content.
+Full-scale content (every magnitude 0x7FFF) gives 2,456 bytes with every
+gain at 1, 4,828 at 3 and 5,788 at 4. With every gain at 15 the precinct
+is sent with all its planes in 16,360 bytes. Its output alone takes 4,090
+cycles, and its turnaround is 4,459 cycles (``rates`` run), beyond the
+turnaround limit of 3,500 cycles and the precinct period, so the next
+precinct's search waits for it. The requirements set no limit on gains or
+on coefficient magnitudes that excludes this case, and it is an open miss.
+The bound of Precinct scheduling holds only for precincts that fit. A
+precinct that does not fit and is larger than the cap has no turnaround
+bound.
 
 Search
 ------
 
 The search finds the smallest ``s`` whose ``Lprc`` is at most the budget,
 treating size as non-increasing in ``s``. Each pass streams the precinct's
-counts through eight lanes, each totalling one setting, and takes at most
-243 + 20 cycles. With ``N = 8`` lanes the search keeps a base ``a`` (first
-untested setting) and a bound ``h`` (the best setting known to fit, or 400
-before any fits) and runs these passes:
+counts through seven lanes, each totalling one setting, and takes at most
+243 + 20 cycles. The search keeps a base ``a`` (first untested setting) and
+a bound ``h`` (the best setting known to fit, or 400 before any fits) and
+runs these passes:
 
-.. table:: Search passes at eight lanes
+.. table:: Search passes at seven lanes
 
    ===== ============================== ========================
-   pass  setting of lane ``j`` (0..7)   lane used when
+   pass  setting of lane ``j`` (0..6)   lane used when
    ===== ============================== ========================
-   1     ``50 j + 49``                  always
-   2     ``a + 6 j + 5``                below ``h``
+   1     ``57 j + 57``                  always
+   2     ``a + 8 j + 7``                below ``h``
    3     ``a + j``                      below ``h``
    ===== ============================== ========================
 
@@ -231,12 +244,22 @@ setting of used lane ``j* - 1`` (``a`` is kept when ``j* = 0``). If none
 fits, ``a`` becomes one above the highest used lane's setting. When no lane
 fits in pass 1 the search ends at ``s = 399`` with no fit. Otherwise it ends
 after pass 3 with ``s = h``. Every search that finds a fit takes exactly
-three passes.
+three passes. A lane setting above 399 is held at 399 and is never used.
 
-Pass 1 cuts the 400 settings into eight runs of 50, so at most 49 remain
-untested below ``h``. Pass 2 tests eight of them six apart, which leaves at
-most five, and pass 3 tests those. The lane count, ``LANES`` in the package,
-was chosen from trial synthesis as in Sizing; the steps above are for eight.
+Pass 1 tests 57, 114 and so on up to 399, which leaves 57 settings untested
+below lane 0 (0 to 56) and 56 between any two neighbouring lanes. Pass 2
+tests seven of them eight apart, which leaves at most seven below the lane
+that fits, or setting 56 alone when no lane of the lowest run fits, and
+pass 3 tests those. The controller keeps ``a`` as a quantization and a residue of
+0 to 25, so a lane adds an offset of up to 55 to the residue and carries up
+to three into the quantization.
+
+The strides follow from the lane count ``N`` (``LANES`` in the package):
+pass 1 steps by ``400 div N`` and ends on 399, and pass 2 steps by the
+longest run that pass 1 leaves, plus one, divided by ``N + 1`` and rounded
+up. Elaboration stops with an error at a lane count for which pass 2 can
+leave more than ``N`` settings untested, which is the case at six lanes and
+below. The lane count was chosen from trial synthesis as in Sizing.
 
 Units
 -----
@@ -259,7 +282,12 @@ Units
 SRAMs, clock gates, synchronizers and reset synchronizers stand behind the
 wrappers ``xs_sram_512x64``, ``xs_sram_256x64``, ``xs_clock_gate``,
 ``xs_sync`` and ``xs_reset_sync``. Each lane, the packer and the input unit
-run on their own gated branch of ``clk``.
+run on their own gated branch of ``clk``, and a gate's enable must be low
+while its unit is idle. The lanes are idle outside a search. The input unit
+is idle while ``coef_valid`` is low, ``coef_ready`` is high and it holds no
+transfer, bank or count write, precinct-done event or error event. The
+packer is idle from the cycle after it has finished a precinct until its
+next start.
 
 Memories
 --------
@@ -327,21 +355,47 @@ the packer has finished the precinct before, and its packing when its search
 ends. Searching and packing therefore never overlap, and the lanes and the
 packer take turns on the count stream.
 
-The packing time is bounded by the larger of the group rate and the output
-rate in each phase. For the three count phases together this is at most
-972 cycles (four a beat), or ``Lc / 32`` when output bound; for the data
-phases 961 cycles plus at most one bank gap a beat, or ``Ld / 32``. Since
-``Lc + Ld`` is below 46,080 bits, packing takes at most about 972 + 243 +
-1,440 + 30 cycles in the worst arrangement, and with 789 cycles of search
-the turnaround is at most about 3,470 cycles. Realistic content stays far
-below this bound (the measured figures are in the README). The packetizer may
-hold ``cs_ready`` low for at most 30 cycles in a precinct under the worst
-arrangement and for at most 400 cycles with content whose turnaround at a
-ready output is at most 3,100 cycles.
+The packing time is the output time of the precinct, a quarter cycle a
+byte, plus the cycles in which the group rate, not the output, limits a
+phase. A count phase takes one cycle for a raw or flag-only beat and one
+cycle for each two real groups of a flagged beat, whatever the length of
+its codes. A data phase issues two significant groups a cycle when their
+planes add up to at most 14, and one otherwise, so groups of one to three
+planes are bound by the group rate and larger ones by the output. The
+phases of a precinct run one after the other, and their times add up.
 
-Precinct ``k + 2`` uses the banks and count region of precinct ``k``. Its
-first group is accepted only when precinct ``k`` has been packed, otherwise
-it is an overrun (see the interface specification).
+The slowest precinct that fits therefore has as many flagged beats of
+small codes as the budget allows, and fills the rest of the budget with
+large groups. In the slowest arrangement found, luma and Cb (gain 0) have
+eight planes in every group and are sent at ``Q = 7`` with one plane each.
+Each of their 182 beats then takes four cycles of counts and four of data
+for about ten bytes. Cr (gain 15, so ``T = 0``) has 14 or 15 planes and is
+vertically predicted from a row above with one plane fewer, so its 61
+beats also take four count cycles each and its data fills the budget. At
+5,760 bytes such a precinct packs in 2,631 cycles, against 1,440 for its
+output alone, and its turnaround is 3,424 cycles after three passes of
+search (``rates`` run). The maxima of the table above cannot be added to
+a useful bound, because a phase at its group-rate maximum carries few
+bytes. The bound rests on this arrangement and the variants of it that were
+simulated. Arrangements that mix one-plane and large groups within one beat
+were not simulated.
+
+The search is at most 793 cycles from the last group to the first output
+word, as measured. Realistic content stays far below the slowest
+arrangement (the measured figures are in the README). The packetizer may
+hold ``cs_ready`` low for at most 30 cycles in a precinct under the slowest
+arrangement, which gives 3,454 cycles in simulation, and for at most 400
+cycles with content whose turnaround at a ready output is at most 3,100
+cycles. A precinct that no setting fits is not covered (see Budget and
+smoothing-buffer model).
+
+Precinct ``k + 2`` is written to the same half of the banks as precinct
+``k`` (address bit 8 is ``k mod 2``). Its first group is accepted only when
+precinct ``k`` has been packed, otherwise it is an overrun (see the
+interface specification). The count regions rotate over four precincts
+(region ``k mod 4``), so a region is written again only by precinct
+``k + 4``, long after precinct ``k`` has been packed and has served as the
+predecessor of precinct ``k + 1``.
 
 Clocks, resets and modes
 ------------------------
@@ -378,9 +432,11 @@ none ends on a synchronizer's first stage. Clock gates are
 Every flop is replaced by ``sg13g2_sdfrbpq_1`` before the power grid is
 built, and the chains are stitched after global placement. The clk flops
 are cut by x position into seven strips of equal count, one chain per strip,
-and each chain runs a serpentine of 20 um bands over its strip. The chains
-hold 1,265 or 1,266 flops (0 to 6) and 561 flops (7). Each scan output is
-driven by a buffer of its own. Spare flops are in no chain.
+and each chain runs a serpentine of 20 um bands over its strip. Chains 0 to
+6 therefore differ in length by at most one flop, and chain 7 holds every
+pclk flop. The flow reports the length of each chain at every layout pass.
+Each scan output is driven by a buffer of its own. Spare flops are in no
+chain.
 
 .. list-table:: Scan ports
    :header-rows: 1
@@ -417,9 +473,46 @@ after that first placement of the pin.
 Sizing
 ------
 
-The lane count is the sizing parameter (6 to 12). It is 8, the planned
-value; the cell count and area of the trial synthesis are in the README
-and the runs table.
+The lane count is the sizing parameter (7 to 12). Three search passes need
+at least seven lanes, since six would add a fourth pass of up to 263 cycles
+and break the turnaround bound of 3,500 cycles. The planning estimate was
+about 31,000 cells, against the locked limit of 62,000. The first trial
+synthesis at eight lanes gave 59,227 cells (run R1), and seven lanes, the
+count nearest the estimate, was chosen from it.
+
+.. table:: Cells at synthesis, present RTL, by unit
+
+   ===================== ======== ======== ======= ========= =====
+   unit                  8 lanes  7 lanes  flops   buffers   ties
+   ===================== ======== ======== ======= ========= =====
+   lanes                 23,040   20,160   3,003   1,253     14
+   packer                15,278   15,150   1,941   1,167     9
+   coefficient store     6,810    6,810    1,268   520       17
+   search controller     6,157    5,841    779     547       2
+   count store           4,166    4,166    833     396       5
+   register file         2,229    2,229    559     176       1
+   configuration sync    1,267    1,267    300     80        1
+   input unit            1,025    1,025    284     26        1
+   other                 39       38       4       8         3
+   total                 60,011   56,686   8,971   4,173     53
+   ===================== ======== ======== ======= ========= =====
+
+The flop, buffer and tie columns are for seven lanes. The counts include
+the ten SRAM macros and the clock gates, and are taken per instance from the
+hierarchical report. A lane holds 2,880 cells, of which 429 are flops.
+Leaving out buffers and ties, seven lanes give 52,460 cells. Synthesized
+again at eight lanes, the present RTL gives 60,011 cells.
+
+The estimate was low because of the lanes and the packer, which together
+hold 35,310 cells at seven lanes, more than the whole estimate. The packer
+is wide: its data queues alone hold 4,591 cells (chunk queue 3,114, beat
+queue 1,477), and its count path another 3,632. Every register bit is a
+cell of its own (8,971 flops, 16% of the count), and the kit has no flop
+with a load enable, so every held register bit also takes a hold gate in
+front of it. Buffers (4,173, 7%) and inverters (5,295, 9%) inflate the
+count, but the buffers are removed again at the floorplan stage. Tie cells (53)
+and the count store's skid ring (four entries of 82 bits, 328 flops of the
+count store's 833) do not account for the gap.
 
 Floorplan
 ---------
@@ -458,7 +551,7 @@ the frozen outline this gives channels of 104.82 to 105.78 um and a west
 row end of 147.36 um.
 
 The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
-4 to 7 its east side. The two count tables (784.48 x 118.78 um, unrotated)
+4 to 6 its east side. The two count tables (784.48 x 118.78 um, unrotated)
 sit at the foot of the middle column with their pin edges facing a shared
 horizontal channel, and above them the middle column takes the input unit
 under the coefficient pins, the search controller between, and the packer
@@ -517,8 +610,51 @@ the clk domain.
 Late changes
 ------------
 
-B0's 16-byte reservation is taken off the rate credit at the input of its
-register, so both the budget and the carried buffer level include it. The
-credit is at least 480 bytes, so the subtraction needs no saturation. B0's
-no-fit status bit needs a clk flop at the search controller, and a
-synchronizer and a sticky flop in the pclk domain.
+B0 is a metal-only respin of A0 with two changes, each within 30 gates of
+the spare cells. Every added flop is a spare flop on a nearby clock leaf of
+its own domain and joins an existing scan chain of that domain.
+
+Packet alignment reserve
+   The packetizer's next stepping adds up to 16 bytes of alignment to every
+   precinct, so B0 reserves them. The reserve is taken off the rate credit at
+   the input of its register, so both the budget and the carried buffer level
+   include it::
+
+      credit = 30 rate - 16
+
+   The credit is at least 480 bytes before the subtraction, so it needs no
+   saturation, and the budget is never below 464 bytes. The fit test on the
+   lanes' totals, a tight path in the most crowded region, is not touched.
+   B0 loads the credit at the start of every search instead of at a
+   configuration load, because the register's reset value (1,920 bytes)
+   lacks the reserve and a new reset value would change flop cells rather
+   than wiring. Every budget therefore uses a credit with the reserve, also
+   before the first configuration load (1,904 bytes at the reset rate).
+
+No-fit status bit
+   The search controller holds one clk flop, ``all_fit``, which falls at the
+   end of a search that finds no fitting setting and rises when the next
+   search starts and at ``rst_n``. It stays low for at least the packing of
+   the precinct, far longer than a pclk period. The register file takes it
+   through an ``xs_sync`` synchronizer, keeps the synchronized value for one
+   more cycle, and sets the sticky flop on a fall. Only a fall counts and the
+   synchronizer resets low, so neither the rise at ``rst_n`` nor a level that
+   is already low when ``presetn`` ends sets the bit. A set meets a clear in
+   the same cycle as a priority, and the set wins. The bit is CONTROL bit 10
+   (NO_FIT), whose behaviour is given in the interface specification.
+
+.. table:: Gate counts of the B0 changes (Yosys generic cells)
+
+   ==================== ============= ============= ============= =============
+   module               A0, ABC       B0, ABC       A0, no ABC    B0, no ABC
+   ==================== ============= ============= ============= =============
+   search controller    5,111         5,131         6,352         6,402
+   register file        1,389         1,406         1,257         1,267
+   ==================== ============= ============= ============= =============
+
+With ABC, resynthesis of the whole module moves the count by tens of cells
+either way, so each change is counted on its own. The reserve is a
+subtraction of 16 from bits 4 to 12 of the credit's input, 16 cells
+(8 XNOR, 7 OR, 1 NOT) when synthesized alone, plus the decode of the
+search's first state for the new load enable. The no-fit bit adds 14 cells
+without ABC: 5 flops (one clk, four pclk) and 9 gates.

@@ -4,19 +4,19 @@ xs_coder is the JPEG XS rate allocator and entropy coder of one SDI input of a
 broadcast IP video gateway, built as a flat hard block in IHP SG13G2. It takes
 the wavelet coefficients of 1080p60 4:2:2 10-bit video, finds for every
 precinct the finest of 400 quantization settings that fits the precinct's
-budget with eight candidate lanes, and emits the precinct's codestream on a
+budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
 ![routed layout of run R2](runs/final.png)
 
-The picture is the final database of run R2 (`make gds`, then `make
-picture PICTURE_STAGE=final`): lanes 0 to 3 west (orange), lanes 4 to 7 east
-(blue), input unit, search controller and packer in the middle column, the
-count tables at its foot with the count store around them (grey), the
-register file in the west row end (magenta) and the eight banks upright
-along the south edge with the coefficient store in their channels (red).
-Spare clusters are green.
+The picture is the final database of run R2 at eight lanes (`make gds`,
+then `make picture PICTURE_STAGE=final`): lanes 0 to 3 west (orange),
+lanes 4 to 7 east (blue), input unit, search controller and packer in the
+middle column, the count tables at its foot with the count store around
+them (grey), the register file in the west row end (magenta) and the eight
+banks upright along the south edge with the coefficient store in their
+channels (red). Spare clusters are green.
 
 **Status: routed with violations, not signed off.** The second pass (R2)
 went from a new floorplan through routing, GDS and the whole `signoff run`
@@ -66,7 +66,7 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload, dense at 8.0 bpp) | bench |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 59,227 cells at synthesis | R1 |
+| planned size | 62,000 cells (locked) | 56,686 cells at synthesis, seven lanes (59,227 at eight) | synthesis (R1) |
 | utilization | 53% of core less macros | 62.3% after the clock tree on the R1 outline; outline now frozen for 53% | R1 |
 | outline | rectangle 1.3 to 1, long edge north | frozen: die 2,232.48 x 1,727.46 um | freeze |
 | region densities | within 10 points of 53% | 59.7 to 62.0% at placement on the R1 outline | R1 |
@@ -173,18 +173,24 @@ when the content of its inputs is unchanged.
   because the 73 x 96 um grid that every 100 um square needs is fixed by
   the square rule, not by the area.
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000; synthesis gives 59,227 at eight lanes. LANES stays at the planned
-  eight, since six lanes would not come near 31,000 and would add a fourth
-  search pass.
+  is 62,000. LANES is seven, the fewest that keep three search passes, and
+  synthesis gives 56,686 cells (59,227 at eight lanes in R1); the
+  specification's Sizing section gives the breakdown by unit. Every layout
+  run so far (R1, R2 and the third-pass trials) and the frozen outline are
+  from eight lanes.
 - Conformance of the codestream to JPEG XS is not claimed: the subpacket
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
-- Mutant survivors of the current draw change no port behaviour: lane 0's
-  result valid equals the other lanes', a pass-3 base two settings lower
-  tests settings already known not to fit, a packer request field is read
-  only when valid, and the packer's clock enable held on, like the input
-  unit's enable term for its done event (which other terms of the same
-  enable always cover), changes only power.
+- Mutant survivors of the current draw at seven lanes change no port
+  behaviour in any bench run and are taken as equivalent: lane 0's result
+  valid held high (the search reads it only together with the other lanes',
+  which rise in the same cycle), a packer request field forced on where it is
+  read only when valid, and three that keep a gated clock running while its
+  unit is idle, which changes only power (the input unit's busy held high,
+  the packer's busy held after its last word, and lane 0's gate test enable
+  held high). The sign-off's proof did not settle any of them in its time
+  limit. Since the testbench sees only the ports, it cannot check a clock
+  gate's enable against its unit's state.
 - Yosys's reading of one register assigned as a whole word in one branch and
   by an indexed part in another gave other values than the simulator; that
   register (the count word of the input unit) is now written slot by slot.
