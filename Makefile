@@ -22,7 +22,7 @@ COMMON := flow/common.tcl flow/config.mk flow/layout.mk
 SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(SDC_FILE)
 FLOORPLAN_INPUTS := $(NETLIST) flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PIN_ORDER_FILE)
 PDN_INPUTS := $(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON)
-PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl $(COMMON) $(SDC_FILE)
+PLACE_INPUTS := $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl flow/signal_trees.tcl $(COMMON) $(SDC_FILE)
 
 # run a stage unless the content of its inputs matches the stamp of its last good run
 # $(1) stage, $(2) inputs, $(3) output, $(4) command
@@ -268,3 +268,42 @@ b0-function: b0-rtl
 # every B0 check must fail on a copy with one fault
 b0-fails: b0-rtl
 	eco/b0_fails.sh $(B0_BUILD)
+
+# B0 metal-only ECO: the patched RTL synthesized with A0's settings, its changed and new registers mapped onto
+# spares of A0's final database, the touched nets routed again, extraction and GDS in B0_BUILD
+B0_START ?= $(BUILD)/final.odb
+B0_SYNTH = $(abspath $(B0_BUILD))/synth
+B0_NETLIST = $(B0_SYNTH)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+B0_RESULTS = $(abspath $(B0_BUILD))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+B0_OBJECTS = $(abspath $(B0_BUILD))/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+B0_ROUTE_ITERATIONS ?= 64
+B0_ENV = WORK_HOME=$(abspath $(B0_BUILD)) REPORTS=$(abspath $(B0_BUILD))/reports LOGS=$(abspath $(B0_BUILD))/logs \
+         B0_BUILD=$(abspath $(B0_BUILD)) B0_START=$(abspath $(B0_START)) B0_RESULTS=$(B0_RESULTS) \
+         B0_FLAT=$(abspath $(B0_BUILD))/b0_flat.v B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS)
+
+.PHONY: b0-synth b0_eco b0-xor b0-xor-fails
+
+b0-synth: b0-rtl
+	$(MAKE) --no-print-directory synth WORK_HOME=$(B0_SYNTH) RTL_DIR=$(abspath $(B0_BUILD))/rtl
+
+b0_eco: b0-synth
+	@mkdir -p $(B0_BUILD)/logs $(B0_OBJECTS)
+	B0_NETLIST=$(B0_NETLIST) $(B0_ENV) $(OPENROAD) eco/b0_netlist.tcl > $(B0_BUILD)/logs/b0_netlist.log
+	set -o pipefail; $(B0_ENV) $(OPENROAD) flow/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/logs/b0_eco.log
+	$(B0_ENV) $(OPENROAD) flow/extract.tcl > $(B0_BUILD)/logs/b0_extract.log
+	cp $(TECH_LEF) $(B0_OBJECTS)/klayout_tech.lef
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(B0_BUILD)) NUM_CORES=$(THREADS) do-klayout do-gds-merged
+	cp $(B0_RESULTS)/6_1_merged.gds $(B0_BUILD)/final.gds
+
+# base layers of A0 and B0 must be identical
+B0_XOR_A0 ?= $(BUILD)/final.gds
+b0-xor:
+	$(PYTHON_EXE) scripts/base_xor.py $(B0_XOR_A0) $(B0_BUILD)/final.gds
+
+# the XOR must fail on a copy of A0's GDS with one standard cell moved by four sites
+b0-xor-fails:
+	@mkdir -p $(B0_BUILD)/logs
+	! $(PYTHON_EXE) scripts/base_xor.py --move-one-cell 4 $(B0_XOR_A0) $(B0_XOR_A0) > $(B0_BUILD)/logs/xor_moved.log 2>&1
+	grep -q "^FAIL base layers" $(B0_BUILD)/logs/xor_moved.log
+	@echo "base_xor fails on the moved cell, as it must"

@@ -64,7 +64,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # clk and pclk crossings
 # the configuration and status handshakes hold their data from request to acknowledge, so each crossing needs a
 # bound under one core period and no hold check
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# the bounds start at the launching registers, so that an input timed against one clock is not taken for a
+# crossing into the other
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]

@@ -42,6 +42,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cs_data* cs_last cs_valid}]
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 10.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 -add_delay [get_ports scan_en]
+# the tester holds scan_en against each clock at that clock's registers, so its arrival against the other clock,
+# whose tree is up to 1.5 ns earlier or later, has no hold check
+set_false_path -hold -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[7]}]
@@ -61,7 +65,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # no chain crosses clocks, and the function crossings keep the same bound as in function mode
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# the bounds start at the launching registers, because scan_en has a delay against both clocks and a bound from
+# pclk would take its pclk arrival at every clk register for a crossing
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]

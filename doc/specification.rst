@@ -543,33 +543,49 @@ combines the four channels, and the read-port output registers belong to
 the packer, which reads them. The cells wired to a bank pin are set on
 free sites in front of their pins after a first global placement and held
 through the second, since every place along a channel costs the same wire
-length and the placer would otherwise spread them along it. The west row end holds the register file. The row end
-and the channels are as wide as their cells and the tie cells of the bank
-pins need at 45%, below the 53% target because all the wiring of the banks
-runs north through the channels, and the east row end takes the rest. On
-the frozen outline this gives channels of 104.82 to 105.78 um and a west
-row end of 147.36 um.
+length and the placer would otherwise spread them along it.
 
-The north band holds the logic. Lanes 0 to 3 fill its west side and lanes
-4 to 6 its east side. The two count tables (784.48 x 118.78 um, unrotated)
-sit at the foot of the middle column with their pin edges facing a shared
-horizontal channel, and above them the middle column takes the input unit
-under the coefficient pins, the search controller between, and the packer
-under the codestream pins. Each of these unit groups gets a placement
-region, and each region's density is reported and kept within 10 points of
-53%. The count store and the configuration synchronizer around the count
-tables have no region. The global placer counts macros inside a region's box
-as free area, so it stacked their cells on the tables, where the legalizer
-could not place them, and they keep their places from a first global
-placement without regions. The count tables cover the mouths of bank
-channels 1 and 2, whose wires pass under them through a corridor of 30 um
-between the bank row's halo and the tables' halo.
+Each channel sends two read ports of 64 bits north from the heights of
+their bank pins and takes the write data and the addresses of two banks,
+and no vertical track crosses a bank. The bank row therefore holds only the
+banks and the channels, which share the width that the banks leave: no
+channel is narrower than its cells need at 45%, and what is left is shared
+equally. On the frozen outline this gives channels of 140.82 to 141.78 um,
+against 104.82 to 105.78 um with the register file at the row's west end
+(fourth-pass trial T4 against T2).
 
-The outline is fixed at RTL freeze from the standard-cell area of the first
-full pass (run R1), 1,259,896 um2 after the clock tree, at 53% of the core
-less the macros: core 2,212.32 x 1,704.78 um, die 2,232.48 x 1,727.46 um.
-Before the clock tree the placed design is held to 53% over the 9% that the
-tree and its repairs added in that run.
+The north band holds the logic. The register file stands in a strip along
+the west edge, beside the APB pins, filled to 45% because the west pins'
+port buffers and the pclk spare clusters join it. Lanes 0 to 3 fill the
+west side of the band and lanes 4 to 6 its east side, so the east side,
+next to the packer, is the narrower. The two count tables (784.48 x 118.78
+um, unrotated) stand centred at the head of the middle column, under the
+north edge, with their pin edges facing a shared horizontal channel, and
+below them the middle column takes the input unit under the coefficient
+pins, the search controller between, and the packer under the codestream
+pins, down to the bank row, so that every bank channel opens into a region
+of the logic that reads it. With the tables at the foot, as before, they
+stood on the mouths of channels 1 and 2 and took 31,000 more overflow at
+global route (trials T2 and T3). The count store and the configuration
+synchronizer around the tables have no region. The global placer counts
+macros inside a region's box as free area, so it would stack their cells
+on the tables; they keep their places from a first global placement
+without regions, and those of their cells that it left inside a middle
+region join that region.
+
+Each of these unit groups gets a placement region. The channels' density
+has only an upper bound (the target plus 10 points), since their width
+follows the bank row. The logic regions carry what the channels leave free:
+each is kept within 10 points of their mean, and the mean within 10 points
+of the 53% target.
+
+The outline is fixed at the second RTL freeze, at seven lanes, from the
+standard-cell area of fourth-pass trial T4 after the clock tree, 1,201,819
+um2, at 53% of the core less the macros (``scripts/freeze_outline.tcl``):
+core 2,180.16 x 1,678.32 um (3,659,006 um2), die 2,200.32 x 1,701.00 um
+(3,742,744 um2, 1.294 to 1). The first freeze, at eight lanes, had a core
+of 2,212.32 x 1,704.78 um. Before the clock tree the placed design reads
+about 49%, below the 53% that the tree and its repairs bring it to.
 
 Pins
    The coefficient input and the codestream output are on the north edge

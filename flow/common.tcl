@@ -189,7 +189,8 @@ proc time_scan_paths {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -max 3.3 [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
-  # the pclk registers take scan_en against pclk in shift mode
+  # the pclk registers take scan_en against pclk in shift mode, and the crossing bounds start at registers, so
+  # its clk arrival there would be timed across clocks without a common period
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 

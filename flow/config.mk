@@ -41,19 +41,20 @@ export UTILIZATION_TARGET = 53
 export UTILIZATION_TOLERANCE = 3
 export REGION_TOLERANCE = 10
 export ASPECT_RATIO = 1.3
-# outline fixed at RTL freeze: the routed cell area of the first full pass at 53% of the core less the macros
-export CORE_WIDTH = 2212.32
-export CORE_HEIGHT = 1704.78
+# outline fixed at the second RTL freeze (seven lanes): the cell area of trial T4 after the clock tree at 53% of
+# the core less the macros, with scripts/freeze_outline.tcl
+export CORE_WIDTH = 2180.16
+export CORE_HEIGHT = 1678.32
 # cell area that the clock tree and its repairs add after placement, measured in the first full pass
 export LATER_GROWTH = 1.09
 export CHANNEL_MIN = 60
 # the bank channels carry all the banks' wiring north, so the bank row is filled below the target
 export BANK_ROW_UTILIZATION = 45
 export MACRO_HALO = 10
-# height kept clear of macros between the bank row's halo and the count tables' halo, for the wires of the
-# channels under the tables (run R2 had 13 um there, and overflow at the channel mouths); the third pass's
-# trials took 30 um, which costs the middle regions no height, over 60 and 100 um, which raised their density
-export TABLE_CORRIDOR = 30
+# the count tables' stack stands at the head of the middle column or at its foot, TABLE_CORRIDOR clear of the
+# middle regions (head) or of the bank row's halo (foot)
+export TABLE_STACK ?= head
+export TABLE_CORRIDOR ?= 30
 export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

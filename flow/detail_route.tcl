@@ -9,7 +9,7 @@ global_connect
 check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -droute_end_iter $::env(DROUTE_END_ITER) -save_guide_updates -verbose 1
+  -save_guide_updates -verbose 1
 write_db $build/route.odb
 
 check_antennas -report_file $reports/antenna.txt

@@ -71,7 +71,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   puts "eco: [expr {[dict size [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/eco_maze.log \
-    -droute_end_iter $::env(DROUTE_END_ITER) -save_guide_updates -verbose 1
+    -save_guide_updates -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
   }
   set name [plain_name $inst]
   if {[regexp {^g_lane\[(\d+)\]\.} $name -> index]} {
-    lappend members([expr {$index < $lanes / 2 ? "west" : "east"}]) $inst
+    lappend members([expr {$index < ($lanes + 1) / 2 ? "west" : "east"}]) $inst
   } elseif {[string match u_regs/* $name]} {
     lappend members(regs) $inst
   } elseif {[string match u_input* $name]} {
@@ -222,8 +222,13 @@ set stack_height [expr {2 * $table_height + $channel + 2 * $halo}]
 set free_area [expr {$core_width * $band_height - 2 * $stack_width * ($table_height + 2 * $halo)}]
 set middle_need [expr {$need(input) + $need(search) + $need(packer)}]
 
-set density [expr {($need(west) + $need(east) + $middle_need + $need(tables)) / $free_area}]
-set west_width [expr {$need(west) / $density / $band_height}]
+# the register file stands in a strip along the west edge, beside the APB pins, so that the bank row holds only
+# banks and channels (in the third pass's trials its wires crossed bank 0, and the channels were 105 um)
+set density [expr {($need(west) + $need(east) + $middle_need + $need(tables) + $need(regs)) / $free_area}]
+# the strip also takes the west pins' port buffers and the pclk spare clusters, so it is filled to the bank row's
+# utilization only
+set regs_width [expr {ceil($need(regs) / ($::env(BANK_ROW_UTILIZATION) / 100.0) / $band_height / $site_width) * $site_width}]
+set west_width [expr {$regs_width + $need(west) / $density / $band_height}]
 set east_width [expr {$need(east) / $density / $band_height}]
 set middle_width [expr {$core_width - $west_width - $east_width}]
 if {$middle_width < $stack_width} {
@@ -234,15 +239,27 @@ if {$middle_width < $stack_width} {
 set middle_x0 [snap_x [expr {$core_x0 + $west_width}]]
 set middle_x1 [snap_x [expr {$core_x1 - $east_width}]]
 set middle_width [expr {$middle_x1 - $middle_x0}]
-set middle_y0 [snap_y [expr {$core_y1 - $middle_need / ($density * $middle_width)}]]
-# the wires of channels 1 and 2 run west and east under the count tables to pass them, so the stack stands
-# TABLE_CORRIDOR above the bank row's halo; the middle regions give up height for it if they must
+# the count tables stand at the head of the middle column (TABLE_STACK head), so that the bank channels open
+# straight into the middle regions, or at its foot (foot), as in the third-pass trials, where they stood on the
+# mouths of channels 1 and 2 and the channels' wiring crossed them where no track is free
 set corridor $::env(TABLE_CORRIDOR)
-if {$middle_y0 - $band_y0 < $corridor + $stack_height} {
-  set middle_y0 [snap_y [expr {$band_y0 + $corridor + $stack_height}]]
+set middle_height [expr {$middle_need / ($density * $middle_width)}]
+if {$::env(TABLE_STACK) eq "head"} {
+  set middle_y0 $band_y0
+  set middle_y1 [snap_y [expr {$band_y0 + $middle_height}]]
+  # two rows allow for the stack's snapping to rows
+  if {$core_y1 - $middle_y1 < $corridor + $stack_height + 2 * $row_height} {
+    set middle_y1 [snap_y [expr {$core_y1 - $corridor - $stack_height - 3 * $row_height}]]
+  }
+} else {
+  set middle_y1 $core_y1
+  set middle_y0 [snap_y [expr {$core_y1 - $middle_height}]]
+  if {$middle_y0 - $band_y0 < $corridor + $stack_height} {
+    set middle_y0 [snap_y [expr {$band_y0 + $corridor + $stack_height}]]
+  }
 }
-if {$middle_y0 > $core_y1 - 100} {
-  fail "the count tables and their corridor leave the middle regions [format %.1f [expr {$core_y1 - $middle_y0}]] um"
+if {$middle_y1 - $middle_y0 < 100} {
+  fail "the count tables leave the middle regions [format %.1f [expr {$middle_y1 - $middle_y0}]] um"
 }
 
 # input under the coefficient pins, the search controller between, the packer under the codestream pins
@@ -254,11 +271,10 @@ foreach group {input search packer} {
 }
 
 
-# the west row end and the bank channels hold their cells at the bank row's utilization, below the target since
-# all the wiring of the banks runs north through the channels, or all at one higher density if the core is too
-# narrow for that; the east row end takes what is left
-set free_width [expr {$core_width - 8 * ($bank_width + $site_width) - 9 * $halo}]
-set row_need $need(regs)
+# the bank channels share the width of the row that the banks leave, since all the wiring of the banks runs
+# north through them; a channel is never narrower than its cells need at the bank row's utilization
+set free_width [expr {$core_width - 8 * ($bank_width + $site_width) - 8 * $halo}]
+set row_need 0
 # placement gives each tied bank pin a tie cell of its own in the channel
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set tie_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
@@ -280,9 +296,13 @@ foreach c {0 1 2 3} {
   set row_need [expr {$row_need + $need(channel$c)}]
 }
 set row_density [expr {max($::env(BANK_ROW_UTILIZATION) / 100.0, $row_need / ($free_width * ($bank_height + $halo)))}]
-set strip_width [expr {ceil($need(regs) / ($row_density * ($bank_height + $halo)) / $site_width) * $site_width}]
+set spare_width $free_width
 foreach c {0 1 2 3} {
   set width($c) [expr {ceil($need(channel$c) / ($row_density * ($bank_height + $halo)) / $site_width) * $site_width + 2 * $halo}]
+  set spare_width [expr {$spare_width - $width($c)}]
+}
+foreach c {0 1 2 3} {
+  set width($c) [expr {$width($c) + floor($spare_width / 4 / $site_width) * $site_width}]
   if {$width($c) < $channel} {
     fail [format "channel %d would be %.2f um, below %s um" $c $width($c) $channel]
   }
@@ -293,7 +313,7 @@ foreach c {0 1 2 3} {
 # groups of every beat read through different channels; MXR90 is R90 mirrored, so that the pins of a bit stand
 # at the same height on both sides of the channel (in run R2, R270 put them at mirrored heights and the capture
 # wires of every bit ran along the channel)
-set x [snap_x [expr {$core_x0 + $strip_width + $halo}]]
+set x $core_x0
 set row_x0 $x
 for {set c 0} {$c < 4} {incr c} {
   place_at [lindex $banks $c] $x $core_y0 R90
@@ -308,13 +328,20 @@ if {$row_x1 > $core_x1 + $halo} {
 }
 
 # count tables
-# the stack stands at the foot of the middle column, above the corridor, centred in what is left of the band;
-# table A is mirrored so that both pin edges face the shared channel between them
+# the stack stands centred, TABLE_CORRIDOR from the middle regions at the head or from the bank row's halo at the
+# foot; table A is mirrored so that both pin edges face the shared channel between them
 set stack_x [snap_x [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
-set stack_y [snap_y [expr {$band_y0 + $corridor + ($middle_y0 - $band_y0 - $corridor - $stack_height) / 2 + $halo}]]
+if {$::env(TABLE_STACK) eq "head"} {
+  set stack_y [snap_y [expr {$middle_y1 + $corridor + $halo}]]
+} else {
+  set stack_y [snap_y [expr {$band_y0 + $corridor + ($middle_y0 - $band_y0 - $corridor - $stack_height) / 2 + $halo}]]
+}
 place_at [lindex $tables 0] $stack_x $stack_y MX
 set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
 place_at [lindex $tables 1] $stack_x $upper_y R0
+if {$upper_y + $table_height + $halo > $core_y1} {
+  fail "the count tables end [format %.2f [expr {$upper_y + $table_height + $halo - $core_y1}]] um above the core"
+}
 
 # halos and rows
 foreach inst [concat $banks $tables] {
@@ -342,15 +369,15 @@ proc add_region {name boxes insts} {
 
 # the row ends stay outside the regions, because global placement fences a region by its bounding box,
 # which would then take in the bank channels
-set west_boxes [list [list $core_x0 $band_y0 $middle_x0 $core_y1]]
+set west_boxes [list [list [expr {$core_x0 + $regs_width}] $band_y0 $middle_x0 $core_y1]]
 set east_boxes [list [list $middle_x1 $band_y0 $core_x1 $core_y1]]
 add_region west $west_boxes $members(west)
 add_region east $east_boxes $members(east)
-set regs_y0 $core_y0
-add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + $strip_width}] $band_y0]] $members(regs)
+set regs_y0 $band_y0
+add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + $regs_width}] $core_y1]] $members(regs)
 foreach group {input search packer} {
   lassign $span($group) x0 x1
-  add_region $group [list [list $x0 $middle_y0 $x1 $core_y1]] $members($group)
+  add_region $group [list [list $x0 $middle_y0 $x1 $middle_y1]] $members($group)
 }
 
 # count store and configuration sync around the count tables, without a region
@@ -376,8 +403,18 @@ if {[llength $order] != [llength $coef_pins] + [llength $stream_pins]
   fail "$::env(PIN_ORDER_FILE) must list the coef_ pins, then the cs_ pins"
 }
 set north_pins {}
+# a pin above the count tables would have to run around them, so each span gives up the part over the stack
+set stack_x0 [expr {$stack_x - $halo}]
+set stack_x1 [expr {$stack_x + $table_width + $halo}]
 foreach {pins group} [list $coef_pins input $stream_pins packer] {
   lassign $span($group) x0 x1
+  if {$x0 < $stack_x1 && $x1 > $stack_x0} {
+    if {$stack_x0 - $x0 >= $x1 - $stack_x1} {
+      set x1 $stack_x0
+    } else {
+      set x0 $stack_x1
+    }
+  }
   set pitch [expr {max(1.44, ($x1 - $x0) / [llength $pins])}]
   set x [expr {($x0 + $x1 - $pitch * ([llength $pins] - 1)) / 2}]
   foreach pin $pins {
@@ -438,9 +475,9 @@ set cells [llength [lsearch -all -inline -not [lmap inst [$block getInsts] {[[$i
 puts $report [format "cells %d, cell area %.0f um2, placed-area estimate %.0f um2" $cells $cell_area $placed_area]
 puts $report [format "bank row %.2f um, width at %.0f%% and %.2f:1 %.2f um" $row_width [expr {$target * 100}] $aspect $area_width]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um, corridor under the tables [format %.2f [expr {$stack_y - $halo - $band_y0}]] um"
-puts $report [format "middle regions from %.2f um, density %.1f%%" $middle_y0 [expr {100 * $middle_need / ($middle_width * ($core_y1 - $middle_y0))}]]
-puts $report [format "row ends %.2f um, north band %.2f um high, band density %.1f%%" $strip_width $band_height [expr {$density * 100}]]
+puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um, corridor [format %.2f $corridor] um, stack at the $::env(TABLE_STACK)"
+puts $report [format "middle regions %.2f to %.2f um, density %.1f%%" $middle_y0 $middle_y1 [expr {100 * $middle_need / ($middle_width * ($middle_y1 - $middle_y0))}]]
+puts $report [format "register strip %.2f um, north band %.2f um high, band density %.1f%%" $regs_width $band_height [expr {$density * 100}]]
 foreach group [concat [lsearch -all -inline -not $groups coef] channel0 channel1 channel2 channel3] {
   puts $report [format "group %-7s %6d cells %9.0f um2" $group [llength $members($group)] $need($group)]
 }

@@ -24,6 +24,14 @@ report_worst_slack -min -digits 3
 set text [sta::redirect_string_end]
 puts "before repair\n$text"
 
+# the test and reset trees were kept from electrical repair until routing; repair and antenna diodes may touch
+# them from here on
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # repair with global-route parasitics; the legalizer's moves are routed again incrementally
 # with overflow left, detoured wires make the global-route timing meaningless, so repair can be switched off
 if {$::env(GLOBAL_ROUTE_REPAIR)} {

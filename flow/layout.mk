@@ -6,6 +6,9 @@ export GPL_TIMING_DRIVEN = 0
 # the channel cells wired to a bank pin are held in front of it through the second global placement
 # (0: they are only seeded there, and the second pass moves them)
 export SEED_CHANNELS_FIRM ?= 1
+# count-store cells that global placement leaves in a middle region are set down beside it (1) or join it (0);
+# set down, they were legalized up to 1.2 mm away and piled up beside the count tables (fourth-pass trial T1)
+export COUNT_STORE_OUT ?= 0
 export SPARE_PITCH_X = 73
 export SPARE_PITCH_Y = 96
 export THREADS ?= 4

@@ -302,35 +302,38 @@ foreach entry $held {
 }
 
 # the count store and the configuration synchronizer have no region; the cells of theirs that the first pass
-# left inside the middle regions are set down at the foot of those regions, in the band around the count tables,
-# and those left on the count tables join no region, so that the legalizer spreads them all in the band (in the
+# left inside the middle regions are set down at the head of those regions, around the count tables, and those
+# left on the count tables join no region, so that the legalizer spreads them all around the tables (in the
 # third pass's floorplan, 45,000 um2 of them joined the packer's region, which read 63.6% against 53 +- 10)
+# (COUNT_STORE_OUT 1); with 0 they join the region they lie in, as in the third pass's trial K
 set band_cells {}
-set middle_boxes {}
-foreach region [$block getRegions] {
-  if {[$region getName] in {input search packer}} {
-    foreach box [$region getBoundaries] {
-      lappend middle_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+if {$::env(COUNT_STORE_OUT)} {
+  set middle_boxes {}
+  foreach region [$block getRegions] {
+    if {[$region getName] in {input search packer}} {
+      foreach box [$region getBoundaries] {
+        lappend middle_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
-}
-set moved 0
-foreach inst $loose {
-  if {![regexp {^u_(count_store|config_sync|core_reset|apb_reset)/} [plain_name $inst]]} {
-    continue
-  }
-  dict set band_cells [$inst getName] 1
-  lassign [$inst getLocation] x y
-  foreach box $middle_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $inst setLocation $x [expr {$y0 - [[$inst getMaster] getHeight]}]
-      incr moved
-      break
+  set moved 0
+  foreach inst $loose {
+    if {![regexp {^u_(count_store|config_sync|core_reset|apb_reset)/} [plain_name $inst]]} {
+      continue
+    }
+    dict set band_cells [$inst getName] 1
+    lassign [$inst getLocation] x y
+    foreach box $middle_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $inst setLocation $x $y1
+        incr moved
+        break
+      }
     }
   }
+  puts "moved $moved count-store cells out of the middle regions"
 }
-puts "moved $moved count-store cells out of the middle regions"
 
 # the legalizer keeps cells without a group out of every region, so the loose cells that the first pass left
 # inside one, such as the tie cells at the bank pins, join its group
@@ -368,6 +371,13 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [get_nets [list [$net getName]]] -buffer_cell $::env(PORT_BUFFER) \
     -buffer_name ${name}_buffer -net_name ${name}_buffered -location [list $x $y]
 }
+
+# buffer trees of the scan enable, test mode and resets
+source [file join [file dirname [info script]] signal_trees.tcl]
+build_signal_tree [port_tree_net scan_en] scan_en
+build_signal_tree [port_tree_net test_mode] test_mode
+build_signal_tree [leaving_tree_net u_core_reset] core_reset
+build_signal_tree [leaving_tree_net u_apb_reset] apb_reset
 
 # electrical repair
 repair_design

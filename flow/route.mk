@@ -1,12 +1,15 @@
 # routing
-export ADJUST_METAL2 = 0.1
-export ADJUST_METAL3 = 0.1
-export ADJUST_UPPER = 0.05
-export CONGESTION_ITERATIONS = 5
-export DROUTE_END_ITER = 1
-export GLOBAL_ROUTE_REPAIR = 0
-export ANTENNA_REPAIR = 0
-export ECO_REPAIR = 0
+# global-route capacity held back per layer for what the router's model leaves out: Metal2 gives most of its
+# tracks to the cells' pin access and the rails' vias, Metal3 to the pins' landing and the via stacks of the
+# Metal5 straps, Metal4 and Metal5 only to the strap vias (trial K read 3,668 overflow at 0.1, 0.1 and 0.05,
+# and the detailed router of run R2 then met 275,326 violations; at these values K reads 37,887)
+export ADJUST_METAL2 = 0.65
+export ADJUST_METAL3 = 0.5
+export ADJUST_UPPER = 0.15
+export CONGESTION_ITERATIONS = 10
+export GLOBAL_ROUTE_REPAIR = 1
+export ANTENNA_REPAIR = 1
+export ECO_REPAIR = 1
 # decap cells break the kit's rule M1.b, so the fill is plain
 export override FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

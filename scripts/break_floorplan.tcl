@@ -84,6 +84,12 @@ switch $::env(BREAK) {
       puts "ERROR: no sg13g2_sdfrbpq_1 to replace"
       exit 1
     }
+    # the scan-enable tree keeps its nets from repair; the copy takes that off to rebuild the flop
+    foreach iterm [$flop getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     set name [$flop getName]
     set module [$flop getModule]
     set group [$flop getGroup]

@@ -62,10 +62,15 @@ if {abs($utilization - $target) > $setting(UTILIZATION_TOLERANCE)} {
 }
 
 # region densities
+# the bank channels are as wide as the bank row leaves them, for the vertical tracks of the bank wiring, so they
+# have only an upper bound, and the logic regions of the north band carry what the channels leave free: each is
+# held within REGION_TOLERANCE of their mean, and the mean within REGION_TOLERANCE of the target
 if {[llength [$block getRegions]] == 0} {
   failed "no placement regions"
 }
 set halo [expr {round($setting(MACRO_HALO) * $dbu)}]
+set logic_cells 0.0
+set logic_area 0.0
 foreach region [$block getRegions] {
   set region_area 0.0
   foreach box [$region getBoundaries] {
@@ -85,11 +90,28 @@ foreach region [$block getRegions] {
       set inside [expr {$inside + [area [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]}]
     }
   }
-  set density [expr {100 * $inside / $region_area}]
-  puts [format "region %-7s %.1f%%" [$region getName] $density]
-  if {abs($density - $setting(UTILIZATION_TARGET)) > $setting(REGION_TOLERANCE)} {
-    failed [format "region %s density %.1f%% is more than %s points from %s%%" [$region getName] $density \
-      $setting(REGION_TOLERANCE) $setting(UTILIZATION_TARGET)]
+  set density([$region getName]) [expr {100 * $inside / $region_area}]
+  if {![string match channel* [$region getName]]} {
+    set logic_cells [expr {$logic_cells + $inside}]
+    set logic_area [expr {$logic_area + $region_area}]
+  }
+}
+set logic_mean [expr {100 * $logic_cells / $logic_area}]
+puts [format "logic regions %.1f%% on average" $logic_mean]
+if {abs($logic_mean - $setting(UTILIZATION_TARGET)) > $setting(REGION_TOLERANCE)} {
+  failed [format "logic regions average %.1f%%, more than %s points from %s%%" $logic_mean \
+    $setting(REGION_TOLERANCE) $setting(UTILIZATION_TARGET)]
+}
+foreach name [array names density] {
+  puts [format "region %-7s %.1f%%" $name $density($name)]
+  if {[string match channel* $name]} {
+    if {$density($name) > $setting(UTILIZATION_TARGET) + $setting(REGION_TOLERANCE)} {
+      failed [format "region %s density %.1f%% is more than %s points above %s%%" $name $density($name) \
+        $setting(REGION_TOLERANCE) $setting(UTILIZATION_TARGET)]
+    }
+  } elseif {abs($density($name) - $logic_mean) > $setting(REGION_TOLERANCE)} {
+    failed [format "region %s density %.1f%% is more than %s points from %.1f%%" $name $density($name) \
+      $setting(REGION_TOLERANCE) $logic_mean]
   }
 }
 

@@ -1,0 +1,541 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set out $::env(B0_BUILD)
+file mkdir $out $out/reports
+read_db $::env(B0_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc places {} {
+  set result {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $result
+}
+set before [places]
+
+# patch from the two netlists
+write_verilog -remove_cells $::env(FILL_CELLS) $out/a0.v
+if {[catch {exec python3 $root/eco/b0_patch.py --a0 $out/a0.v --b0 $::env(B0_FLAT) \
+      --liberty {*}$::env(SLOW_LIB_FILES) --work $out/patch --patch $out/patch.txt >@ stdout 2>@ stderr}]} {
+  fail "no patch"
+}
+
+foreach net [$block getNets] {
+  set net_by_name([string map {\\ ""} [$net getName]]) $net
+}
+foreach inst [$block getInsts] {
+  set inst_by_name([plain_name $inst]) $inst
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    return [center [$driver getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      return [list [$box xMin] [$box yMin]]
+    }
+  }
+  return {}
+}
+
+proc loads {net} {
+  return [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+}
+
+# the nets of a buffer tree, its root first
+proc tree {net} {
+  set result [list $net]
+  for {set index 0} {$index < [llength $result]} {incr index} {
+    foreach iterm [[lindex $result $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend result [$output getNet]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# the member of a tree nearest to a point with room for one more load; with none, the nearest, and the net is
+# listed in the report as over the fanout limit, because no buffer can be added
+set over_fanout {}
+proc nearest_member {root point} {
+  set best NULL
+  set best_distance 1e18
+  set members [tree $root]
+  set roomy [lmap net $members {expr {[loads $net] < 8 ? $net : [continue]}}]
+  if {$roomy eq {}} {
+    set roomy $members
+    dict set ::over_fanout [$root getName] 1
+  }
+  foreach net $roomy {
+    set place [net_place $net]
+    if {$place eq {}} {
+      continue
+    }
+    set gap [distance $place $point]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no net of the tree of [$root getName] has room for another load"
+  }
+  return $best
+}
+
+# clock port behind a net through buffers and inverters; empty behind a clock gate
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# patch file
+set cuts {}
+set flop_outputs {}
+set new_flops {}
+set sinks {}
+set gates {}
+set file [open $out/patch.txt]
+foreach line [split [read $file] "\n"] {
+  switch -- [lindex $line 0] {
+    cut { dict set cuts [lindex $line 1] [lindex $line 2] }
+    flop_output { dict set flop_outputs [lindex $line 1] [lindex $line 2] }
+    flop { dict set new_flops [lindex $line 1] [lindex $line 2] }
+    sink { lappend sinks [lrange $line 1 end] }
+    gate { lappend gates [lrange $line 1 end] }
+    "" {}
+    default { fail "patch line not understood: $line" }
+  }
+}
+close $file
+foreach {key name} $cuts {
+  if {![info exists net_by_name($name)]} {
+    fail "A0 net $name of the patch is not in the database"
+  }
+}
+
+# free spares by kind, untouched since placement
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(clk|pclk)_(\d+)_(flop|nand|nor|inv|mux)$} [$inst getName] -> domain index role]} {
+    continue
+  }
+  set tied 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
+      set tied 0
+    }
+  }
+  if {$tied} {
+    dict lappend free [expr {$role eq "flop" ? "flop_$domain" : $role}] $inst
+  }
+}
+proc take_spare {kind point} {
+  set best NULL
+  set best_distance 1e18
+  foreach inst [dict get $::free $kind] {
+    set gap [distance [center $inst] $point]
+    if {$gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no free spare of kind $kind"
+  }
+  dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+  return $best
+}
+
+proc centroid {points} {
+  if {$points eq {}} {
+    return {}
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# new flops beside the registers of their own module
+set used {}
+set flop_inst {}
+foreach {name clock} $new_flops {
+  set module [lindex [split $name /] 0]
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[string match "$module/*" [plain_name $inst]] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend points [center $inst]
+    }
+  }
+  set spare [take_spare flop_$clock [centroid $points]]
+  dict set flop_inst $name $spare
+  lappend used [list [$spare getName] $name]
+}
+
+# points that each patch net touches in the layout
+proc known_point {key} {
+  if {[dict exists $::cuts $key]} {
+    return [net_place $::net_by_name([dict get $::cuts $key])]
+  }
+  if {[dict exists $::flop_outputs $key]} {
+    return [center [dict get $::flop_inst [dict get $::flop_outputs $key]]]
+  }
+  if {[dict exists $::placed_net $key]} {
+    return [dict get $::placed_net $key]
+  }
+  return {}
+}
+set placed_net {}
+foreach sink $sinks {
+  lassign $sink name pin key
+  set inst [expr {[dict exists $flop_inst $name] ? [dict get $flop_inst $name] : $inst_by_name($name)}]
+  dict lappend sink_points $key [center $inst]
+}
+
+# gates onto spares: those nearest the layout first, each at the middle of what it touches
+set gate_inst {}
+set pending $gates
+while {$pending ne {}} {
+  set best {}
+  set best_points -1
+  foreach gate $pending {
+    lassign $gate id master
+    set points {}
+    foreach pair [lrange $gate 2 end] {
+      lassign [split $pair =] pin key
+      set point [known_point $key]
+      if {$point ne {}} {
+        lappend points $point
+      }
+      if {[dict exists $sink_points $key]} {
+        lappend points {*}[dict get $sink_points $key]
+      }
+    }
+    if {[llength $points] > $best_points} {
+      set best $gate
+      set best_points [llength $points]
+      set best_place [centroid $points]
+    }
+  }
+  if {$best_place eq {}} {
+    set best_place [centroid [lmap item [dict values $gate_inst] {center $item}]]
+  }
+  lassign $best id master
+  set kind [dict get {sg13g2_inv_1 inv sg13g2_nand2_1 nand sg13g2_nor2_1 nor sg13g2_mux2_1 mux} $master]
+  set spare [take_spare $kind $best_place]
+  dict set gate_inst $id $spare
+  lappend used [list [$spare getName] $id]
+  foreach pair [lrange $best 2 end] {
+    lassign [split $pair =] pin key
+    if {[[[$spare getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set placed_net $key [center $spare]
+    }
+  }
+  set pending [lsearch -all -inline -not -exact $pending $best]
+}
+
+# global routing of what stays, before any net changes
+global_route -start_incremental
+
+# wiring
+set touched {}
+set untouched {}
+set patch_net {}
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+# a spare and its tie net are dont_touch until used; the tie nets get it back once the patch is wired
+proc attach {iterm net} {
+  [$iterm getInst] setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      dict set ::untouched [$old getName] $old
+    }
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# nets that the gates and new flops drive
+foreach gate $gates {
+  lassign $gate id master
+  set spare [dict get $gate_inst $id]
+  foreach pair [lrange $gate 2 end] {
+    lassign [split $pair =] pin key
+    if {[[[$spare getMaster] findMTerm $pin] getIoType] eq "OUTPUT"} {
+      set net [odb::dbNet_create $block b0_eco_$key]
+      dict set patch_net $key $net
+      attach [$spare findITerm $pin] $net
+    }
+  }
+}
+dict for {name spare} $flop_inst {
+  set net [odb::dbNet_create $block "b0_eco_[string map {/ _ \[ _ \] _ $ _} $name]"]
+  attach [$spare findITerm Q] $net
+  dict for {key flop} $flop_outputs {
+    if {$flop eq $name} {
+      dict set patch_net $key $net
+    }
+  }
+}
+
+# a cut reads the nearest net of its A0 tree that has room
+proc net_for {key point} {
+  if {[dict exists $::patch_net $key]} {
+    return [dict get $::patch_net $key]
+  }
+  if {[dict exists $::cuts $key]} {
+    return [nearest_member $::net_by_name([dict get $::cuts $key]) $point]
+  }
+  fail "patch net $key has no driver"
+}
+
+foreach gate $gates {
+  lassign $gate id master
+  set spare [dict get $gate_inst $id]
+  foreach pair [lrange $gate 2 end] {
+    lassign [split $pair =] pin key
+    if {[[[$spare getMaster] findMTerm $pin] getIoType] ne "OUTPUT"} {
+      attach [$spare findITerm $pin] [net_for $key [center $spare]]
+    }
+  }
+}
+foreach sink $sinks {
+  lassign $sink name pin key
+  set inst [expr {[dict exists $flop_inst $name] ? [dict get $flop_inst $name] : $inst_by_name($name)}]
+  attach [$inst findITerm $pin] [net_for $key [center $inst]]
+}
+
+# clock leaves
+# a leaf is a net of buffered clock with flop sinks, ungated, and with room for one more sink
+set leaves {}
+foreach net [$block getNets] {
+  set sinks_here 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
+      incr sinks_here
+    }
+  }
+  if {$sinks_here == 0 || [loads $net] >= 8 || [driver_of $net] eq "NULL"} {
+    continue
+  }
+  set port [clock_port $net]
+  if {$port ne ""} {
+    dict lappend leaves $port $net
+  }
+}
+
+# scan chains, from each scan_in through buffers to SCD pins
+proc chain_from {net} {
+  set order {}
+  set seen {}
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach net_here [tree $net] {
+      foreach iterm [$net_here getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    dict set seen [$next getName] 1
+    lappend order $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return $order
+}
+set chain_of {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    set chains($chain) [chain_from [$bterm getNet]]
+    foreach inst $chains($chain) {
+      dict set chain_of [$inst getName] $chain
+    }
+  }
+}
+set lengths [lmap chain [lsort -integer [array names chains]] {llength $chains($chain)}]
+puts "scan chains before: $lengths"
+foreach chain [array names chains] {
+  set chain_clock($chain) [clock_port [[[lindex $chains($chain) 0] findITerm CLK] getNet]]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach {name clock} $new_flops {
+  set spare [dict get $flop_inst $name]
+  set point [center $spare]
+
+  # nearest leaf of its clock
+  set best NULL
+  set best_distance 1e18
+  foreach net [expr {[dict exists $leaves $clock] ? [dict get $leaves $clock] : {}}] {
+    if {[loads $net] >= 8} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend points [center [$iterm getInst]]
+      }
+    }
+    set gap [distance [centroid $points] $point]
+    if {$gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    fail "no $clock leaf with room for $name"
+  }
+  attach [$spare findITerm CLK] $best
+  puts [format "%s: %s at (%.2f, %.2f), clock leaf %s (%d sinks, %.0f um off)" $name [$spare getName] \
+    {*}[lmap value $point {expr {$value / double($dbu)}}] [$best getName] [loads $best] [expr {$best_distance / double($dbu)}]]
+
+  # spliced ahead of the nearest flop of a chain of its clock that stays within 5% of that clock's shortest
+  set target NULL
+  set best_distance 1e18
+  set own [lmap chain [array names chains] {expr {$chain_clock($chain) eq $clock ? [llength $chains($chain)] : [continue]}}]
+  if {$own eq {}} {
+    fail "no scan chain is clocked from $clock"
+  }
+  set shortest [tcl::mathfunc::min {*}$own]
+  foreach inst [$block getInsts] {
+    if {![dict exists $chain_of [$inst getName]]} {
+      continue
+    }
+    set chain [dict get $chain_of [$inst getName]]
+    if {$chain_clock($chain) ne $clock} {
+      continue
+    }
+    if {[llength $chains($chain)] + 1 > 1.05 * $shortest && [llength $chains($chain)] > $shortest} {
+      continue
+    }
+    set gap [distance [center $inst] $point]
+    if {$gap < $best_distance} {
+      set target $inst
+      set best_distance $gap
+    }
+  }
+  if {$target eq "NULL"} {
+    fail "no scan chain of $clock can take $name"
+  }
+  set chain [dict get $chain_of [$target getName]]
+  attach [$spare findITerm SCD] [[$target findITerm SCD] getNet]
+  attach [$target findITerm SCD] [[$spare findITerm Q] getNet]
+  attach [$spare findITerm SCE] [nearest_member $scan_enable $point]
+  set chains($chain) [linsert $chains($chain) [lsearch $chains($chain) $target] $spare]
+  set lengths [lmap index [lsort -integer [array names chains]] {llength $chains($index)}]
+  puts "  scan chain $chain ahead of [$target getName]"
+}
+puts "scan chains after: $lengths"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+
+# nothing added, removed or moved
+set after [places]
+set moved 0
+dict for {name entry} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
+    puts "moved or removed: $name"
+    incr moved
+  }
+}
+if {$moved > 0 || [dict size $after] != [dict size $before]} {
+  fail "$moved instances moved or removed, [expr {[dict size $after] - [dict size $before]}] added"
+}
+puts "instances unchanged: [dict size $after]"
+
+dict for {name net} $untouched {
+  $net setDoNotTouch 1
+}
+
+# routing of the touched nets
+set rerouted {}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+global_route -end_incremental
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(B0_ROUTE_ITERATIONS) -verbose 1
+check_supplies
+
+set report [open $out/reports/b0_eco.txt w]
+puts $report "spares used"
+foreach entry $used {
+  lassign $entry name role
+  set inst $inst_by_name($name)
+  puts $report [format "  %-26s %-16s %-48s (%.2f, %.2f)" $name [[$inst getMaster] getName] $role \
+    {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}]]
+}
+puts $report "nets rerouted [llength $rerouted]"
+foreach name [lsort $rerouted] {
+  puts $report "  $name"
+}
+puts $report "scan chains $lengths"
+puts $report "nets over the fanout limit of 8: [expr {[dict size $over_fanout] ? [dict keys $over_fanout] : {none}}]"
+close $report
+if {$longest > 1.05 * $shortest} {
+  puts "warning: scan chains of $shortest to $longest flops differ by more than 5%"
+}
+
+write_db $out/final.odb
+# extraction reads the routed database under the flow's name for it
+file copy -force $out/final.odb $out/route.odb
+file mkdir $::env(B0_RESULTS)
+write_def $::env(B0_RESULTS)/6_final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $out/final.v
