@@ -277,11 +277,15 @@ B0_NETLIST = $(B0_SYNTH)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 B0_RESULTS = $(abspath $(B0_BUILD))/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 B0_OBJECTS = $(abspath $(B0_BUILD))/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 B0_ROUTE_ITERATIONS ?= 64
+# B0_ROUTE=0 stops after the netlist edit, with edited.odb and edited.v in B0_BUILD
+B0_ROUTE ?= 1
+B0_MAX_GATES ?= 30
 B0_ENV = WORK_HOME=$(abspath $(B0_BUILD)) REPORTS=$(abspath $(B0_BUILD))/reports LOGS=$(abspath $(B0_BUILD))/logs \
          B0_BUILD=$(abspath $(B0_BUILD)) B0_START=$(abspath $(B0_START)) B0_RESULTS=$(B0_RESULTS) \
-         B0_FLAT=$(abspath $(B0_BUILD))/b0_flat.v B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS)
+         B0_FLAT=$(abspath $(B0_BUILD))/b0_flat.v B0_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) B0_ROUTE=$(B0_ROUTE) \
+         B0_MAX_GATES=$(B0_MAX_GATES)
 
-.PHONY: b0-synth b0_eco b0-xor b0-xor-fails
+.PHONY: b0-synth b0_eco b0-eco-fails b0-xor b0-xor-fails
 
 b0-synth: b0-rtl
 	$(MAKE) --no-print-directory synth WORK_HOME=$(B0_SYNTH) RTL_DIR=$(abspath $(B0_BUILD))/rtl
@@ -290,11 +294,21 @@ b0_eco: b0-synth
 	@mkdir -p $(B0_BUILD)/logs $(B0_OBJECTS)
 	B0_NETLIST=$(B0_NETLIST) $(B0_ENV) $(OPENROAD) eco/b0_netlist.tcl > $(B0_BUILD)/logs/b0_netlist.log
 	set -o pipefail; $(B0_ENV) $(OPENROAD) flow/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/logs/b0_eco.log
+ifneq ($(B0_ROUTE),0)
 	$(B0_ENV) $(OPENROAD) flow/extract.tcl > $(B0_BUILD)/logs/b0_extract.log
 	cp $(TECH_LEF) $(B0_OBJECTS)/klayout_tech.lef
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(abspath $(B0_BUILD)) NUM_CORES=$(THREADS) do-klayout do-gds-merged
 	cp $(B0_RESULTS)/6_1_merged.gds $(B0_BUILD)/final.gds
+endif
+
+# the check of the edited netlist must refuse it with one spare mux's data inputs swapped
+b0-eco-fails:
+	! $(PYTHON_EXE) eco/b0_patch.py --check $(B0_BUILD)/edited.v --fault --flops $(B0_BUILD)/new_flops.txt \
+	  --a0 $(B0_BUILD)/a0.v --b0 $(B0_BUILD)/b0_flat.v --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) \
+	  --work $(B0_BUILD)/check_fault > $(B0_BUILD)/logs/check_fault.log 2>&1
+	grep -q "^FAIL b0 patch: the patched netlist differs" $(B0_BUILD)/logs/check_fault.log
+	@echo "the B0 netlist check fails on the swapped mux, as it must"
 
 # base layers of A0 and B0 must be identical
 B0_XOR_A0 ?= $(BUILD)/final.gds

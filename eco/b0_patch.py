@@ -390,88 +390,225 @@ def prove(pairs, a0, b0, work):
     return [verdict.startswith("no model") for verdict in verdicts]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--a0", required=True)
-    parser.add_argument("--b0", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--patch", required=True)
-    parser.add_argument("--max-flops", type=int, default=16)
-    arguments = parser.parse_args()
-    work = Path(arguments.work)
-    work.mkdir(parents=True, exist_ok=True)
-
-    library = read_liberty(arguments.liberty)
-    a0 = read_netlist(arguments.a0, library)
-    b0 = read_netlist(arguments.b0, library)
-    a0_sim = Simulator(a0, "b0")
-    b0_sim = Simulator(b0, "b0")
-    print(f"A0: {len(a0.insts)} cells, {len(a0.flops)} registers; B0: {len(b0.insts)} cells, {len(b0.flops)} registers")
-
-    # registers that B0 adds, and those whose next state differs
-    new_flops = sorted(name for name in b0.flops if name not in a0.flops)
-
-    # synthesis of A0 merged registers of one next state that B0 keeps apart under another name (a register that
-    # B0 no longer reads); such a register takes the A0 one's variable
-    gone = [name for name in a0.flops if name not in b0.flops]
-    by_next = {}
-    for name in gone:
-        by_next.setdefault(a0_sim.value(a0.insts[name][1]["D"]), []).append(name)
-    renamed = {}
-    for name in new_flops:
-        value = b0_sim.value(b0.insts[name][1]["D"])
-        if 0 < value < MASK and len(by_next.get(value, [])) == 1:
-            renamed[name] = by_next[value][0]
-    for name, a0_name in renamed.items():
-        b0_sim.variables[name] = a0_sim.variable(a0_name)
-        print(f"renamed register: B0 {name} is A0 {a0_name}")
-    b0_sim.values = {}
-    b0.renamed = renamed
-    new_flops = [name for name in new_flops if name not in renamed]
-    if len(new_flops) > arguments.max_flops:
-        fail(f"{len(new_flops)} B0 registers are not in A0, more than {arguments.max_flops}: "
-             + " ".join(new_flops[:20]))
-    for name in new_flops:
-        b0_sim.variables[name] = b0_sim.variable(name)
-    new_variables = set(new_flops)
-
-    def reaches_new(net, memo={}):
-        stack = [b0.source(net)]
-        seen = set()
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            driver = b0.driver.get(current)
-            if driver is None:
-                continue
-            inst, _ = driver
-            if inst in new_variables:
-                return True
-            master, connections = b0.insts[inst]
-            cell = library.get(master)
-            if cell is None or cell["state"]:
-                continue
-            stack.extend(b0.source(net) for pin, net in connections.items()
-                         if cell["pins"].get(pin, ("input", None))[0] == "input")
-        return False
-
-    changed = []
-    for name in sorted(b0.flops):
-        if name in new_variables:
+def state_support(netlist, net, renamed={}):
+    # registers and macros that a net depends on through logic
+    stack = [netlist.source(net)]
+    seen = set()
+    support = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
             continue
-        b0_d = b0.insts[name][1]["D"]
-        a0_d = a0.insts[renamed.get(name, name)][1]["D"]
-        if b0_sim.value(b0_d) != a0_sim.value(a0_d) or reaches_new(b0_d):
-            changed.append(name)
-    print(f"new registers: {' '.join(new_flops) or 'none'}")
-    print(f"changed registers: {' '.join(changed) or 'none'}")
-    if not new_flops and not changed:
-        fail("B0 and A0 have the same registers and next states")
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None:
+            continue
+        inst, _ = driver
+        master, connections = netlist.insts[inst]
+        cell = netlist.library.get(master)
+        if cell is None or cell["state"]:
+            support.add(renamed.get(inst, inst))
+            continue
+        stack.extend(netlist.source(item) for pin, item in connections.items()
+                     if cell["pins"].get(pin, ("input", None))[0] == "input")
+    return support
 
-    # A0 nets by value, up to buffers and inverters
+
+def cone_cells(netlist, nets):
+    cells = set()
+    stack = [netlist.source(net) for net in nets]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if driver is None:
+            continue
+        inst, _ = driver
+        master, connections = netlist.insts[inst]
+        cell = netlist.library.get(master)
+        if cell is None or cell["state"]:
+            continue
+        cells.add(inst)
+        stack.extend(netlist.source(item) for pin, item in connections.items()
+                     if cell["pins"].get(pin, ("input", None))[0] == "input")
+    return cells
+
+
+def output_net(netlist, inst):
+    master, connections = netlist.insts[inst]
+    for pin, net in connections.items():
+        if netlist.library[master]["pins"].get(pin, ("input", None))[0] == "output":
+            return net
+    return None
+
+
+def edited(netlist, rewires=(), cells=()):
+    # a copy of a netlist with input pins moved to other nets and cells added
+    insts = {name: (master, dict(connections)) for name, (master, connections) in netlist.insts.items()}
+    for inst, pin, net in rewires:
+        insts[inst][1][pin] = net
+    for name, master, connections in cells:
+        insts[name] = (master, dict(connections))
+    result = Netlist(netlist.ports, insts, netlist.aliases, netlist.library)
+    result.renamed = dict(netlist.renamed)
+    return result
+
+
+class Patch:
+    def __init__(self):
+        self.cuts = {}
+        self.flop_outputs = {}
+        self.sinks = []
+        self.gates = []
+
+    def cut(self, key, net):
+        self.cuts[key] = net
+        return key
+
+    def gate(self, change, master, pins):
+        self.gates.append((f"{change}_g{len(self.gates)}", master, pins))
+
+
+def reservation(a0, b0, changed, patch):
+    # a register bus whose B0 input is A0's input with another load enable and a constant taken off its upper
+    # bits: the enable's fanout that feeds nothing else is moved to B0's enable, and a borrow chain from that
+    # enable is put between A0's input nets and the D pins
+    buses = {}
+    for name in changed:
+        match = re.match(r"(.+)\[(\d+)\]\$", name)
+        if match:
+            buses.setdefault(match.group(1), []).append((int(match.group(2)), name))
+    buses = {base: sorted(members) for base, members in buses.items() if len(members) >= 4}
+    if len(buses) != 1:
+        return None, [], [], "no single changed register bus"
+    base, members = next(iter(buses.items()))
+    names = [name for _, name in members]
+    a0_support = set().union(*(state_support(a0, a0.insts[name][1]["D"]) for name in names)) - set(names)
+    b0_support = set().union(*(state_support(b0, b0.insts[name][1]["D"], b0.renamed) for name in names)) - set(names)
+    old = sorted(a0_support - b0_support)
+    new = sorted(b0_support - a0_support)
+    if len(old) != 1 or len(new) != 1 or new[0] not in a0.flops:
+        return None, [], [], f"{base}: the load enable is not one register swapped for another ({old} against {new})"
+    print(f"{base}: load enable {old[0]} becomes {new[0]}")
+
+    # the old enable's loads that feed the bus alone
+    cone = cone_cells(a0, [a0.insts[name][1]["D"] for name in names])
+    d_pins = {(name, "D") for name in names}
+    alone = {}
+
+    def feeds_bus_alone(inst):
+        if inst not in alone:
+            alone[inst] = False
+            net = output_net(a0, inst)
+            loads = a0.loads.get(net, []) if net is not None else []
+            alone[inst] = inst in cone and bool(loads) and all(
+                load in d_pins or feeds_bus_alone(load[0]) for load in loads)
+        return alone[inst]
+
+    moved = []
+    stack = [a0.insts[old[0]][1]["Q"]]
+    while stack:
+        net = stack.pop()
+        for inst, pin in a0.loads.get(net, []):
+            if inst not in cone:
+                continue
+            if feeds_bus_alone(inst):
+                moved.append((inst, pin))
+            elif buffering(a0.insts[inst][0]):
+                stack.append(output_net(a0, inst))
+            else:
+                return None, [], [], f"{base}: {inst} reads the load enable for the bus and for other logic"
+    if not moved:
+        return None, [], [], f"{base}: no load of the old enable feeds the bus alone"
+
+    b0_sim = Simulator(b0, "b0")
+    for b0_name, a0_name in b0.renamed.items():
+        b0_sim.variables[b0_name] = Simulator(a0, "b0").variable(a0_name)
+    targets = {name: b0_sim.value(b0.insts[name][1]["D"]) for name in names}
+
+    # the enable's net or its complement, whichever makes the bits below the constant agree
+    enable_q = a0.insts[new[0]][1]["Q"]
+    a0_sim = Simulator(a0, "b0")
+    enable_value = a0_sim.value(enable_q)
+    choices = [enable_q] + [net for net in a0.driver if a0_sim.value(net) == MASK ^ enable_value][:1]
+    for enable in choices:
+        rewires = [(inst, pin, enable) for inst, pin in moved]
+        moved_a0 = edited(a0, rewires)
+        sim = Simulator(moved_a0, "b0")
+        values = {name: sim.value(moved_a0.insts[name][1]["D"]) for name in names}
+        differing = [index for index, name in members if values[name] != targets[name]]
+        if differing and all(values[name] == targets[name] for index, name in members if index < min(differing)):
+            break
+        if not differing:
+            break
+    else:
+        return None, [], [], f"{base}: moving the load enable leaves the low bits unlike B0's"
+    print(f"{base}: {len(moved)} enable pins moved to {enable}")
+    for inst, pin in moved:
+        patch.sinks.append((inst, pin, patch.cut("reserve_enable", enable)))
+    if not differing:
+        return moved_a0, rewires, names, None
+
+    # borrow chain over bits low..top, borrow-in the enable: each bit's D is mux(S=d, A0=borrow, A1=~borrow),
+    # whatever polarity the flop stores, and the borrow passes a bit whose true value is 0
+    low = min(differing)
+    chain = [(index, name) for index, name in members if index >= low]
+    if [index for index, _ in chain] != list(range(low, low + len(chain))):
+        return None, [], [], f"{base}: bits {low} and up are not contiguous"
+    value = {}
+    borrow = patch.cut("reserve_enable", enable)
+    value[borrow] = sim.value(enable)
+    complements = [net for net in moved_a0.driver if sim.value(net) == MASK ^ value[borrow]
+                   and not buffering(moved_a0.insts[moved_a0.driver[net][0]][0])]
+    if complements:
+        open_ = patch.cut("reserve_enable_n", complements[0])
+    else:
+        open_ = "reserve_enable_n"
+        patch.gate("reserve", "sg13g2_inv_1", {"A": borrow, "Y": open_})
+    value[open_] = MASK ^ value[borrow]
+    cells = []
+    for position, (index, name) in enumerate(chain):
+        data = patch.cut(f"reserve_d{index}", moved_a0.source(moved_a0.insts[name][1]["D"]))
+        value[data] = values[name]
+        out = f"reserve_q{index}"
+        patch.gate("reserve", "sg13g2_mux2_1", {"S": data, "A0": borrow, "A1": open_, "X": out})
+        value[out] = (value[data] & value[open_]) | (~value[data] & value[borrow] & MASK)
+        if value[out] != targets[name]:
+            return None, [], [], f"{base}: bit {index} is not its input less the borrow"
+        patch.sinks.append((name, "D", out))
+        if position == len(chain) - 1:
+            break
+        next_index, next_name = chain[position + 1]
+        next_data = values[next_name]
+        new_borrow = f"reserve_b{next_index}"
+        new_open = f"reserve_n{next_index}"
+        # a flop that stores its value inverted has d = ~value, so the borrow passes on d = 1
+        plain = MASK ^ (value[open_] | value[data])
+        inverted = value[borrow] & value[data]
+        for borrow_value, stored_inverted in ((plain, False), (inverted, True)):
+            candidate = (next_data & (MASK ^ borrow_value)) | (~next_data & borrow_value & MASK)
+            if candidate == targets[next_name]:
+                break
+        else:
+            return None, [], [], f"{base}: no borrow into bit {next_index} gives B0's value"
+        if stored_inverted:
+            patch.gate("reserve", "sg13g2_nand2_1", {"A": borrow, "B": data, "Y": new_open})
+            patch.gate("reserve", "sg13g2_inv_1", {"A": new_open, "Y": new_borrow})
+        else:
+            patch.gate("reserve", "sg13g2_nor2_1", {"A": open_, "B": data, "Y": new_borrow})
+            patch.gate("reserve", "sg13g2_inv_1", {"A": new_borrow, "Y": new_open})
+        value[new_borrow] = borrow_value
+        value[new_open] = MASK ^ borrow_value
+        borrow, open_ = new_borrow, new_open
+    return moved_a0, rewires, names, None
+
+
+def cones(a0, b0, a0_sim, b0_sim, targets, new_variables, work, patch):
+    # the B0 cones of the other targets copied down to A0 nets of equal value, cut where a proof holds, and
+    # mapped onto the spare functions
     by_value = {}
     for net in list(a0.driver) + [port for port, kind in a0.ports.items() if kind == "input"]:
         if net in FIXED:
@@ -485,7 +622,7 @@ def main():
         driver = a0.driver.get(net)
         if driver is None:
             return 0
-        cell = library.get(a0.insts[driver[0]][0])
+        cell = a0.library.get(a0.insts[driver[0]][0])
         return 0 if cell is None or cell["state"] else 1
 
     for nets in by_value.values():
@@ -501,8 +638,6 @@ def main():
                     return a0_net, polarity
         return None
 
-    # cones from each target pin back to A0 nets, cut where a proof holds
-    targets = [(name, "D") for name in changed + new_flops] + [(name, "RESET_B") for name in new_flops]
     refused = set()
     for attempt in range(8):
         cuts = {}
@@ -525,7 +660,7 @@ def main():
                 fail(f"B0 net {net} has no counterpart in A0")
             inst, pin = driver
             master, connections = b0.insts[inst]
-            cell = library.get(master)
+            cell = b0.library.get(master)
             if cell is None or cell["state"]:
                 fail(f"B0 register output {net} ({inst}) has no counterpart in A0")
             order[net] = inst
@@ -545,15 +680,13 @@ def main():
     else:
         fail("cut points still refused after eight rounds")
 
-    # the cone, mapped onto the spare functions; an input stands for the root of an A0 buffer tree or for a new
-    # flop's Q, and the B0 net is that or its complement
+    # an input stands for the root of an A0 buffer tree or for a new flop's Q, and the B0 net is that or its
+    # complement
     inputs = {}
     lines = []
     names = {}
-    roots = {}
-    for net, (a0_net, polarity) in cuts.items():
-        a0_root, chain = root(a0, a0_net)
-        roots[net] = (a0_root, polarity ^ chain)
+    roots = {net: (lambda found: (found[0], polarity ^ found[1]))(root(a0, a0_net))
+             for net, (a0_net, polarity) in cuts.items()}
 
     def name_of(net):
         if net in names:
@@ -565,14 +698,14 @@ def main():
             lines.append(f"  assign {names[net]} = {'~' if polarity else ''}{key};")
         elif order.get(net) == "flop":
             inst, pin = b0.driver[net]
-            function = library[b0.insts[inst][0]]["pins"][pin][1]
+            function = b0.library[b0.insts[inst][0]]["pins"][pin][1]
             key = inputs.setdefault(("flop", inst), f"q{len(inputs)}")
             lines.append(f"  assign {names[net]} = {'~' if function == 'IQN' else ''}{key};")
         return names[net]
 
     for inst in cone:
         master, connections = b0.insts[inst]
-        cell = library[master]
+        cell = b0.library[master]
         for pin, (direction, function) in cell["pins"].items():
             if direction != "output" or pin not in connections:
                 continue
@@ -600,20 +733,7 @@ def main():
         fail(f"mapping failed, see {work / 'map.log'}")
     mapped = (work / "mapped.v").read_text()
 
-    # mapped gates and the nets they read, for the layout script
     alias = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", mapped, re.M))
-    gates = []
-    for kind, name, body in re.findall(r"^\s*\\\$_(\w+)_\s+(\S+)\s*\((.*?)\);", mapped, re.M | re.S):
-        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
-        if kind not in GENERIC:
-            fail(f"the mapping left a {kind} gate")
-        master, names = GENERIC[kind]
-        gates.append((master, {names[pin]: net for pin, net in pins.items()}))
-    kinds = {}
-    for master, _ in gates:
-        kinds[SPARE_CELLS[master]] = kinds.get(SPARE_CELLS[master], 0) + 1
-    print(f"patch: {len(gates)} gates ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
-          f"{len(new_flops)} flops")
 
     def resolve(net):
         seen = 0
@@ -622,22 +742,252 @@ def main():
             seen += 1
         if re.match(r"1'[bh][01]$", net):
             fail(f"a patch net is the constant {net}")
-        return net
+        return f"no_fit_{net}"
+
+    for (kind, name), key in inputs.items():
+        if kind == "cut":
+            patch.cut(f"no_fit_{key}", name)
+        else:
+            patch.flop_outputs[f"no_fit_{key}"] = name
+    for kind, name, body in re.findall(r"^\s*\\\$_(\w+)_\s+(\S+)\s*\((.*?)\);", mapped, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if kind not in GENERIC:
+            fail(f"the mapping left a {kind} gate")
+        master, pin_names = GENERIC[kind]
+        patch.gate("no_fit", master, {pin_names[pin]: resolve(net) for pin, net in pins.items()})
+    for (name, pin), key in outputs.items():
+        patch.sinks.append((name, pin, resolve(key)))
+
+
+def patched_netlist(a0, rewires, patch, new_flops, b0):
+    # A0 as the layout script will leave it, new flops under their B0 names
+    def net_of(key):
+        if key in patch.cuts:
+            return patch.cuts[key]
+        if key in patch.flop_outputs:
+            return net_of_flop(patch.flop_outputs[key])
+        return f"b0_eco_{key}"
+
+    cells = []
+    for gate_id, master, pins in patch.gates:
+        cells.append((f"b0_eco_{gate_id}", master, {pin: net_of(key) for pin, key in pins.items()}))
+    for name in new_flops:
+        cells.append((name, b0.insts[name][0], {"Q": net_of_flop(name), "CLK": "clk"}))
+    result = edited(a0, rewires, cells)
+    for name, pin, key in patch.sinks:
+        result.insts[name][1][pin] = net_of(key)
+    return edited(result)
+
+
+def net_of_flop(name):
+    return "b0_eco_" + re.sub(r"[/\[\]$]", "_", name)
+
+
+def changes(a0, b0, a0_sim, b0_sim, max_flops):
+    # registers that B0 adds, and those whose next state differs; synthesis of A0 merged registers of one next
+    # state that B0 keeps apart under another name (a register that B0 no longer reads), and such a register
+    # takes the A0 one's variable
+    new_flops = sorted(name for name in b0.flops if name not in a0.flops)
+    gone = [name for name in a0.flops if name not in b0.flops]
+    by_next = {}
+    for name in gone:
+        by_next.setdefault(a0_sim.value(a0.insts[name][1]["D"]), []).append(name)
+    renamed = {}
+    for name in new_flops:
+        value = b0_sim.value(b0.insts[name][1]["D"])
+        if 0 < value < MASK and len(by_next.get(value, [])) == 1:
+            renamed[name] = by_next[value][0]
+    for name, a0_name in renamed.items():
+        b0_sim.variables[name] = a0_sim.variable(a0_name)
+        print(f"renamed register: B0 {name} is A0 {a0_name}")
+    b0_sim.values = {}
+    b0.renamed = renamed
+    new_flops = [name for name in new_flops if name not in renamed]
+    if len(new_flops) > max_flops:
+        fail(f"{len(new_flops)} B0 registers are not in A0, more than {max_flops}: " + " ".join(new_flops[:20]))
+    for name in new_flops:
+        b0_sim.variables[name] = b0_sim.variable(name)
+    return new_flops, renamed
+
+
+def read_both(arguments):
+    library = read_liberty(arguments.liberty)
+    a0 = read_netlist(arguments.a0, library)
+    b0 = read_netlist(arguments.b0, library)
+    return library, a0, b0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--a0", required=True)
+    parser.add_argument("--b0", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--patch")
+    parser.add_argument("--check", help="netlist of the patched database, checked against B0")
+    parser.add_argument("--flops", help="B0 name and spare of each new flop, for --check")
+    parser.add_argument("--fault", action="store_true", help="swap the data inputs of one used spare mux")
+    parser.add_argument("--max-flops", type=int, default=16)
+    parser.add_argument("--max-gates", type=int, default=30)
+    arguments = parser.parse_args()
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    if arguments.check:
+        return check(arguments, work)
+
+    library, a0, b0 = read_both(arguments)
+    a0_sim = Simulator(a0, "b0")
+    b0_sim = Simulator(b0, "b0")
+    print(f"A0: {len(a0.insts)} cells, {len(a0.flops)} registers; B0: {len(b0.insts)} cells, {len(b0.flops)} registers")
+    new_flops, renamed = changes(a0, b0, a0_sim, b0_sim, arguments.max_flops)
+    new_variables = set(new_flops)
+
+    def reaches_new(net):
+        return bool(state_support(b0, net) & new_variables)
+
+    changed = []
+    for name in sorted(b0.flops):
+        if name in new_variables:
+            continue
+        b0_d = b0.insts[name][1]["D"]
+        a0_d = a0.insts[renamed.get(name, name)][1]["D"]
+        if b0_sim.value(b0_d) != a0_sim.value(a0_d) or reaches_new(b0_d):
+            changed.append(name)
+    print(f"new registers: {' '.join(new_flops) or 'none'}")
+    print(f"changed registers: {' '.join(changed) or 'none'}")
+    if not new_flops and not changed:
+        fail("B0 and A0 have the same registers and next states")
+
+    patch = Patch()
+    moved_a0, rewires, bus, reason = reservation(a0, b0, changed, patch)
+    if moved_a0 is None:
+        print(f"no reservation patch: {reason}")
+        moved_a0, rewires = a0, []
+        patch = Patch()
+    rest = [name for name in changed if name not in bus]
+    targets = [(name, "D") for name in rest + new_flops] + [(name, "RESET_B") for name in new_flops]
+    if targets:
+        cones(moved_a0, b0, Simulator(moved_a0, "b0"), b0_sim, targets, new_variables, work, patch)
+
+    # the whole patch against B0: every changed and new register's inputs
+    patched = patched_netlist(a0, rewires, patch, new_flops, b0)
+    pairs = [(b0.insts[name][1][pin], patched.insts[name][1][pin], 0)
+             for name, pin in [(name, "D") for name in changed + new_flops] + [(name, "RESET_B") for name in new_flops]]
+    proofs = prove(pairs, patched, b0, work)
+    for (b0_net, _, _), proof, (name, pin) in zip(pairs, proofs, [(name, "D") for name in changed + new_flops]
+                                                 + [(name, "RESET_B") for name in new_flops]):
+        if not proof:
+            fail(f"the patched {name}/{pin} differs from B0")
+    print(f"proved: {len(pairs)} register inputs of the patched A0 equal B0's")
+
+    for change in ("reserve", "no_fit"):
+        kinds = {}
+        for gate_id, master, _ in patch.gates:
+            if gate_id.startswith(change):
+                kinds[SPARE_CELLS[master]] = kinds.get(SPARE_CELLS[master], 0) + 1
+        total = sum(kinds.values())
+        print(f"patch {change}: {total} gates ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})"
+              + (f", {len(new_flops)} flops" if change == "no_fit" else f", {len(rewires)} pins moved"))
+        if total > arguments.max_gates:
+            fail(f"the {change} change takes {total} gates, more than {arguments.max_gates}")
 
     with open(arguments.patch, "w") as file:
-        for (kind, name), key in inputs.items():
-            if kind == "cut":
-                file.write(f"cut {key} {name}\n")
-            else:
-                file.write(f"flop_output {key} {name}\n")
+        for key, name in patch.cuts.items():
+            file.write(f"cut {key} {name}\n")
+        for key, name in patch.flop_outputs.items():
+            file.write(f"flop_output {key} {name}\n")
         for name in new_flops:
-            clock = root(b0, b0.insts[name][1]["CLK"])[0]
-            file.write(f"flop {name} {clock}\n")
-        for (name, pin), key in outputs.items():
-            file.write(f"sink {name} {pin} {resolve(key)}\n")
-        for index, (master, pins) in enumerate(gates):
-            connections = " ".join(f"{pin}={resolve(net)}" for pin, net in sorted(pins.items()))
-            file.write(f"gate g{index} {master} {connections}\n")
+            file.write(f"flop {name} {root(b0, b0.insts[name][1]['CLK'])[0]}\n")
+        for name, pin, key in patch.sinks:
+            file.write(f"sink {name} {pin} {key}\n")
+        for gate_id, master, pins in patch.gates:
+            file.write(f"gate {gate_id} {master} {' '.join(f'{pin}={key}' for pin, key in sorted(pins.items()))}\n")
+
+
+def check(arguments, work):
+    # the patched database's netlist against B0: every register's next state and every output by simulation,
+    # and by proof every register whose inputs the edit reaches
+    library, a0, b0 = read_both(arguments)
+    patched = read_netlist(arguments.check, library)
+    if arguments.fault:
+        # one used spare mux with its data inputs swapped, which the check must refuse
+        used = sorted(name for name, (master, connections) in patched.insts.items()
+                      if master == "sg13g2_mux2_1" and name.startswith("spare_") and a0.insts[name][1] != connections)
+        if not used:
+            fail("no used spare mux to put a fault on")
+        connections = patched.insts[used[0]][1]
+        connections["A0"], connections["A1"] = connections["A1"], connections["A0"]
+        patched = edited(patched)
+        print(f"fault: data inputs of {used[0]} swapped")
+    a0_sim = Simulator(a0, "b0")
+    b0_sim = Simulator(b0, "b0")
+    new_flops, renamed = changes(a0, b0, a0_sim, b0_sim, arguments.max_flops)
+    spare_of = dict(line.split() for line in Path(arguments.flops).read_text().splitlines() if line.strip())
+    if sorted(spare_of) != sorted(new_flops):
+        fail(f"new flops {sorted(spare_of)} in the database, {sorted(new_flops)} in B0")
+    patched.renamed = {spare: name for name, spare in spare_of.items()}
+    patched_sim = Simulator(patched, "b0")
+    for name, spare in spare_of.items():
+        patched_sim.variables[spare] = b0_sim.variables[name]
+    for b0_name, a0_name in renamed.items():
+        patched_sim.variables[a0_name] = b0_sim.variables[b0_name]
+
+    def patched_name(name):
+        return spare_of.get(name, renamed.get(name, name))
+
+    registers = []
+    for name in sorted(b0.flops):
+        inst = patched_name(name)
+        if inst not in patched.insts:
+            fail(f"B0 register {name} is not in the patched netlist")
+        for pin in ("D", "RESET_B"):
+            registers.append((name, pin, b0.insts[name][1].get(pin, "1'b1"), patched.insts[inst][1].get(pin, "1'b1")))
+    # scan outputs follow the chains, which B0's netlist does not have yet
+    outputs = [port for port, kind in b0.ports.items() if kind == "output" and patched.ports.get(port) == "output"
+               and not port.startswith("scan_")]
+    differing = [f"{name}/{pin}" for name, pin, b0_net, net in registers if b0_sim.value(b0_net) != patched_sim.value(net)]
+    differing += [port for port in outputs if b0_sim.value(port) != patched_sim.value(port)]
+    print(f"simulated: {len(registers)} register inputs and {len(outputs)} outputs, {len(differing)} differ from B0")
+    if differing:
+        fail("the patched netlist differs from B0 at " + " ".join(differing[:20]))
+
+    # cells whose connections the edit changed, and the registers they reach through logic
+    touched = {name for name, (master, connections) in patched.insts.items()
+               if name not in a0.insts or a0.insts[name][1] != connections}
+    reached = set()
+    stack = []
+    for inst in touched:
+        cell = library.get(patched.insts[inst][0])
+        if cell is not None and cell["state"]:
+            reached.add(inst)
+        elif cell is not None:
+            stack.append(output_net(patched, inst))
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for load, pin in patched.loads.get(net, []):
+            cell = library.get(patched.insts[load][0])
+            if cell is None or cell["state"]:
+                if pin in ("D", "RESET_B"):
+                    reached.add(load)
+            else:
+                stack.append(output_net(patched, load))
+    by_patched = {patched_name(name): name for name in b0.flops}
+    proved = [(b0_net, net, 0) for name, pin, b0_net, net in registers if patched_name(name) in reached]
+    reached_names = [f"{name}/{pin}" for name, pin, b0_net, net in registers if patched_name(name) in reached]
+    unknown = sorted(inst for inst in reached if inst not in by_patched)
+    if unknown:
+        fail("the edit reaches registers that B0 does not have: " + " ".join(unknown[:10]))
+    proofs = prove(proved, patched, b0, work)
+    failed = [name for name, proof in zip(reached_names, proofs) if not proof]
+    print(f"proved: {sum(proofs)} of {len(proofs)} register inputs reached by the edit equal B0's")
+    if failed:
+        fail("the proof fails at " + " ".join(failed[:20]))
+    print("patched netlist equals B0")
+
 
 if __name__ == "__main__":
     main()

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set out $::env(B0_BUILD)
+set route [expr {[info exists ::env(B0_ROUTE)] ? $::env(B0_ROUTE) : 1}]
+set max_gates [expr {[info exists ::env(B0_MAX_GATES)] ? $::env(B0_MAX_GATES) : 30}]
 file mkdir $out $out/reports
 read_db $::env(B0_START)
 set block [ord::get_db_block]
@@ -19,8 +21,9 @@ set before [places]
 
 # patch from the two netlists
 write_verilog -remove_cells $::env(FILL_CELLS) $out/a0.v
-if {[catch {exec python3 $root/eco/b0_patch.py --a0 $out/a0.v --b0 $::env(B0_FLAT) \
-      --liberty {*}$::env(SLOW_LIB_FILES) --work $out/patch --patch $out/patch.txt >@ stdout 2>@ stderr}]} {
+set liberty [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_SLOW_LIBS)]
+if {[catch {exec python3 $root/eco/b0_patch.py --a0 $out/a0.v --b0 $::env(B0_FLAT) --liberty {*}$liberty \
+      --max-gates $max_gates --work $out/patch --patch $out/patch.txt >@ stdout 2>@ stderr}]} {
   fail "no patch"
 }
 
@@ -282,7 +285,9 @@ while {$pending ne {}} {
 }
 
 # global routing of what stays, before any net changes
-global_route -start_incremental
+if {$route} {
+  global_route -start_incremental
+}
 
 # wiring
 set touched {}
@@ -502,6 +507,18 @@ dict for {name net} $untouched {
   $net setDoNotTouch 1
 }
 
+# the edited netlist against B0
+set file [open $out/new_flops.txt w]
+dict for {name spare} $flop_inst {
+  puts $file "$name [$spare getName]"
+}
+close $file
+write_verilog -remove_cells $::env(FILL_CELLS) $out/edited.v
+if {[catch {exec python3 $root/eco/b0_patch.py --check $out/edited.v --flops $out/new_flops.txt --a0 $out/a0.v \
+      --b0 $::env(B0_FLAT) --liberty {*}$liberty --work $out/check >@ stdout 2>@ stderr}]} {
+  fail "the edited netlist is not B0"
+}
+
 # routing of the touched nets
 set rerouted {}
 dict for {name net} $touched {
@@ -510,11 +527,23 @@ dict for {name net} $touched {
   }
   lappend rerouted $name
 }
-global_route -end_incremental
-detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(B0_ROUTE_ITERATIONS) -verbose 1
+if {$route} {
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $::env(B0_ROUTE_ITERATIONS) -verbose 1
+}
 check_supplies
 
 set report [open $out/reports/b0_eco.txt w]
+foreach change {reserve no_fit} {
+  set kinds {}
+  foreach gate $gates {
+    if {[string match "${change}_*" [lindex $gate 0]]} {
+      dict incr kinds [lindex $gate 1]
+    }
+  }
+  puts $report "$change gates [tcl::mathop::+ 0 {*}[dict values $kinds]]: $kinds"
+}
+puts $report "new flops [dict size $new_flops]"
 puts $report "spares used"
 foreach entry $used {
   lassign $entry name role
@@ -522,7 +551,7 @@ foreach entry $used {
   puts $report [format "  %-26s %-16s %-48s (%.2f, %.2f)" $name [[$inst getMaster] getName] $role \
     {*}[lmap value [$inst getLocation] {expr {$value / double($dbu)}}]]
 }
-puts $report "nets rerouted [llength $rerouted]"
+puts $report "nets [expr {$route ? {rerouted} : {to reroute}}] [llength $rerouted]"
 foreach name [lsort $rerouted] {
   puts $report "  $name"
 }
@@ -531,6 +560,13 @@ puts $report "nets over the fanout limit of 8: [expr {[dict size $over_fanout] ?
 close $report
 if {$longest > 1.05 * $shortest} {
   puts "warning: scan chains of $shortest to $longest flops differ by more than 5%"
+}
+
+# without routing, the edited database and netlist stop here
+if {!$route} {
+  write_db $out/edited.odb
+  puts "B0_ROUTE=0: edited database and netlist in $out, nothing routed"
+  exit
 }
 
 write_db $out/final.odb
