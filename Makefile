@@ -64,7 +64,7 @@ cts_tree: repair
 	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
 
 cts: cts_tree
-	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
+	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
@@ -74,7 +74,7 @@ detail_route: global_route
 
 # the last timing repairs on the routed database, with extracted parasitics
 eco: detail_route
-	$(call stage,eco,$(BUILD)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 read_db $build/cts_tree.odb
 read_timing_with_tree
@@ -159,6 +160,9 @@ set before [inst_names]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
 repair_hold
+repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
+remove_rebuffer_chains
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
 
 # timing repair can take buffers out, so the fanout and slew limits are repaired once more

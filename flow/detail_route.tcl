@@ -10,6 +10,21 @@ check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
   -save_guide_updates -verbose 1
+
+# antennas
+# diodes go in on the routed database and only their nets are routed again; at global route the incremental
+# route that follows them had not ended after 35 minutes in R3, with overflow left
+if {$::env(ANTENNA_REPAIR)} {
+  remove_fillers
+  without_regions {
+    repair_antennas -iterations 5 -ratio_margin 30
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+    -save_guide_updates -verbose 1
+}
 write_db $build/route.odb
 
 check_antennas -report_file $reports/antenna.txt

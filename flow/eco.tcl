@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 read_db $build/route.odb
 read_timing_with_tree
@@ -50,6 +51,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   # hold first with the smallest delay cell, cs_ready included, then setup
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  remove_rebuffer_chains
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   join_regions $names

@@ -51,14 +51,6 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
 }
 
-# antennas
-if {$::env(ANTENNA_REPAIR)} {
-  without_regions {
-    repair_antennas -iterations 5 -ratio_margin 30
-  }
-  check_placement
-}
-
 write_db $build/global_route.odb
 
 # reports

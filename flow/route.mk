@@ -7,7 +7,10 @@ export ADJUST_METAL2 = 0.65
 export ADJUST_METAL3 = 0.5
 export ADJUST_UPPER = 0.15
 export CONGESTION_ITERATIONS = 10
-export GLOBAL_ROUTE_REPAIR = 1
+# repair at global route leaves the incremental route to mend its moves, and with overflow left that did not end
+# in over an hour in trials T2 to T4 and in 28 minutes in R3; timing is repaired after the clock tree and on the
+# routed database instead
+export GLOBAL_ROUTE_REPAIR = 0
 export ANTENNA_REPAIR = 1
 export ECO_REPAIR = 1
 # decap cells break the kit's rule M1.b, so the fill is plain

@@ -170,6 +170,26 @@ T4, register file out of the bank row, wider channels
      - 8.61
      - -4.882
      - -0.125
+   * - T4, again
+     - 7
+     - head
+     - 149
+     - joined
+     - 30
+     - 40,460
+     - 10.74
+     - -9.539
+     - -0.838
+   * - T5
+     - 7
+     - head
+     - 149
+     - set down
+     - 30
+     - 118,414
+     - 11.37
+     - -4.371
+     - -0.857
 
 T2's hold of -4.845 ns and both T2's and T3's WNS come from the first form of
 the scan-enable and reset trees, whose buffers the legalizer left far from
@@ -196,7 +216,13 @@ Not run or not read
 -------------------
 
 - No trial reached detailed routing.
-- T2 and T3 ran thirty extra iterations, T0, T1 and T4 five, because thirty
-  took 26 minutes a trial. The two counts are not compared.
-- T5 (T4 with the count-store cells set down) was started and is not
-  reported here.
+- T2, T3, T5 and T4's second route ran thirty extra iterations (26 minutes
+  a route), T0, T1 and T4's first route five. On T4's placement thirty gave
+  40,460 against five's 32,147, with 2.1 m more wire: the extra iterations
+  detour wires out of the crowded channels instead of clearing them, so the
+  committed flow takes ten.
+- T5, T4 with the count-store cells set down beside their regions as in T0
+  and T1, read 118,414: the committed flow lets them join their region
+  (``COUNT_STORE_OUT = 0``).
+- The repair at global route of T2 to T5 was stopped after more than an
+  hour of incremental routing; none of their repaired figures exist.

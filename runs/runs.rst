@@ -180,6 +180,42 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 3,668
      - not run
      - not reported
+   * - KA
+     - as K
+     - K's clock-tree database routed again with adjustments 0.65, 0.5, 0.15 (fourth pass)
+     - -2.413
+     - -40.27
+     - -0.044
+     - 37,887
+     - not run
+     - not reported
+   * - T0
+     - as K, 8 lanes
+     - global route, committed placement of the third pass (trial M), new adjustments
+     - -4.911
+     - -1219
+     - -0.173
+     - 292,364
+     - not run
+     - not reported
+   * - T1
+     - as K, 8 lanes
+     - global route, count tables at the head of the middle column
+     - -2.132
+     - -82.63
+     - -0.330
+     - 95,011
+     - not run
+     - not reported
+   * - T4
+     - 7 lanes (d85c782)
+     - global route, register file in a west strip, channels 149 um
+     - -4.882
+     - -236.8
+     - -0.125
+     - 32,147
+     - not run
+     - not reported
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -195,7 +231,9 @@ runs that stopped before global route.
 R2 final is the whole sign-off run on R2's GDS (both modes, every corner);
 its TNS is the sum of the func misses at the slow corner, and its hold the
 fast corner's. K is the best of the third pass's global-route trials, whose
-record is the Third pass trials record in this folder.
+record is the Third pass trials record in this folder. KA to T4 are
+global-route trials of the fourth pass (the Fourth pass trials record),
+before any repair at global route; T2, T3 and T5 are in that record only.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
