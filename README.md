@@ -8,50 +8,49 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![routed layout of run R2](runs/final.png)
+![global-route layout of run R3](runs/fourth_r3.png)
 
-The picture is the final database of run R2 at eight lanes (`make gds`,
-then `make picture PICTURE_STAGE=final`): lanes 0 to 3 west (orange),
-lanes 4 to 7 east (blue), input unit, search controller and packer in the
-middle column, the count tables at its foot with the count store around
-them (grey), the register file in the west row end (magenta) and the eight
-banks upright along the south edge with the coefficient store in their
-channels (red). Spare clusters are green.
+The picture is the global-route database of run R3 at seven lanes (`make
+global_route`, then `make picture PICTURE_STAGE=global_route`): the count
+tables at the head of the middle column with the count store around them
+(grey), lanes 0 to 3 west (orange) and 4 to 6 east (blue), the input unit,
+search controller and packer below the tables, the register file in a strip
+along the west edge (magenta), and the eight banks upright along the south
+edge with the coefficient store in their channels (red). Spare clusters are
+green.
 
-**Status: routed with violations, not signed off.** The second pass (R2)
-went from a new floorplan through routing, GDS and the whole `signoff run`
-in both modes, which ends `SIGNOFF OPEN`: every miss stands in
-`signoff/pending` with its figure. Global route left an overflow of 57,974
-at the bank row, detailed routing was capped at two iterations, and the GDS
-reads 31,518 DRC violations and 1,734 LVS shorts. The record is
-[runs/second_pass.rst](runs/second_pass.rst).
-
-The committed flow is one step further than R2: trials of a third pass,
-judged at global route, brought the overflow to 3,668 (trial K) with the
-read-port selection combined by channel, mirrored banks, a corridor under
-the count tables and the channel cells held at their bank pins
-([runs/third_pass_trials.rst](runs/third_pass_trials.rst)); the committed
-placement adds one later step (trial M), judged at placement only. No
-routed pass has used it yet.
+**Status: not signed off, no clean route.** The last whole `signoff run`
+on a GDS is that of R2 (eight lanes, `SIGNOFF OPEN`, every miss in
+`signoff/pending`, record [runs/second_pass.rst](runs/second_pass.rst)).
+Since then the lane count went to seven, the outline was frozen again, and
+the fourth pass (R3) reached global route with 24,391 overflow against the
+global-route adjustments that the detailed router needs (0.65, 0.5 and 0.15;
+R2 read 57,974 at 0.1, 0.1 and 0.05), and went on into detailed routing.
+The records are [runs/fourth_pass_trials.rst](runs/fourth_pass_trials.rst)
+and [runs/fourth_pass.rst](runs/fourth_pass.rst). B0's RTL, model and bench
+pass (`make b0-function`); its layout ECO is scripted but has not run on a
+routed seven-lane database.
 
 ## RTL freeze
 
-The RTL is frozen. Later RTL changes need a reason from a report, a review
-or a failing test. The outline is fixed from the standard-cell area of
-R1, measured by `scripts/freeze_outline.tcl` on the clock-tree database
-(the routing stages of R1 added no cell): 1,259,896 um2 of standard cells
-and 1,387,180 um2 of macros. At 53% of the core less the macros and 1.3 to
-1, long edge north:
+The RTL is frozen again at seven lanes. LANES was set from trial synthesis:
+56,686 cells at seven lanes against 60,011 at eight (same RTL otherwise),
+and seven is the fewest lanes that keep three search passes (8^3 = 512 >=
+400 settings). Later RTL changes need a reason from a report, a review or a
+failing test. The outline is fixed from the standard-cell area of fourth-
+pass trial T4 after the clock tree, 1,201,819 um2, with 1,387,180 um2 of
+macros, measured by `scripts/freeze_outline.tcl`. At 53% of the core less
+the macros and 1.3 to 1, long edge north:
 
 | | width (um) | height (um) | area (um2) |
 |---|---|---|---|
-| core | 2,212.32 | 1,704.78 | 3,771,519 |
-| die | 2,232.48 | 1,727.46 | 3,856,520 |
+| core | 2,180.16 | 1,678.32 | 3,659,006 |
+| die | 2,200.32 | 1,701.00 | 3,742,744 |
 
-The floorplan takes these from `flow/config.mk` (`CORE_WIDTH`,
-`CORE_HEIGHT`). Placed on this outline, the design reads 48.5%
-utilization before the clock tree, against 53% over the 9% growth that the
-tree and its repairs brought in R1.
+The die is within the locked ceiling of 3,856,530 um2 (the first freeze's
+die, 2,232.48 x 1,727.46 um at eight lanes) and its aspect is 1.294. The
+floorplan takes these from `flow/config.mk` (`CORE_WIDTH`, `CORE_HEIGHT`).
+R3 reads 52.7% after the clock tree on it.
 
 The block is flat, so no timing across levels of a hierarchy is needed.
 
@@ -59,22 +58,24 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup -10.605 ns (func, slow, extracted from the unfinished route); -0.018 ns after the clock tree in trial K | R2, K |
-| APB clock | 20 ns | worst pclk slack +3.575 ns after the clock tree | R1 (C4) |
-| clock crossings | max delay 8.0 ns | +5.221 ns after the clock tree | R1 (C4) |
-| hold, fast corner | met | -0.870 ns (func, fast, extracted), no ECO repair | R2 |
-| precinct turnaround | at most 3,500 cycles | 2,832 (workload, dense at 8.0 bpp) | bench |
+| core clock, slow corner | 8.333 ns | setup -2.533 ns after the clock tree, -3.814 ns at global route (packer count unit), no routed figure; R2: -10.605 ns extracted | R3 at 511a0f8; R2 |
+| APB clock | 20 ns | not read apart in R3; +3.575 ns after the clock tree in R1 | R1 (C4) |
+| clock crossings | max delay 8.0 ns from register clock pins | +6.7 ns after the clock tree (`u_regs/cfg_data` to `u_config_sync/pend_set`) | R3 |
+| hold, fast corner | met | +0.010 ns after the clock tree, -1.050 ns at global route before any repair; R2: -0.870 ns extracted | R3; R2 |
+| shift mode | met | scan_en through its tree: +24.16 ns setup, +0.72 ns hold (fast) after the clock tree of a trial run; R2: -10.692 ns | tree trial; R2 |
+| recovery | met | +4.869 ns on the core reset tree after the clock tree; R2: -0.871 ns | R3; R2 |
+| precinct turnaround | at most 3,500 cycles | 2,832 (workload); 3,424 in the slowest fitting case found; 4,459 on a full-scale precinct that fits at no setting (listed miss) | bench at e6929c6 |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 56,686 cells at synthesis, seven lanes (59,227 at eight) | synthesis (R1) |
-| utilization | 53% of core less macros | 62.3% after the clock tree on the R1 outline; outline now frozen for 53% | R1 |
-| outline | rectangle 1.3 to 1, long edge north | frozen: die 2,232.48 x 1,727.46 um | freeze |
-| region densities | within 10 points of 53% | 59.7 to 62.0% at placement on the R1 outline | R1 |
-| pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R1 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,265 to 1,266 flops (clk), 561 (pclk); shift simulation passes | R1 |
-| signal layers | Metal1 to Metal5 | routed on Metal2 to Metal5, 275,326 router violations, 31,518 DRC violations on the GDS | R2 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS at the workload's power | R2 |
-| spare cells | about 2%, one cluster in every 100 um square | 279 clusters, 2.8% of cell area, every square holds one | R1 |
+| planned size | 62,000 cells (locked) | 56,676 cells at synthesis (seven lanes); 60,011 at eight | synthesis at 511a0f8 |
+| utilization | 53% of core less macros | 52.7% after the clock tree | R3 |
+| outline | rectangle 1.3 to 1, long edge north, die at most 3,856,530 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.3% (mean 61.3%), channels 33.3 to 33.7% | R3 placement |
+| pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R3 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes on the placed netlist | R3 |
+| signal layers | Metal1 to Metal5 | global route 24,391 overflow; no finished detailed route | R3 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS (eight lanes) | R2 |
+| spare cells | about 2%, one cluster in every 100 um square | every square holds one (`make check-spares` in CI) | R3 placement |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -95,14 +96,18 @@ copy:
 | spare clusters, sliding 100 um squares, domains, clock leaves | `scripts/check_spares.tcl` | `make check-spares-fails` |
 | scan shift through every chain on the placed netlist | `scripts/scan_shift.sh` | `make scan-shift-fails` |
 | four-state reset simulation in Icarus, control outputs known | `scripts/reset_x.sh` | `make reset-x-fails` |
+| clock-gate enables low while their unit is idle (RTL assertions run by the bench) | `rtl/xs_coder.sv` | `make gate-enables-fail` |
+| B0: patched RTL, B0 model and programs, B0 bench runs, the no-fit bit's register bench, gate count per change | `make b0-function` | `make b0-fails` |
 
 `make signoff` runs the whole flow to GDS, the own checks on the final
 database and the whole sign-off command; `make views` writes the hand-off
-views. The stages of `make signoff` ran to GDS in R2 (detailed routing
-capped at two iterations), and the whole sign-off command ran on its GDS;
-`make views` has not run, since no pass routes clean. The stages can be run one by one (`make place`, `make cts`,
-`make global_route`, `make detail_route`, `make gds`), and each is skipped
-when the content of its inputs is unchanged.
+views. The whole sign-off command last ran on R2's GDS; `make views` has
+not run, since no pass routes clean. The B0 layout ECO (`make b0_eco`,
+`make b0-xor`, `signoff/xs_coder_b0.toml`) needs A0's final database and
+has been tried only on R2's, without routing. The stages can be run one by
+one (`make place`, `make cts`, `make global_route`, `make detail_route`,
+`make gds`), and each is skipped when the content of its inputs is
+unchanged.
 
 ## Tools
 
@@ -130,67 +135,54 @@ when the content of its inputs is unchanged.
 
 ## Open items
 
-- No pass routes clean yet. R2's misses are in `signoff/pending`: routing,
-  antenna (998 nets), DRC (31,518), LVS (1,734 shorts and a wire touching a
-  bank's inner Metal3), slack (setup -10.605 ns func and -10.692 ns shift
-  at the slow corner, hold -0.870 ns at the fast corner), electrical,
-  clocks and rtl.
-- The committed placement differs from trial K in one step (count-store
-  cells kept out of the packer's region, trial M, placement only), so its
-  overflow is not measured; it raised the legalizer's moves to 22.1 um on
-  average and 639 um at most.
-- Trial K still leaves an overflow of 3,668 at the
-  foot of the middle column, under and beside the count tables, and its
-  worst global-route path (-6.065 ns, no repair at global route) runs into
-  count table B through slew-bound stages in the corridor. The same code
-  with a 60 um corridor (trial L) diverged in global route and was not
-  diagnosed.
-- The rtl miss of R2 (21 count-store registers after a ROM merge in
-  synthesis) is mended in the RTL, but only a new routed pass can show it
-  in sign-off.
-- In shift, every setup miss starts at `scan_en` (-10.692 ns at the slow
-  corner on R2), whose tree reaches all 9,421 scan flops.
-- Timing repair at global route and antenna repair are switched off in
-  `flow/layout.mk` for R1 (the first because detours made the slack
-  meaningless, the second because its diodes found no free sites). Both
-  must be on for sign-off.
-- The short paths from `cs_ready` to `u_packer/pk_done` and
-  `u_packer/u_bits/cs_valid` miss hold by up to 0.015 ns before repair and
-  are left to an ECO on the routed database, since a delay cell on the
-  port's net breaks the packer's longest setup path.
-- In shift mode, `scan_en` carries the specification's 10 ns budget against
-  clk into the pclk registers, where the crossing bound of 8.0 ns applies:
-  about -8.75 ns on `u_regs/*/SCE` (measured on the clock-tree database of
-  C1). Holding each domain's `scan_en` paths to its own clock with a false
-  path removed the bound, which the sign-off command's crossing rule
-  rejects, so the shift constraints stay as they are until the crossing
-  bounds are written for register startpoints only.
-- Banks 0 and 4 find no earlier tree net within 400 um, so their read paths
-  get no clock lead (read slack -0.248 and -0.094 ns before repair in C3).
-- The free branch of the clk tree spreads over 0.7 ns, the bank channels
-  latest.
-- Spares are 2.8% of the cell area, above the specification's "about 2%",
-  because the 73 x 96 um grid that every 100 um square needs is fixed by
-  the square rule, not by the area.
-- The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. LANES is seven, the fewest that keep three search passes, and
-  synthesis gives 56,686 cells (59,227 at eight lanes in R1); the
-  specification's Sizing section gives the breakdown by unit. Every layout
-  run so far (R1, R2 and the third-pass trials) and the frozen outline are
-  from eight lanes.
+- No pass routes clean. R3's global route leaves 24,391 overflow, 9,463 of
+  it over the banks beside channels 0 and 3 and over the upper count table;
+  the rest east of the count tables' foot and at the channels' ends. Each
+  channel sends two read ports of 64 bits north along its height, against
+  about 355 usable vertical tracks at 141 um. The attempts so far (layer
+  adjustments, tables at the head, register file out of the bank row,
+  wider channels) are in the Fourth pass trials record.
+- R2's sign-off misses stand in `signoff/pending` with R2's figures
+  (routing, antenna, DRC, LVS, slack, electrical, clocks, rtl); none of them
+  has been read again on a seven-lane GDS.
+- Setup: the packer's count unit (`read_index` to `code_flag`, 30 stages)
+  misses by 2.533 ns after the clock tree in R3, in the packer region at
+  65.3%. Hold reads -1.050 ns at global route before any repair; it is left
+  to the ECO stage on the routed database.
+- Repair at global route and antenna repair at global route are off: the
+  incremental global route after either did not end in 28 and 35 minutes
+  with overflow left. Antenna repair runs after detailed routing instead.
+- The full-scale precinct that fits at no setting (every gain 15, every
+  magnitude 0x7FFF) is sent at 16,360 bytes and turns round in 4,459 cycles,
+  over the 3,500-cycle limit; it stays in the rates run as a listed miss
+  (design review L2). Nothing in the requirements bounds the gains.
+- B0: the layout ECO maps the reservation onto 25 spare gates but the
+  no-fit bit onto 41, over the 30-gate limit, because the CONTROL address
+  decode is copied back to the ports; no B0 database has been routed, so
+  the base-layer XOR of A0 against B0, B0's equivalence and B0's sign-off
+  have not run.
+- The scan-enable and reset trees leave some buffers far from their loads
+  after legalization (worst slew about 1.3 ns against 2.5 ns in the tree
+  trial).
+- Banks 0 and 4 now join tree nets within reach in R3, but the SRAM clock
+  leads still come from the nearest tree net, not a designed branch.
 - Conformance of the codestream to JPEG XS is not claimed: the subpacket
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
-- Mutant survivors of the current draw at seven lanes change no port
-  behaviour in any bench run and are taken as equivalent: lane 0's result
-  valid held high (the search reads it only together with the other lanes',
-  which rise in the same cycle), a packer request field forced on where it is
-  read only when valid, and three that keep a gated clock running while its
-  unit is idle, which changes only power (the input unit's busy held high,
-  the packer's busy held after its last word, and lane 0's gate test enable
-  held high). The sign-off's proof did not settle any of them in its time
-  limit. Since the testbench sees only the ports, it cannot check a clock
-  gate's enable against its unit's state.
+- The requirements speak of about 31,000 cells while the locked planned size
+  is 62,000. Synthesis gives 56,676 cells at seven lanes; the
+  specification's Sizing section gives the breakdown by unit and why the
+  estimate was low.
+- Mutants pass (lock, design, bench, coverage and mutants ran at commit
+  d85c782's RTL). Three survivors of the draw stand: lane 0's gate test
+  enable held high, the packer's busy held after its last word (both keep a
+  gated clock running while its unit is idle), and a packer request field
+  forced on where it is read only when valid. The bench now asserts each
+  clock gate's enable low while the input unit or the packer is idle
+  (assertions in `rtl/xs_coder.sv`, seen to fail by `make
+  gate-enables-fail`), but the sign-off's mutants are simulated without the
+  RTL's assertions, so those survivors stay; they change no port behaviour
+  and are taken as equivalent, not proved.
 - Yosys's reading of one register assigned as a whole word in one branch and
   by an indexed part in another gave other values than the simulator; that
   register (the count word of the input unit) is now written slot by slot.
