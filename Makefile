@@ -302,13 +302,16 @@ ifneq ($(B0_ROUTE),0)
 	cp $(B0_RESULTS)/6_1_merged.gds $(B0_BUILD)/final.gds
 endif
 
-# the check of the edited netlist must refuse it with one spare mux's data inputs swapped
+# the check of the edited netlist must refuse it with one spare mux's data inputs swapped, and with the no-fit
+# bit's read merge lost
 b0-eco-fails:
-	! $(PYTHON_EXE) eco/b0_patch.py --check $(B0_BUILD)/edited.v --fault --flops $(B0_BUILD)/new_flops.txt \
-	  --a0 $(B0_BUILD)/a0.v --b0 $(B0_BUILD)/b0_flat.v --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) \
-	  --work $(B0_BUILD)/check_fault > $(B0_BUILD)/logs/check_fault.log 2>&1
-	grep -q "^FAIL b0 patch: the patched netlist differs" $(B0_BUILD)/logs/check_fault.log
-	@echo "the B0 netlist check fails on the swapped mux, as it must"
+	for fault in mux merge; do \
+	  ! $(PYTHON_EXE) eco/b0_patch.py --check $(B0_BUILD)/edited.v --fault $$fault --flops $(B0_BUILD)/new_flops.txt \
+	    --a0 $(B0_BUILD)/a0.v --b0 $(B0_BUILD)/b0_flat.v --liberty $(SLOW_LIB_FILES) $(ADDITIONAL_SLOW_LIBS) \
+	    --work $(B0_BUILD)/check_$$fault > $(B0_BUILD)/logs/check_$$fault.log 2>&1 || exit 1; \
+	  grep -q "^FAIL b0 patch: the patched netlist differs" $(B0_BUILD)/logs/check_$$fault.log || exit 1; \
+	  echo "the B0 netlist check fails on the $$fault fault, as it must"; \
+	done
 
 # base layers of A0 and B0 must be identical
 B0_XOR_A0 ?= $(BUILD)/final.gds
