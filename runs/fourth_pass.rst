@@ -103,6 +103,64 @@ route are off (see the Fourth pass trials record and below).
    worst slack min -1.050
    Total wirelength: 8289187 um
 
+Each mode and corner read alone, in a session of its own, on the
+global-route database with global-route parasitics
+(``report_worst_slack`` and ``report_tns`` after the sign-off SDC of the
+mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - func
+     - slow
+     - -3.814
+     - -166.24
+     - -0.882
+     - -5.94
+   * - func
+     - typ
+     - +0.691
+     - 0
+     - -0.979
+     - -18.12
+   * - func
+     - fast
+     - +2.340
+     - 0
+     - -1.050
+     - -28.15
+   * - shift
+     - slow
+     - +5.490
+     - 0
+     - -0.882
+     - -6.00
+   * - shift
+     - typ
+     - +6.264
+     - 0
+     - -0.979
+     - -26.76
+   * - shift
+     - fast
+     - +6.710
+     - 0
+     - -1.050
+     - -43.56
+
+Shift meets setup at every corner (R2, extracted: -10.692 ns at the slow
+corner): the scan-enable tree and the crossing bounds from register clock
+pins. The hold misses are scan shift paths (``SCD``) into the read-port
+registers ``u_coef_store/rd0_data``, whose clock arrives 1 ns after that of
+the packer flops that feed them in the chain; hold is left to the ECO stage
+on the routed database.
+
 .. image:: fourth_r3.png
 
 .. image:: fourth_r3_congestion.png
@@ -125,4 +183,39 @@ Detailed route
 --------------
 
 Started at twelve threads without an iteration cap on the global-route
-database above; see the section below for how far it went.
+database above (``make detail_route`` at 52c0fe7's flow).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 85198.     (iteration 0, 19 min)
+   [INFO DRT-0199]   Number of violations = 43577.     (iteration 1, 20 min)
+   [INFO DRT-0199]   Number of violations = 43758.     (iteration 2, 22 min)
+
+   Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Cut Spacing          0      1      0      0      0    308      0
+   Metal Spacing     5725      0    402      0   2756      0   1102
+   Off Grid             1      0      0      0      0      0      0
+   Short            11189      6   4756      3  10401     12   7096
+
+For comparison, trial K's detailed route (eight lanes, the old adjustments)
+read 106,446, 73,048 and 70,647 after the same iterations, and R2's two
+capped iterations ended at 275,326. The shorts on Metal2 and Metal4, the
+vertical layers, are where global route left its overflow: the channels and
+the columns over the banks beside them.
+
+Iteration 3 read 41,369 at 40% after 25 minutes; the run was stopped there,
+for landing, so no routed database, GDS or sign-off report of R3 exists.
+Three iterations that do not fall below 43,000 show that the router will
+not clear this overflow by iterating: the cause is the vertical capacity of
+the channels, and the next pass has to take wiring out of them (the two
+read ports' 128 bits that each channel sends north from the heights of the
+bank pins) or give them more tracks, before detailed routing is tried
+again.
+
+Not run or not read
+-------------------
+
+- No extraction, ECO repair, GDS, DRC, LVS, antenna check or sign-off run
+  on R3.
+- Timing by mode and corner is from global-route parasitics only.
+- The B0 layout ECO did not run on R3, which has no final database.

@@ -216,6 +216,24 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 32,147
      - not run
      - not reported
+   * - R3 CTS
+     - 7 lanes (d85c782 and later)
+     - clock tree, rebuffer chains taken out (511a0f8)
+     - -2.533
+     - -55.62
+     - +0.010
+     - not run
+     - not run
+     - 1,197,040
+   * - R3
+     - as R3 CTS
+     - global route, no repair, ten extra iterations; detailed route stopped in iteration 3 (43,758 router violations after iteration 2)
+     - -3.814
+     - -166.3
+     - -1.050
+     - 24,391
+     - not run
+     - as R3 CTS
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -234,6 +252,7 @@ fast corner's. K is the best of the third pass's global-route trials, whose
 record is the Third pass trials record in this folder. KA to T4 are
 global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
+R3 is the fourth pass, whose record is the Fourth pass record.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'

@@ -25,7 +25,9 @@ on a GDS is that of R2 (eight lanes, `SIGNOFF OPEN`, every miss in
 Since then the lane count went to seven, the outline was frozen again, and
 the fourth pass (R3) reached global route with 24,391 overflow against the
 global-route adjustments that the detailed router needs (0.65, 0.5 and 0.15;
-R2 read 57,974 at 0.1, 0.1 and 0.05), and went on into detailed routing.
+R2 read 57,974 at 0.1, 0.1 and 0.05). Its detailed route read 85,198,
+43,577 and 43,758 router violations after iterations 0 to 2 and was
+stopped in iteration 3.
 The records are [runs/fourth_pass_trials.rst](runs/fourth_pass_trials.rst)
 and [runs/fourth_pass.rst](runs/fourth_pass.rst). B0's RTL, model and bench
 pass (`make b0-function`); its layout ECO is scripted but has not run on a
@@ -73,7 +75,7 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 | region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.3% (mean 61.3%), channels 33.3 to 33.7% | R3 placement |
 | pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R3 |
 | scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes on the placed netlist | R3 |
-| signal layers | Metal1 to Metal5 | global route 24,391 overflow; no finished detailed route | R3 |
+| signal layers | Metal1 to Metal5 | global route 24,391 overflow; detailed route 43,758 router violations after iteration 2, stopped | R3 |
 | static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS (eight lanes) | R2 |
 | spare cells | about 2%, one cluster in every 100 um square | every square holds one (`make check-spares` in CI) | R3 placement |
 
@@ -156,11 +158,10 @@ unchanged.
   magnitude 0x7FFF) is sent at 16,360 bytes and turns round in 4,459 cycles,
   over the 3,500-cycle limit; it stays in the rates run as a listed miss
   (design review L2). Nothing in the requirements bounds the gains.
-- B0: the layout ECO maps the reservation onto 25 spare gates but the
-  no-fit bit onto 41, over the 30-gate limit, because the CONTROL address
-  decode is copied back to the ports; no B0 database has been routed, so
-  the base-layer XOR of A0 against B0, B0's equivalence and B0's sign-off
-  have not run.
+- B0: the layout ECO maps the reservation onto 25 spare gates and the
+  no-fit bit onto 19 gates and 5 spare flops, on R2's eight-lane database
+  without routing; no B0 database has been routed, so the base-layer XOR of
+  A0 against B0, B0's equivalence and B0's sign-off have not run.
 - The scan-enable and reset trees leave some buffers far from their loads
   after legalization (worst slew about 1.3 ns against 2.5 ns in the tree
   trial).
