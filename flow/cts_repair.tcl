@@ -22,9 +22,11 @@ foreach name [split [string trim [read $file]] "\n"] {
 close $file
 
 # sram clock branches
-# each SRAM's clock pin first joins the tree buffer output whose arrival is nearest to its capture registers'
-# mean arrival less SRAM_CLOCK_LEAD; a second pass moves it to the output that best balances the read path's
-# slack against the slack at its inputs, since an earlier clock gives the read path what it takes from the writes
+# the SRAM inputs hold for about a nanosecond after the clock at the slow corner (0.4 ns at the fast one) and set
+# up as late as 0.9 ns after it, and the read takes 6.4 ns, so the SRAMs are clocked well ahead of their
+# registers (run R3 clocked them level with the registers and hold repair put 1,589 delay cells on their inputs,
+# which overfilled channels 0 and 3); no tree net near a bank arrives that early, so each SRAM clock pin gets a
+# buffer of its own, set beside the tree buffer whose output it takes and driving the long wire to the pin
 set tree_names {}
 foreach inst $tree_cells {
   dict set tree_names [$inst getName] 1
@@ -48,7 +50,7 @@ proc tree_root {inst} {
   }
 }
 
-# tree buffer outputs below a root net, within reach of a pin, with room for one more sink; {inst net arrival um}
+# tree buffer outputs below a root net with room for one more sink; {inst net arrival um}
 proc branch_candidates {root x y} {
   upvar #0 tree_cells tree_cells dbu dbu
   set found {}
@@ -58,29 +60,44 @@ proc branch_candidates {root x y} {
       continue
     }
     set net [$output getNet]
-    set box [$inst getBBox]
-    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
-    if {[llength [$net getITerms]] > 8 || $distance > $::env(SRAM_CLOCK_REACH) || [tree_root $inst] ne $root} {
+    if {[llength [$net getITerms]] > 8 || [tree_root $inst] ne $root} {
       continue
     }
+    set box [$inst getBBox]
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
     lappend found [list $inst $net [clock_arrival [$inst getName]/X] $distance]
   }
   return $found
 }
 
-# candidate whose arrival, with 0.5 ns for each millimetre of wire, is nearest a target
+# candidate whose arrival at the pin, through the branch buffer and its wire, is nearest a target
 proc nearest_branch {candidates target} {
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate inst net arrival distance
-    set cost [expr {abs($arrival + $distance * 0.0005 - $target)}]
+    set cost [expr {abs($arrival + $::env(SRAM_BRANCH_DELAY) + $distance * 0.0002 - $target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
     }
   }
   return $best
+}
+
+# the branch buffer takes its input from a candidate's net and stands beside its driver
+proc join_branch {buffer candidate} {
+  lassign $candidate inst net
+  [$buffer findITerm A] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$buffer getGroup] ne "NULL"} {
+    [$buffer getGroup] removeInst $buffer
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
 }
 
 proc worst_slack_at {paths} {
@@ -91,8 +108,9 @@ proc worst_slack_at {paths} {
   return $worst
 }
 
-set lead $::env(SRAM_CLOCK_LEAD)
 set report [open $reports/sram_clocks.txt w]
+set branch_master [[ord::get_db] findMaster $::env(SRAM_BRANCH_BUFFER)]
+set index 0
 foreach entry $macro_clocks {
   lassign $entry macro net_name
   set pin_box [[$macro findITerm A_CLK] getBBox]
@@ -130,26 +148,52 @@ foreach entry $macro_clocks {
   set capture [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   set candidates($macro) [branch_candidates $net_name $pin_x $pin_y]
   if {[llength $candidates($macro)] == 0} {
-    fail "no tree buffer within $::env(SRAM_CLOCK_REACH) um of [plain_name $macro]"
+    fail "no tree net with room for the branch of [plain_name $macro]"
   }
-  set best [nearest_branch $candidates($macro) [expr {$capture - $lead}]]
-  [$macro findITerm A_CLK] connect [lindex $best 1]
-  puts $report [format "%s: capture registers at %.3f ns, first joins %s" [plain_name $macro] $capture [[lindex $best 1] getName]]
-}
+  set capture_at($macro) $capture
 
-estimate_parasitics -placement
-foreach entry $macro_clocks {
-  set macro [lindex $entry 0]
-  set name [$macro getName]
+  set buffer [odb::dbInst_create $block $branch_master sram_clock_buffer_$index]
+  set branch_net [odb::dbNet_create $block sram_clock_$index]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm X] connect $branch_net
+  [$macro findITerm A_CLK] connect $branch_net
+  set branch($macro) $buffer
+  incr index
+
+  set best [nearest_branch $candidates($macro) [expr {$capture - $::env(SRAM_CLOCK_LEAD)}]]
+  join_branch $buffer $best
+  puts $report [format "%s: capture registers at %.3f ns, branch from %s" [plain_name $macro] $capture [[lindex $best 1] getName]]
+}
+global_connect
+
+# the branch moves earlier until the inputs hold at both corners with a margin, or to balance the read path's
+# setup slack against the inputs', whichever is earlier; the input setup paths are repaired afterwards
+proc sram_slacks {name} {
   set read [worst_slack_at [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max]]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set write [worst_slack_at [find_timing_paths -to $inputs -path_delay max -group_path_count 1000 -endpoint_path_count 1]]
-  set arrival [clock_arrival $name/A_CLK]
-  set target [expr {$arrival - ($write - $read) / 2}]
-  set best [nearest_branch $candidates($macro) $target]
-  [$macro findITerm A_CLK] connect [lindex $best 1]
-  puts $report [format "%s: read slack %.3f ns, input slack %.3f ns at %.3f ns; target %.3f ns, joins %s (%.3f ns, %.0f um away)" \
-    [plain_name $macro] $read $write $arrival $target [[lindex $best 1] getName] [lindex $best 2] [lindex $best 3]]
+  set hold [worst_slack_at [find_timing_paths -to $inputs -path_delay min -group_path_count 1000 -endpoint_path_count 1]]
+  return [list $read $write $hold]
+}
+
+foreach entry $macro_clocks {
+  set macro [lindex $entry 0]
+  set name [$macro getName]
+  set buffer $branch($macro)
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    lassign [sram_slacks $name] read write hold
+    set arrival [clock_arrival $name/A_CLK]
+    set early [expr {max(($write - $read) / 2, $::env(SRAM_HOLD_MARGIN) - $hold)}]
+    set target [expr {max($arrival - $early, $capture_at($macro) - $::env(SRAM_CLOCK_LEAD_MAX))}]
+    set best [nearest_branch $candidates($macro) $target]
+    puts $report [format "%s: read slack %.3f ns, input setup %.3f ns, input hold %.3f ns at %.3f ns; target %.3f ns, branch from %s (%.3f ns, %.0f um away)" \
+      [plain_name $macro] $read $write $hold $arrival $target [[lindex $best 1] getName] [lindex $best 2] [lindex $best 3]]
+    if {[lindex $best 1] eq [[$buffer findITerm A] getNet]} {
+      break
+    }
+    join_branch $buffer $best
+  }
 }
 close $report
 estimate_parasitics -placement
