@@ -24,7 +24,7 @@ module xs_packer_count
   output logic               chunk_end
 );
 
-  localparam int ENTRY_BITS = 75;
+  localparam int ENTRY_BITS = 79;
 
   // band settings of the arriving beat
   logic [1:0] beat_packet;
@@ -47,20 +47,6 @@ module xs_packer_count
     band_raw = raw[beat_packet];
   end
 
-  // prediction bound of each slot
-  // the larger of the predecessor's count and both truncations is taken before the queue, which keeps it off
-  // the path from the queue head to the beat's flag
-  logic [31:0] beat_bounds;
-
-  always_comb begin
-    logic [3:0] top;
-
-    for (int j = 0; j < 8; j++) begin
-      top = beat_tops[4*j +: 4] > band_trunc_prev ? beat_tops[4*j +: 4] : band_trunc_prev;
-      beat_bounds[4*j +: 4] = top > band_trunc ? top : band_trunc;
-    end
-  end
-
   // beat queue
   logic                  queue_empty;
   logic                  queue_full;
@@ -76,7 +62,8 @@ module xs_packer_count
     .clk(clk),
     .rst_n(rst_n),
     .push(beat_valid && !queue_full),
-    .push_data({beat_counts, beat_bounds, beat_real, beat_last, band_trunc, band_predict, band_raw}),
+    .push_data({beat_counts, beat_tops, beat_real, beat_last, band_trunc, band_trunc_prev,
+                band_predict, band_raw}),
     .pop(queue_pop),
     .head(queue_head),
     .empty(queue_empty),
@@ -84,14 +71,16 @@ module xs_packer_count
   );
 
   logic [31:0] head_counts;
-  logic [31:0] head_bounds;
+  logic [31:0] head_tops;
   logic [3:0]  head_real;
   logic        head_last;
   logic [3:0]  head_trunc;
+  logic [3:0]  head_trunc_prev;
   logic        head_predict;
   logic        head_raw;
 
-  assign {head_counts, head_bounds, head_real, head_last, head_trunc, head_predict, head_raw} = queue_head;
+  assign {head_counts, head_tops, head_real, head_last, head_trunc, head_trunc_prev,
+          head_predict, head_raw} = queue_head;
 
   // code values of each slot
   logic [39:0] values;
@@ -100,6 +89,7 @@ module xs_packer_count
 
   always_comb begin
     logic [3:0] count;
+    logic [3:0] count_prev;
     logic [3:0] top;
     logic [3:0] level;
     logic [4:0] difference;
@@ -112,10 +102,12 @@ module xs_packer_count
     flag = 1'b0;
     for (int j = 0; j < 8; j++) begin
       count = head_counts[4*j +: 4];
-      top = head_bounds[4*j +: 4];
+      count_prev = head_tops[4*j +: 4];
 
       significance = count > head_trunc ? {1'b0, count - head_trunc} : 5'd0;
 
+      top = count_prev > head_trunc_prev ? count_prev : head_trunc_prev;
+      top = top > head_trunc ? top : head_trunc;
       level = count > head_trunc ? count : head_trunc;
       difference = {1'b0, level} - {1'b0, top};
       doubled = {difference[3:0], 1'b0};
