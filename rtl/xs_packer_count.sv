@@ -96,6 +96,9 @@ module xs_packer_count
     logic [4:0] doubled;
     logic [4:0] significance;
     logic [4:0] prediction;
+    logic       above;
+    logic [3:0] bound;
+    logic       same;
 
     values = '0;
     raw_bits = '0;
@@ -114,9 +117,15 @@ module xs_packer_count
       prediction = difference[4] ? ~doubled : doubled;
 
       values[5*j +: 5] = head_predict ? prediction : significance;
+
+      // a value is zero exactly when the count is at most the truncation (significance) or the level equals the
+      // bound (prediction), so the flag compares those directly instead of testing the value
+      above = count > head_trunc;
+      bound = count_prev > head_trunc_prev ? count_prev : head_trunc_prev;
+      same = above ? count == bound : bound <= head_trunc;
       if (4'(j) < head_real) begin
         raw_bits[28 - 4*j +: 4] = count;
-        flag = flag | (values[5*j +: 5] != 5'd0);
+        flag = flag | (head_predict ? !same : above);
       end
     end
   end

@@ -174,16 +174,19 @@ unchanged.
   is 62,000. Synthesis gives 56,676 cells at seven lanes; the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
-- Mutants pass (lock, design, bench, coverage and mutants ran at commit
-  d85c782's RTL). Three survivors of the draw stand: lane 0's gate test
-  enable held high, the packer's busy held after its last word (both keep a
-  gated clock running while its unit is idle), and a packer request field
-  forced on where it is read only when valid. The bench now asserts each
-  clock gate's enable low while the input unit or the packer is idle
-  (assertions in `rtl/xs_coder.sv`, seen to fail by `make
-  gate-enables-fail`), but the sign-off's mutants are simulated without the
-  RTL's assertions, so those survivors stay; they change no port behaviour
-  and are taken as equivalent, not proved.
+- Mutants pass (lock, design, bench, coverage and mutants ran on the RTL of
+  commit 978ed63's successor with the packer's shorter flag, see Fifth
+  pass). Five survivors of the draw stand. Three hold a clock gate's enable
+  high: lane 0's gate test enable, the input unit's busy, and the packer's
+  busy after its last word; each keeps a gated clock running while its unit
+  is idle. The bench asserts each clock gate's enable low while the input
+  unit or the packer is idle (assertions in `rtl/xs_coder.sv`, seen to fail
+  by `make gate-enables-fail`), but the sign-off's mutants are simulated
+  without the RTL's assertions, so those survivors stay. The fourth forces
+  on a packer request field that is read only when valid. The fifth holds
+  lane 0's result valid high: every lane starts and ends each pass in the
+  same cycle and the search waits for all of them, so no port sees it. The
+  five change no port behaviour and are taken as equivalent, not proved.
 - Yosys's reading of one register assigned as a whole word in one branch and
   by an indexed part in another gave other values than the simulator; that
   register (the count word of the input unit) is now written slot by slot.
