@@ -175,8 +175,7 @@ unchanged.
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass (lock, design, bench, coverage and mutants ran on the RTL of
-  commit 978ed63's successor with the packer's shorter flag, see Fifth
-  pass). Five survivors of the draw stand. Three hold a clock gate's enable
+  commit 78e0916, with the packer's shorter flag). Five survivors of the draw stand. Three hold a clock gate's enable
   high: lane 0's gate test enable, the input unit's busy, and the packer's
   busy after its last word; each keeps a gated clock running while its unit
   is idle. The bench asserts each clock gate's enable low while the input
