@@ -90,14 +90,16 @@ module xs_packer_count
   always_comb begin
     logic [3:0] count;
     logic [3:0] count_prev;
-    logic [3:0] top;
-    logic [3:0] level;
+    logic       above;
+    logic       prev_larger;
+    logic [3:0] bound;
+    logic       bound_above;
+    logic [4:0] from_count;
+    logic [4:0] from_trunc;
     logic [4:0] difference;
     logic [4:0] doubled;
     logic [4:0] significance;
     logic [4:0] prediction;
-    logic       above;
-    logic [3:0] bound;
     logic       same;
 
     values = '0;
@@ -107,22 +109,30 @@ module xs_packer_count
       count = head_counts[4*j +: 4];
       count_prev = head_tops[4*j +: 4];
 
-      significance = count > head_trunc ? {1'b0, count - head_trunc} : 5'd0;
+      above = count > head_trunc;
+      significance = above ? {1'b0, count - head_trunc} : 5'd0;
 
-      top = count_prev > head_trunc_prev ? count_prev : head_trunc_prev;
-      top = top > head_trunc ? top : head_trunc;
-      level = count > head_trunc ? count : head_trunc;
-      difference = {1'b0, level} - {1'b0, top};
+      // prediction: the level (the larger of count and truncation) less the top (the larger of the bound and the
+      // truncation), selected from differences taken side by side rather than after the two maxima
+      prev_larger = count_prev > head_trunc_prev;
+      bound = prev_larger ? count_prev : head_trunc_prev;
+      bound_above = prev_larger ? count_prev > head_trunc : head_trunc_prev > head_trunc;
+      from_count = prev_larger ? {1'b0, count} - {1'b0, count_prev} : {1'b0, count} - {1'b0, head_trunc_prev};
+      from_trunc = prev_larger ? {1'b0, head_trunc} - {1'b0, count_prev}
+                               : {1'b0, head_trunc} - {1'b0, head_trunc_prev};
+      if (above) begin
+        difference = bound_above ? from_count : {1'b0, count} - {1'b0, head_trunc};
+      end else begin
+        difference = bound_above ? from_trunc : 5'd0;
+      end
       doubled = {difference[3:0], 1'b0};
       prediction = difference[4] ? ~doubled : doubled;
 
       values[5*j +: 5] = head_predict ? prediction : significance;
 
       // a value is zero exactly when the count is at most the truncation (significance) or the level equals the
-      // bound (prediction), so the flag compares those directly instead of testing the value
-      above = count > head_trunc;
-      bound = count_prev > head_trunc_prev ? count_prev : head_trunc_prev;
-      same = above ? count == bound : bound <= head_trunc;
+      // top (prediction), so the flag compares those directly instead of testing the value
+      same = above ? count == bound : !bound_above;
       if (4'(j) < head_real) begin
         raw_bits[28 - 4*j +: 4] = count;
         flag = flag | (head_predict ? !same : above);

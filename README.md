@@ -175,17 +175,17 @@ unchanged.
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass (lock, design, bench, coverage and mutants ran on the RTL of
-  commit 78e0916, with the packer's shorter flag). Five survivors of the draw stand. Three hold a clock gate's enable
-  high: lane 0's gate test enable, the input unit's busy, and the packer's
-  busy after its last word; each keeps a gated clock running while its unit
-  is idle. The bench asserts each clock gate's enable low while the input
-  unit or the packer is idle (assertions in `rtl/xs_coder.sv`, seen to fail
-  by `make gate-enables-fail`), but the sign-off's mutants are simulated
-  without the RTL's assertions, so those survivors stay. The fourth forces
-  on a packer request field that is read only when valid. The fifth holds
-  lane 0's result valid high: every lane starts and ends each pass in the
-  same cycle and the search waits for all of them, so no port sees it. The
-  five change no port behaviour and are taken as equivalent, not proved.
+  the fifth pass's second packer change). Four survivors of the draw stand.
+  Two hold a clock gate's enable high: lane 0's gate test enable, and the
+  packer's busy after its last word; each keeps a gated clock running while
+  its unit is idle. The bench asserts each clock gate's enable low while the
+  input unit or the packer is idle (assertions in `rtl/xs_coder.sv`, seen to
+  fail by `make gate-enables-fail`), but the sign-off's mutants are
+  simulated without the RTL's assertions, so those survivors stay. The third
+  forces on a packer request field that is read only when valid. The fourth
+  holds lane 0's result valid high: every lane starts and ends each pass in
+  the same cycle and the search waits for all of them, so no port sees it.
+  The four change no port behaviour and are taken as equivalent, not proved.
 - Yosys's reading of one register assigned as a whole word in one branch and
   by an indexed part in another gave other values than the simulator; that
   register (the count word of the input unit) is now written slot by slot.
