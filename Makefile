@@ -88,9 +88,18 @@ gds: final
 	$(ORFS) do-klayout do-gds-merged
 	cp $(ORFS_RESULTS)/6_1_merged.gds $(BUILD)/final.gds
 
-# hand-off views: LEF, netlist, SPEF and SDC, and a Liberty view for each corner
-views: final
-	for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done
+# hand-off views of A0 and B0: GDS, LEF, netlist, SDC for each mode, and SPEF and Liberty for each corner
+VIEWS_A0 ?= $(BUILD)/views/a0
+VIEWS_B0 ?= $(BUILD)/views/b0
+views: gds
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(BUILD)/final.odb VIEW_DIR=$(VIEWS_A0) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(VIEWS_A0)/xs_coder.gds
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(abspath $(B0_BUILD))/final.odb VIEW_DIR=$(VIEWS_B0) $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(B0_BUILD)/final.gds $(VIEWS_B0)/xs_coder.gds
 
 # the whole flow to GDS, the project's own checks on the final database, then the sign-off command
 signoff: gds
@@ -100,6 +109,11 @@ signoff: gds
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
 	signoff run signoff/xs_coder.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory b0_eco || status=1; \
+	$(MAKE) --no-print-directory b0-xor || status=1; \
+	SIM_DIR=$(abspath $(B0_BUILD))/sim scripts/scan_shift.sh $(abspath $(B0_BUILD))/final.odb || status=1; \
+	signoff run signoff/xs_coder_b0.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # through placement; every stage exits non-zero on its own checks, and both modes are read again here

@@ -61,9 +61,83 @@ block's port registers. ``rst_n`` and ``presetn`` are asynchronous and may
 be asserted at any time; each must stay low for at least two cycles of its
 own clock.
 
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - use
+   * - ``clk``
+     - 120 MHz
+     - core, banks and count tables; its own tree inside the block
+   * - ``pclk``
+     - 50 MHz, asynchronous to ``clk``
+     - APB register file; its own tree inside the block
+   * - ``rst_n``
+     - asynchronous
+     - core reset, released through a two-stage synchronizer on ``clk``
+   * - ``presetn``
+     - asynchronous
+     - APB reset, released through a two-stage synchronizer on ``pclk``
+
+The clock trees start at the ports, so the chip sees each clock as one
+pin load of a root buffer next to the port. The SRAM clock pins are driven
+ahead of the registers by 1.0 to 1.6 ns at the slow corner, inside the
+block; the chip needs to balance nothing for them. Every crossing between
+the two clocks goes through a synchronizer and is bounded to 8 ns from the
+launching register's clock pin.
+
 Test
 ----
 
 The block has eight scan chains: chains 0 to 6 on clk and chain 7 on pclk.
 In scan, ``test_mode`` is 1, which bypasses both reset synchronizers, and
 ``scan_en`` selects shift. Clock gates take ``scan_en`` as their test enable.
+
+Views
+-----
+
+``make views`` writes the hand-off views of A0 to ``build/xs_coder/views/a0``
+and of B0 to ``build/xs_coder/views/b0``; B0's need ``make b0_eco`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``xs_coder.gds``
+     - the layout with the standard cells' and macros' layouts merged
+   * - ``xs_coder.lef``
+     - abstract: outline, pins on their layers, obstructions on Metal1 to
+       TopMetal1
+   * - ``xs_coder.v``
+     - netlist without fill cells
+   * - ``xs_coder_slow.lib``, ``_typ``, ``_fast``
+     - timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C) corners, each written in a session of its own
+   * - ``xs_coder_slow.spef``, ``_typ``, ``_fast``
+     - parasitics of every net; the kit has one set of extraction rules, so
+       the three files are equal and the corner is in the Liberty views
+   * - ``xs_coder_func.sdc``, ``xs_coder_shift.sdc``
+     - the block's constraints in function and shift mode
+
+The timing models count no driving cell at the inputs, so the chip's own
+drivers are timed once. They are built from committed files on each run and
+are not kept in the repository.
+
+B0
+--
+
+B0 is a metal-only respin of A0 with the two changes of the specification's
+Late changes section: a 16-byte reservation taken off the rate credit, and the
+sticky NO_FIT bit of CONTROL (see the interface document). Its base layers
+are A0's. The change is the patch ``eco/b0_rtl.patch`` on a copy of the RTL,
+made on A0's final database by ``flow/b0_eco.tcl`` from spare cells only
+(no cell added, removed or moved), with the changed nets routed again on
+Metal1 to Metal5. ``scripts/base_xor.py`` compares every layer below Metal1
+of the two GDS files, contacts included, and must find no difference. B0's
+outline, pins, pin order, power feed and port budgets are A0's, and its
+views take the place of A0's one for one.

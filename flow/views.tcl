@@ -2,10 +2,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one corner a session, since with several loaded the fast view takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
-read_db $build/final.odb
+read_db $::env(VIEW_DB)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty [sram_view $lib]
 }
@@ -13,12 +13,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# the chip's drivers time the inputs, so the timing model counts no driving cell of the block's own
+set_drive 0 [all_inputs]
+
+# the kit has one set of extraction rules, so the parasitics are those of every corner; the Liberty
+# views carry the corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/xs_coder_$corner.spef
 if {$corner eq "slow"} {
-  write_spef $views/xs_coder.spef
   write_abstract_lef -bloat_occupied_layers $views/xs_coder.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views/xs_coder.v
-  file copy -force $::env(SDC_FILE) $::env(SHIFT_SDC_FILE) $views
+  file copy -force $::env(SDC_FILE) $views/xs_coder_func.sdc
+  file copy -force $::env(SHIFT_SDC_FILE) $views/xs_coder_shift.sdc
 }
 write_timing_model -library_name xs_coder_$corner $views/xs_coder_$corner.lib

@@ -1,0 +1,101 @@
+Fifth pass (R4)
+===============
+
+R3's detailed route stalled above 43,000 violations. Before changing the
+floorplan again, R3's databases were read for where its global-route
+overflow came from. The fifth pass takes out the two causes found there
+that need no new floorplan: the SRAM clocks, which left channels 0 and 3
+overfilled with delay cells, and the packer's longest path.
+
+Cause: hold delay cells in channels 0 and 3
+-------------------------------------------
+
+R3's clock-tree database had 3,100 cells in channel 0 against 2,635 in
+channel 1, piled at the channel's two ends (70% and 76% of the sites in
+the lowest and highest 100 um, 4% between 200 and 300 um), while placement
+had left them evenly in front of the bank pins. The stage between the two,
+the repair after the clock tree, had inserted 1,589 ``sg13g2_dlygate4sd1_1``
+hold cells, 576 of them in channel 0, 366 in channel 3 and 291 in channel
+1, and the legalizer had pushed the channel's cells along it to make room.
+Their wires then ran the length of the channel, which is where R3's
+overflow was. The hold cells sat on the paths into the SRAM inputs:
+
+.. code-block:: text
+
+   u_coef_store/g_bank[7].hold_data[0] ... u_macro/A_DIN[0]    (hold, slow corner)
+      2.718  clock at the register
+      3.806  data at A_DIN[0], after three sg13g2_dlygate4sd1_1
+      2.773  clock at A_CLK
+      1.024  library hold time
+      0.010  slack (MET)
+
+The SRAM's Liberty asks for 1.05 ns of hold at the slow corner and 0.41 ns
+at the fast one, and its setup time is negative (-0.94 ns), so it samples
+its inputs about a nanosecond after its clock edge. R3's SRAM clocks came
+from the tree net nearest their capture registers' arrival less 0.5 ns, and
+then from the one that balanced read and input setup slack; within the
+400 um reach no net arrived early enough, and banks 3, 4 and 7 ended level
+with or after their registers (bank 4: 2.979 ns at A_CLK, 2.870 ns at its
+capture registers).
+
+Each SRAM clock pin now has a buffer of its own (``sg13g2_buf_8``), set
+beside a tree buffer of an early level and driving the long wire to the
+pin. The branch starts 1.0 ns ahead of the capture registers and moves
+earlier, for up to four rounds, until the inputs meet hold at both corners
+with 0.1 ns of margin, or to balance read and input setup slack, never more
+than 1.6 ns ahead (``SRAM_CLOCK_LEAD``, ``SRAM_HOLD_MARGIN``,
+``SRAM_CLOCK_LEAD_MAX`` in ``flow/layout.mk``). The read takes 6.4 ns at the
+slow corner and 2.35 ns at the fast one, so the earlier clock gives the read
+path slack and cannot break its hold.
+
+Trial T6 ran the new clock step and global route on R3's clock-tree
+database (``cts_tree.odb``, same placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - T6
+   * - hold cells inserted after the clock tree
+     - 1,589
+     - 364
+   * - global-route overflow
+     - 24,391
+     - 14,617
+   * - of it where the capacity is zero
+     - 9,463
+     - 4,883
+   * - Metal2 / Metal3 / Metal4 / Metal5 overflow
+     - 4,511 / 3,094 / 10,994 / 5,792
+     - 2,493 / 2,505 / 5,546 / 4,073
+
+.. image:: fifth_t6.png
+
+.. image:: fifth_t6_congestion.png
+
+The channels now hold their cells along the pin edges, as channels 1 and 2
+did in R3. The overflow left is the table stack's (zero capacity over the
+lower table, where the count store's wires cross it south) and the packer's
+count unit east of the stack's foot, in the packer region at 65% (R3: the
+same two places).
+
+Cause: the packer count unit's flag and values
+----------------------------------------------
+
+R3's worst path after the clock tree (-2.533 ns) ran from the beat queue's
+read index through 30 stages to ``code_flag``. The first change moved the
+bound of each slot (the larger of the predecessor's count and both
+truncations) before the queue. It was wrong: the queue's input comes
+unregistered from the count store's read pointer, and the first attempt of
+R4 read -10.191 ns at placement on that side (1,153 failing endpoints after
+the clock tree). The change was taken back.
+
+The second change keeps the arithmetic after the queue and shortens it.
+A slot's value is zero exactly when its count is at most the truncation
+(significance coding) or its level equals its top (prediction), so the flag
+compares those instead of testing the value; and the prediction's
+difference is selected from differences taken side by side instead of
+after the two maxima. Both forms were checked against the old ones for all
+2^17 inputs of a slot, and the bench figures are unchanged (2,832, 793 and
+0 cycles).
