@@ -486,8 +486,12 @@ foreach {name clock} $new_flops {
   puts "  scan chain $chain ahead of [$target getName]"
 }
 puts "scan chains after: $lengths"
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
+# the chains of one clock are balanced within 5%; pclk has a chain of its own
+set balance {}
+foreach clock [lsort -unique [lmap chain [array names chains] {set chain_clock($chain)}]] {
+  set own [lmap chain [array names chains] {expr {$chain_clock($chain) eq $clock ? [llength $chains($chain)] : [continue]}}]
+  lappend balance [list $clock [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
+}
 
 # nothing added, removed or moved
 set after [places]
@@ -558,8 +562,11 @@ foreach name [lsort $rerouted] {
 puts $report "scan chains $lengths"
 puts $report "nets over the fanout limit of 8: [expr {[dict size $over_fanout] ? [dict keys $over_fanout] : {none}}]"
 close $report
-if {$longest > 1.05 * $shortest} {
-  puts "warning: scan chains of $shortest to $longest flops differ by more than 5%"
+foreach entry $balance {
+  lassign $entry clock shortest longest
+  if {$longest > (1 + $::env(B0_CHAIN_BALANCE)) * $shortest} {
+    fail "scan chains of $clock hold $shortest to $longest flops, more than [expr {100 * $::env(B0_CHAIN_BALANCE)}]% apart"
+  }
 }
 
 # without routing, the edited database and netlist stop here

@@ -99,3 +99,76 @@ difference is selected from differences taken side by side instead of
 after the two maxima. Both forms were checked against the old ones for all
 2^17 inputs of a slot, and the bench figures are unchanged (2,832, 793 and
 0 cycles).
+
+R4 and R5 to global route
+-------------------------
+
+R4 is the committed flow from synthesis at 78e0916 (the new SRAM clock
+branches and the shorter flag); R5 the same at 5ee05d5, which adds the
+side-by-side differences. Both ran in their own work folders at 10 and
+3 threads (``make cts``, then ``make global_route``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R4
+     - R5
+   * - cells after placement
+     - 70,498
+     - 70,386
+     - 70,987
+   * - packer region density
+     - 65.3%
+     - 65.1%
+     - 65.4%
+   * - hold cells after the clock tree
+     - 1,589
+     - 655
+     - 286 endpoints before repair
+   * - setup WNS / TNS after the clock tree (ns)
+     - -2.533 / -55.6
+     - -1.536 / -24.6
+     - -0.664 / -4.6
+   * - global-route overflow
+     - 24,391
+     - 15,562
+     - 6,775
+   * - of it where the capacity is zero
+     - 9,463
+     - 6,272
+     - 3,230
+   * - wire length (m)
+     - 8.29
+     - 7.57
+     - 7.14
+   * - setup WNS / TNS at global route (ns)
+     - -3.814 / -166.3
+     - -6.381 / -225.4
+     - -2.874 / -62.9
+
+R5's worst path after the clock tree is again in the packer's count unit,
+now 0.66 ns short. The global-route parasitics read 2.2 ns worse than the
+placement's on R5, where the congested wires detour.
+
+.. image:: fifth_r5.png
+
+.. image:: fifth_r5_congestion.png
+
+What overflow is left lies in three places. The count buses to the lanes
+(``lb_counts``, ``lb_tops``) cross the lower count table from the table
+channel on Metal2 and Metal3, where the table leaves no capacity, and
+Metal4 over it is full. The packer's count unit fills its corner east of
+the stack's foot, and the search controller the area under the stack's
+west end. Across the bank pairs, address nets (a fanout buffer in channel 1
+driving loads in channels 0 and 1 at the height of the address pins) and a
+few read-port results take Metal5 over the banks, where the via stacks from
+the TopMetal1 straps to the banks' Metal4 supply pins leave no capacity in
+some rows.
+
+Trials T9a and T9b ran R5's global route again with no Metal5 capacity over
+the banks (``set_global_routing_region_adjustment``), and T9b also with none
+on Metal4 over the lower table. Both read 12,092 (Metal5 6,219, up from
+2,540): the wires that left the banks overfilled the channel mouths instead.
+The setting was not kept.
