@@ -8,8 +8,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# the flow routes to the end; a trial may stop after a number of iterations to read a routed database early
+set end_iteration {}
+if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
+  set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+}
+
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -save_guide_updates -verbose 1
+  -save_guide_updates -verbose 1 {*}$end_iteration
 
 # antennas
 # diodes go in on the routed database and only their nets are routed again; at global route the incremental
@@ -23,7 +29,7 @@ if {$::env(ANTENNA_REPAIR)} {
   global_connect
   check_placement
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -save_guide_updates -verbose 1
+    -save_guide_updates -verbose 1 {*}$end_iteration
 }
 write_db $build/route.odb
 

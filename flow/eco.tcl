@@ -72,8 +72,12 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   }
   puts "eco: [expr {[dict size [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  set end_iteration {}
+  if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
+    set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
+  }
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/eco_maze.log \
-    -save_guide_updates -verbose 1
+    -save_guide_updates -verbose 1 {*}$end_iteration
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -11,7 +11,9 @@ export CONGESTION_ITERATIONS = 10
 # in over an hour in trials T2 to T4 and in 28 minutes in R3; timing is repaired after the clock tree and on the
 # routed database instead
 export GLOBAL_ROUTE_REPAIR = 0
-export ANTENNA_REPAIR = 1
+export ANTENNA_REPAIR ?= 1
+# 0 routes to the end; a trial sets a number of iterations
+export DETAIL_ROUTE_END_ITER ?= 0
 export ECO_REPAIR = 1
 # decap cells break the kit's rule M1.b, so the fill is plain
 export override FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
