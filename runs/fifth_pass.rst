@@ -172,3 +172,35 @@ the banks (``set_global_routing_region_adjustment``), and T9b also with none
 on Metal4 over the lower table. Both read 12,092 (Metal5 6,219, up from
 2,540): the wires that left the banks overfilled the channel mouths instead.
 The setting was not kept.
+
+R5 detailed route
+-----------------
+
+R5's global-route database was routed by the committed flow (no iteration
+cap) at 14 threads in its work folder (``make detail_route``).
+
+.. code-block:: text
+
+   iteration      0       1       2      3      4      5      6      7      8
+   violations 42,642  14,054  13,872  6,766  6,087  5,455  5,019  4,894  4,863
+
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5     (after iteration 8)
+   Cut Spacing          0      0      0    113      0
+   Metal Spacing      262     20    534      0    212
+   Short              501    135   2673      0    409
+
+Iteration 0 took 15 minutes and each later one 6 to 9. R3 read 85,198,
+43,577 and 43,758 after its first three. From iteration 5 on the count fell
+by 3 to 10% an iteration, so the run was stopped after iteration 8, two
+hours before the session's landing, without a routed database. Most of the
+violations left are Metal4 shorts, the vertical layer that the count buses
+take over the lower count table and that the packer's and the search
+controller's hot spots below the stack share; global route had left its
+overflow in the same places.
+
+To get a routed database for the ECO, sign-off figures and B0, a second
+detailed route of R5 was started from its global-route database with the
+detailed router stopped after four iterations (``DETAIL_ROUTE_END_ITER=4``,
+``ANTENNA_REPAIR=0``), a trial setting, not the flow's. The session's stop
+ended it before it wrote a database, and R5's work folder did not survive
+the stop, so it has no routed database.
