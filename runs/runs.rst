@@ -234,6 +234,33 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 24,391
      - not run
      - as R3 CTS
+   * - T6
+     - as R3
+     - R3's clock-tree database with SRAM clock branches, repair after the tree, global route
+     - not read
+     - not read
+     - not read
+     - 14,617
+     - not run
+     - not read
+   * - R4
+     - shorter packer flag (78e0916)
+     - global route
+     - -6.381
+     - -225.4
+     - not read
+     - 15,562
+     - not run
+     - not read
+   * - R5
+     - side-by-side prediction difference (5ee05d5)
+     - global route; detailed route stopped after iteration 8 (4,863 router violations)
+     - -2.874
+     - -62.9
+     - -1.554 (global route, before the ECO)
+     - 6,775
+     - not run
+     - 1,182,298
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -252,7 +279,8 @@ fast corner's. K is the best of the third pass's global-route trials, whose
 record is the Third pass trials record in this folder. KA to T4 are
 global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
-R3 is the fourth pass, whose record is the Fourth pass record.
+R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
+R5 are in the Fifth pass record.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
