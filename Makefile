@@ -306,7 +306,7 @@ b0-synth: b0-rtl
 	$(MAKE) --no-print-directory synth WORK_HOME=$(B0_SYNTH) RTL_DIR=$(abspath $(B0_BUILD))/rtl
 
 b0_eco: b0-synth
-	@mkdir -p $(B0_BUILD)/logs $(B0_OBJECTS)
+	@mkdir -p $(B0_BUILD)/logs $(B0_OBJECTS) $(abspath $(B0_BUILD))/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 	B0_NETLIST=$(B0_NETLIST) $(B0_ENV) $(OPENROAD) eco/b0_netlist.tcl > $(B0_BUILD)/logs/b0_netlist.log
 	set -o pipefail; $(B0_ENV) $(OPENROAD) flow/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/logs/b0_eco.log
 ifneq ($(B0_ROUTE),0)

@@ -7,7 +7,8 @@ export GPL_TIMING_DRIVEN = 0
 # (0: they are only seeded there, and the second pass moves them)
 export SEED_CHANNELS_FIRM ?= 1
 # count-store cells that global placement leaves in a middle region are set down beside it (1) or join it (0);
-# set down, they were legalized up to 1.2 mm away and piled up beside the count tables (fourth-pass trial T1)
+# set down, they were legalized up to 1.2 mm away and piled up beside the count tables (fourth-pass trial T1);
+# 2 moves those south of the stack into the strips west and east of it and closes the corridor under it
 export COUNT_STORE_OUT ?= 0
 export SPARE_PITCH_X = 73
 export SPARE_PITCH_Y = 96

@@ -285,14 +285,85 @@ set loose {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
     lappend loose $inst
-    $inst setPlacementStatus FIRM
   }
+}
+
+# count store beside the stack (COUNT_STORE_OUT 2)
+# the first pass leaves most of the count store south of the lower count table, between the table pins in the
+# table channel and the readers in the middle regions, and every table address, read word and capture net then
+# crosses the lower table, whose Metal1 to Metal4 are obstructed or taken by its supply pins (R5 and R6: 2,131
+# of the global route's overflow, all where the capacity is zero); here those cells are moved, before the
+# second pass, into the free strips west and east of the stack, which open onto the table channel's ends, and
+# the corridor under the stack is closed to placement, so that no count-store cell is set down south of the
+# lower table
+if {$::env(COUNT_STORE_OUT) == 2} {
+  set stack {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TABLE_MACRO)} {
+      lappend stack [$inst getBBox]
+    }
+  }
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set stack_x0 [expr {min([[lindex $stack 0] xMin], [[lindex $stack 1] xMin]) - $halo}]
+  set stack_x1 [expr {max([[lindex $stack 0] xMax], [[lindex $stack 1] xMax]) + $halo}]
+  set stack_y0 [expr {min([[lindex $stack 0] yMin], [[lindex $stack 1] yMin]) - $halo}]
+  set middle_x0 1e12
+  set middle_x1 -1e12
+  set middle_y1 -1e12
+  foreach region [$block getRegions] {
+    if {[$region getName] in {input search packer}} {
+      foreach box [$region getBoundaries] {
+        set middle_x0 [expr {min($middle_x0, [$box xMin])}]
+        set middle_x1 [expr {max($middle_x1, [$box xMax])}]
+        set middle_y1 [expr {max($middle_y1, [$box yMax])}]
+      }
+    }
+  }
+  set core_y1 [$core yMax]
+  # the global placer counts a placement blockage as fixed area inside every region (GPL-0301 on the input
+  # region), so the corridor is closed after the second pass, before legalization
+  set corridor [list $stack_x0 $middle_y1 $stack_x1 $stack_y0]
+  # the strips' shares of the moved cells follow their areas; within a strip the cells keep their order in x and y
+  set west_width [expr {$stack_x0 - $middle_x0}]
+  set east_width [expr {$middle_x1 - $stack_x1}]
+  set split [expr {$middle_x0 + ($middle_x1 - $middle_x0) * $west_width / double($west_width + $east_width)}]
+  set moving {}
+  set low_y 1e12
+  foreach inst $loose {
+    if {![string match u_count_store/* [plain_name $inst]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $middle_x0 && $x < $middle_x1 && $y < $stack_y0} {
+      lappend moving [list $inst $x $y]
+      set low_y [expr {min($low_y, $y)}]
+    }
+  }
+  set span_y [expr {max(1, $stack_y0 - $low_y)}]
+  foreach entry $moving {
+    lassign $entry inst x y
+    set height [expr {($y - $low_y) / double($span_y)}]
+    set new_y [expr {round($middle_y1 + $height * ($core_y1 - $middle_y1 - [[$inst getMaster] getHeight]))}]
+    if {$x < $split} {
+      set new_x [expr {round($middle_x0 + ($x - $middle_x0) / double($split - $middle_x0) * ($west_width - [[$inst getMaster] getWidth]))}]
+    } else {
+      set new_x [expr {round($stack_x1 + ($x - $split) / double($middle_x1 - $split) * ($east_width - [[$inst getMaster] getWidth]))}]
+    }
+    $inst setLocation $new_x $new_y
+  }
+  puts "moved [llength $moving] count-store cells from south of the stack into the strips beside it"
+}
+foreach inst $loose {
+  $inst setPlacementStatus FIRM
 }
 set modes -routability_driven
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend modes -timing_driven
 }
 global_placement -skip_initial_place {*}$modes -density $::env(PLACE_DENSITY)
+if {[info exists corridor]} {
+  odb::dbBlockage_create $block {*}$corridor
+}
 foreach inst [concat $loose $macro_ties $seeded] {
   $inst setPlacementStatus PLACED
 }
@@ -305,9 +376,10 @@ foreach entry $held {
 # left inside the middle regions are set down at the head of those regions, around the count tables, and those
 # left on the count tables join no region, so that the legalizer spreads them all around the tables (in the
 # third pass's floorplan, 45,000 um2 of them joined the packer's region, which read 63.6% against 53 +- 10)
-# (COUNT_STORE_OUT 1); with 0 they join the region they lie in, as in the third pass's trial K
+# (COUNT_STORE_OUT 1); with 0 they join the region they lie in, as in the third pass's trial K; with 2 they were
+# moved beside the stack before the second pass, and join no region either
 set band_cells {}
-if {$::env(COUNT_STORE_OUT)} {
+if {$::env(COUNT_STORE_OUT) == 1} {
   set middle_boxes {}
   foreach region [$block getRegions] {
     if {[$region getName] in {input search packer}} {
@@ -333,6 +405,12 @@ if {$::env(COUNT_STORE_OUT)} {
     }
   }
   puts "moved $moved count-store cells out of the middle regions"
+} elseif {$::env(COUNT_STORE_OUT) == 2} {
+  foreach inst $loose {
+    if {[string match u_count_store/* [plain_name $inst]]} {
+      dict set band_cells [$inst getName] 1
+    }
+  }
 }
 
 # the legalizer keeps cells without a group out of every region, so the loose cells that the first pass left
@@ -442,6 +520,14 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
         set free 1
         set orient [$row getOrient]
         break
+      }
+    }
+    # nor where a placement blockage closes the rows
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {![$blockage isSoft] && $x < [$box xMax] && $x + $cluster_length > [$box xMin]
+          && $y < [$box yMax] && $y + $row_height > [$box yMin]} {
+        set free 0
       }
     }
     if {!$free} {

@@ -168,6 +168,14 @@ dict for {cluster cells} $clusters {
   }
 }
 
+# placement blockages are no free core either: no cell, spare or other, can be set down in one
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # sliding squares
 # squares lie on database units; what applies to a row of squares changes only at the heights collected here,
 # and along a row the count of whole pieces drops only one unit right of a span's end, so testing those heights

@@ -17,8 +17,9 @@ gds = "$b0/final.gds"
 [frozen]
 start = "$a0/final.odb"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "B0 rewires spare cells of A0, which keep their places and masters; the spares that the ECO used are listed in its report"
+# no except: B0 rewires spare cells of A0, which keep their places, masters and base layers, so nothing that
+# the frozen check compares changes (a run with except = ["spare_*"] failed: the name matched no change); the
+# spares that the ECO used are listed in its report (build/b0/new_flops.txt and patch.txt)
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -42,8 +43,8 @@ plusargs = ["+test=registers", "+test=reset_sweep"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_search.all_fit"]
-reason = "no-fit level, low from a search without a fit until the next search, through a two-stage synchronizer of pclk; only its fall is counted"
+from = ["b0_eco_u_search_all_fit__DFFE_PN1P_"]
+reason = "no-fit level (u_search.all_fit in the RTL; the ECO sets it in a spare flop and names the flop's output net after the register), low from a search without a fit until the next search, through a two-stage synchronizer of pclk; only its fall is counted"
 
 [[crossing]]
 scheme = "reset"

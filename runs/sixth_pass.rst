@@ -1,0 +1,213 @@
+Sixth pass (R6)
+===============
+
+The machine that held R5's work folders was replaced between sessions, so
+no database of R5 survived. R6 is the committed flow from synthesis on a
+clean build folder, at 7 threads to global route (``make global_route``),
+with the RTL of R5 (no RTL change since 5ee05d5). It reproduces R5's figures
+to the last digit: setup -0.664 ns (TNS -4.631) and hold +0.050 ns after
+the clock tree, 6,775 global-route overflow (Metal2 1,135, Metal3 975,
+Metal4 2,125, Metal5 2,540), 7,143,969 um of wire and -2.874 ns (TNS
+-62.872) at global route. Stage times: synthesis 41 s, floorplan 7 s, power
+grid 6 s, placement 235 s, repair 220 s, clock tree 59 s, repair after the
+tree 424 s, global route 246 s.
+
+Where the overflow is
+---------------------
+
+``scripts/congestion_areas.py`` sums the global router's congestion report
+(``reports/congestion.rpt``) by area of the floorplan. On R6:
+
+.. code-block:: text
+
+   4142 congested edges, overflow 6775
+   bank row         horizontal   1072 vertical    202 at zero capacity    867
+   lower table      horizontal    259 vertical   2131 at zero capacity   2363
+   table channel    horizontal      8 vertical      0 at zero capacity      0
+   upper table      horizontal      1 vertical      0 at zero capacity      0
+   beside stack     horizontal    262 vertical     38 at zero capacity      0
+   middle           horizontal   1921 vertical    881 at zero capacity      0
+
+(areas in um: bank row y < 797; lower table 698 to 1502 by 1375 to 1495;
+table channel up to 1557, upper table above it; beside the stack y >= 1334;
+middle 570 to 1850 by 797 to 1334.)
+
+The nets over the lower table are the count store's own: its table
+addresses, read words and capture registers (``u_count_store/...``,
+``table_rdata``, ``table_address``, ``capture``), with a few of the count
+buses (``lb_counts``, ``lb_tops``). The table's LEF obstructs all of
+Metal1 to Metal3 and 46% of Metal4, and its supply pins take another 47% of
+Metal4, so a net can cross the table south only where no track is left.
+The first, unfenced global placement pass leaves most of the count store
+south of the lower table, between the table pins (in the channel between
+the two tables) and the readers in the middle regions, and the count-store
+cells then keep those places.
+
+Trial T10 ran R6's global route again with no Metal4 capacity over the
+lower table (``set_global_routing_region_adjustment``, 1.0). It read the
+same 6,775 to the last edge, and the same Metal4 resources (471,904): the
+capacity there is zero already, so the router's detours cannot be bought
+by adjustment. This is why T9b's setting changed nothing either.
+
+R6 detailed route, ECO and GDS
+------------------------------
+
+R6's global-route database was routed with the detailed router stopped
+after four iterations (``make gds THREADS=12 DETAIL_ROUTE_END_ITER=4
+ANTENNA_REPAIR=0``), a trial setting, to have a routed database for the
+sign-off figures and for B0's ECO. Its router read 42,642, 14,054, 13,872,
+6,766 and 6,087 violations after iterations 0 to 4, as R5's did; the stage
+took 2,836 s.
+
+With the routed wires extracted, setup reads -4.590 ns (TNS -425.4) and
+hold -0.660 ns (TNS -28.1) in the flow's own timing (both corners loaded,
+scan paths timed). The ECO stage then stopped in setup repair, after one
+hold buffer:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_coef_store/fanout14508/X' and net 'u_coef_store/net14500' at grid
+   (327600, 795600): found route to 1 pins, expected 4
+
+A second try on a copy of the database, with buffering left out of the setup
+repair (``repair_timing -skip_buffering``), stopped at the same net: the
+repair estimates the wires of the nets it touches from the incremental
+global route, which holds no complete route for some nets of an unfinished
+detailed route. The ECO was therefore left out for R6 (``ECO_REPAIR=0``):
+its final database is the router's, with 6,087 router markers and 305 nets
+(340 pins) over the antenna ratio in ``check_antennas``, and no repair after
+routing.
+
+Trial T11a: count store beside the stack
+----------------------------------------
+
+``COUNT_STORE_OUT = 2`` (``flow/place.tcl``) moves, after the unfenced first
+global placement pass, every cell of the count store, the configuration
+synchronizer and the two reset synchronizers that lies in the middle column
+south of the stack into the free strips west (128 um wide) and east (348 um
+wide) of the stack, keeping their order in x and y and sharing them by the
+strips' areas; those cells then join no region, and the 40 um corridor
+under the stack is closed by a placement blockage, created after the second
+pass (created before it, the global placer counted it as fixed area inside
+every region and stopped with GPL-0301 on the input region, 149.5%). Spare
+clusters skip positions under a blockage, and ``scripts/check_spares.tcl``
+counts a blockage as no free core. Trial T11a ran the flow from synthesis
+to global route with this setting, at 3 threads. It moved 2,046 cells.
+
+.. code-block:: text
+
+   12083 congested edges, overflow 63403
+   bank row         horizontal   1441 vertical    339 at zero capacity   1241
+   lower table      horizontal   1087 vertical   9049 at zero capacity   9560
+   table channel    horizontal    544 vertical   1188 at zero capacity      0
+   upper table      horizontal   5612 vertical   6700 at zero capacity  10404
+   west strip       horizontal  10612 vertical  13430 at zero capacity      0
+   east strip       horizontal    873 vertical    496 at zero capacity      0
+   corridor         horizontal     99 vertical     26 at zero capacity      0
+   west lanes       horizontal   5500 vertical   5216 at zero capacity      0
+   middle           horizontal   1064 vertical    127 at zero capacity      0
+
+Setup after the clock tree improved (-0.015 ns, TNS -0.028, against
+-0.664), but the global route overflowed ten times as much (63,403, wire
+8.61 m against 7.14 m). The configuration synchronizer's cells went with the
+count store into the narrow west strip, which filled solid (picture), and
+its ``cfg_data`` and ``pend_set`` buses, which reach the register file on the
+west edge and every unit, then crossed both tables from there. Moving the
+synchronizer was a fault of the trial: it serves the register file and the
+whole core, not the tables.
+
+.. image:: sixth_t11a.png
+
+.. image:: sixth_t11a_congestion.png
+
+Trial T11b: the count store alone beside the stack
+--------------------------------------------------
+
+T11b moves only the count store's cells (``u_count_store/``); the
+configuration synchronizer and the reset synchronizers join their regions
+as before. From synthesis to global route at 5 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6
+     - T11b
+   * - setup WNS / TNS after the clock tree (ns)
+     - -0.664 / -4.631
+     - -0.739 / -1.601
+   * - hold after the clock tree (ns)
+     - +0.050
+     - -0.167
+   * - global-route overflow
+     - 6,775
+     - 5,844
+   * - of it where the capacity is zero
+     - 3,230
+     - 3,271
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - 1,135 / 975 / 2,125 / 2,540
+     - 1,334 / 846 / 2,053 / 1,611
+   * - wire length (m)
+     - 7.14
+     - 7.15
+   * - spare clusters (clk)
+     - 291
+     - 279
+
+.. code-block:: text
+
+   3631 congested edges, overflow 5844
+   bank row         horizontal    631 vertical     91 at zero capacity    543
+   lower table      horizontal    240 vertical   1904 at zero capacity   2053
+   table channel    horizontal     78 vertical     26 at zero capacity      0
+   upper table      horizontal    273 vertical    476 at zero capacity    675
+   west strip       horizontal    195 vertical    420 at zero capacity      0
+   east strip       horizontal    859 vertical    448 at zero capacity      0
+   corridor         horizontal     12 vertical     21 at zero capacity      0
+   middle           horizontal    169 vertical      0 at zero capacity      0
+
+The middle regions' overflow fell from 2,802 to 169 and the bank row's from
+1,274 to 722: the packer's and the search controller's hot spots under the
+stack were the count store's wires. The count store now lies in the channel
+(1,366 cells), the east strip (3,202) and the west strip (875), against 1,795
+in the middle regions and 402 in the corridor in R6. The lower table still
+carries 2,144 of overflow. Its nets (``table_rdata``, the tables' input
+words) run from a table pin to a buffer at y = 1,333 um, just south of the
+closed corridor: ``repair_design`` in placement put a buffer on each long
+net between a table pin and the strips, at the straight line's middle, over
+the table, and the legalizer set it down at the nearest free row, south of
+the table:
+
+.. code-block:: text
+
+   u_count_store/table_rdata[29]: u_count_store/wire14865/A @ 1060,1333
+       u_count_store/g_table[0].u_table/u_macro/A_DOUT[29] @ 1045,1495
+   u_count_store/g_table[1].u_table/net14563: A_DIN[53] @ 1377,1557
+       u_count_store/g_table[1].u_table/wire14571/X @ 1457,1333
+
+.. image:: sixth_t11b.png
+
+.. image:: sixth_t11b_congestion.png
+
+Where R6's routing violations are
+---------------------------------
+
+The sign-off ``routing`` check on R6's final database reads 5,865 rule
+violations and 1,180 shorts. By place (``routing/violations.txt``, counted
+with the areas above):
+
+.. code-block:: text
+
+   lower table   3,776   (Metal4 shorts with a supply pin 2,371, Metal4 spacing 559,
+                          Metal4 shorts between signals 251, Metal5 418)
+   middle        1,781   (Metal2 shorts 607, Metal2 spacing 396, Metal3 shorts 287)
+   bank row        186
+   elsewhere       122
+
+Two thirds of the detailed router's misses are count-store nets over the
+lower table, shorted to the table's Metal4 supply pins, and most of the rest
+lie under the stack in the middle regions: the same two places as the
+global route's overflow, and the two that T11b takes the count store away
+from.
