@@ -25,9 +25,10 @@ set text [sta::redirect_string_end]
 puts "before repair\n$text"
 
 # the test and reset trees were kept from electrical repair until routing; repair and antenna diodes may touch
-# them from here on
+# them from here on; the spare clusters' tie nets stay dont_touch until an ECO uses them (R6's final database
+# had all 318 released, which scripts/check_spares.tcl reads as a fault)
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch]} {
+  if {[$net isDoNotTouch] && ![string match spare_*_low [$net getName]]} {
     $net setDoNotTouch 0
   }
 }

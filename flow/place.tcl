@@ -294,8 +294,8 @@ foreach inst [$block getInsts] {
 # crosses the lower table, whose Metal1 to Metal4 are obstructed or taken by its supply pins (R5 and R6: 2,131
 # of the global route's overflow, all where the capacity is zero); here those cells are moved, before the
 # second pass, into the free strips west and east of the stack, which open onto the table channel's ends, and
-# the corridor under the stack is closed to placement, so that no count-store cell is set down south of the
-# lower table
+# the corridor under the stack is closed to placement, so that no count-store cell of the first pass is set down south of the
+# lower table (the buffers that repair puts on their long nets still were, in trial T11b)
 if {$::env(COUNT_STORE_OUT) == 2} {
   set stack {}
   foreach inst [$block getInsts] {

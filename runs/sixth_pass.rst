@@ -211,3 +211,61 @@ lower table, shorted to the table's Metal4 supply pins, and most of the rest
 lie under the stack in the middle regions: the same two places as the
 global route's overflow, and the two that T11b takes the count store away
 from.
+
+Trial T11c: the repair buffers
+------------------------------
+
+T11c added to T11b a step after placement's electrical repair that set each
+new count-store buffer lying over the stack (outside the channel) into the
+table channel, and each one in the middle column south of the stack up to
+the strips, before legalization. It found none of the 489 new count-store
+buffers in those places (``set 489 count-store repair buffers north of the
+middle regions, 0 of them moved``), and its global route equalled T11b's
+placement at 6 threads (5,762 overflow; T11b read 5,844 at 5 threads). In
+T11b's global-route database the channel's rows hold 21,428 um2 of cells in
+33,768 um2 of rows (63%), and some of the table nets' buffers lie south of
+the stack (``g_table[1].u_table/wire14546`` at y = 1,270 um). Where the
+buffers stand before legalization was not read in this session, so the
+step was not kept; the committed ``COUNT_STORE_OUT = 2`` is T11b's.
+
+What T11 leaves open
+--------------------
+
+The flow's default stays ``COUNT_STORE_OUT = 0``, R6's setting, until a
+whole pass with the count store beside the stack has been routed: T11b
+improves global route by 14% in all and clears the middle regions, but its
+lower-table overflow (2,144) is nearly R6's, and its hold after the clock
+tree (-0.167 ns) is worse. The next step is to keep the table nets' repair
+buffers in the channel or the strips (a wider table channel, or the buffers
+placed by hand at the table pins), then route.
+
+Runs of this pass
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - overflow
+     - setup after the tree (ns)
+   * - R6
+     - committed flow from synthesis, routed with four detailed-route iterations
+     - 6,775
+     - -0.664
+   * - T10
+     - R6's clock-tree database, no Metal4 capacity over the lower table
+     - 6,775
+     - as R6
+   * - T11a
+     - count store, configuration and reset synchronizers beside the stack
+     - 63,403
+     - -0.015
+   * - T11b
+     - count store alone beside the stack (``COUNT_STORE_OUT = 2``)
+     - 5,844
+     - -0.739
+   * - T11c
+     - T11b and a move of the repair buffers that found none to move
+     - 5,762
+     - -0.739
