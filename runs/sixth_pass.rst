@@ -212,21 +212,22 @@ lie under the stack in the middle regions: the same two places as the
 global route's overflow, and the two that T11b takes the count store away
 from.
 
-Trial T11c: the repair buffers
-------------------------------
+Trial T11c: the repair buffers (void)
+-------------------------------------
 
 T11c added to T11b a step after placement's electrical repair that set each
 new count-store buffer lying over the stack (outside the channel) into the
 table channel, and each one in the middle column south of the stack up to
-the strips, before legalization. It found none of the 489 new count-store
-buffers in those places (``set 489 count-store repair buffers north of the
-middle regions, 0 of them moved``), and its global route equalled T11b's
-placement at 6 threads (5,762 overflow; T11b read 5,844 at 5 threads). In
-T11b's global-route database the channel's rows hold 21,428 um2 of cells in
-33,768 um2 of rows (63%), and some of the table nets' buffers lie south of
-the stack (``g_table[1].u_table/wire14546`` at y = 1,270 um). Where the
-buffers stand before legalization was not read in this session, so the
-step was not kept; the committed ``COUNT_STORE_OUT = 2`` is T11b's.
+the strips, before legalization. Its first version skipped buffers over the
+stack and moved none of the 489 (``0 of them moved``); a corrected version
+was then started in the same work folder while the first was still running,
+so the two runs overwrote each other's databases and logs, and neither's
+figures can be told apart (the folder ended at 5,762 overflow and -0.795 ns
+after the tree). T11c is void and its step was not kept; the committed
+``COUNT_STORE_OUT = 2`` is T11b's. In T11b's global-route database the
+channel's rows hold 21,428 um2 of cells in 33,768 um2 of rows (63%), and
+some of the table nets' buffers lie south of the stack
+(``g_table[1].u_table/wire14546`` at y = 1,270 um).
 
 What T11 leaves open
 --------------------
@@ -266,6 +267,6 @@ Runs of this pass
      - 5,844
      - -0.739
    * - T11c
-     - T11b and a move of the repair buffers that found none to move
-     - 5,762
-     - -0.739
+     - T11b and a move of the repair buffers; two runs in one folder, void
+     - not read
+     - not read
