@@ -141,3 +141,24 @@ Metal1 to Metal5. ``scripts/base_xor.py`` compares every layer below Metal1
 of the two GDS files, contacts included, and must find no difference. B0's
 outline, pins, pin order, power feed and port budgets are A0's, and its
 views take the place of A0's one for one.
+
+On run R6's final database (an unfinished route, not signed off), the ECO
+used 44 spare gates and 5 spare flops (table below), routed 111 nets again,
+and the base-layer XOR found no difference on any of the five base layers
+present (Activ, GatPoly, Cont, pSD, NWell). The new flops take their resets
+from the reset trees, which test mode bypasses, so that they shift like
+every other flop; they join scan chains 2 (clk) and 7 (pclk), which then
+hold 1,203 and 565 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spare cells
+     - where
+   * - reservation
+     - 8 inverters, 9 muxes, 4 nand2, 4 nor2
+     - clusters at x 457 to 885 um, y 767 to 956 um, beside the search controller
+   * - no-fit bit
+     - 7 inverters, 10 nand2, 2 nor2; 4 flops of pclk, 1 of clk
+     - the register strip (x 10 to 160 um, y 862 to 1,240 um) and x 457 to 812 um for the clk side

@@ -335,13 +335,45 @@ dict for {name spare} $flop_inst {
   }
 }
 
+# a reset synchronizer's last stage reaches A0's registers only through the gates that bypass it in test mode
+# and the reset's buffer tree; a cut on it reads that tree, so that a new flop's reset is held off in shift as
+# every other flop's is (wired to the last stage itself, the spare flops of a first B0 trial on R6 were reset by
+# the data shifting through that stage, and chains 2 and 7 broke in the scan-shift simulation); with test_mode
+# low the tree carries the last stage's value
+proc reset_tree_root {name} {
+  if {![regexp {^(u_(core|apb)_reset)/stage2$} $name -> prefix]} {
+    return NULL
+  }
+  set best NULL
+  set most 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $prefix/* [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [tree $net]] > $most} {
+        set most [llength [tree $net]]
+        set best $net
+      }
+    }
+  }
+  return $best
+}
+
 # a cut reads the nearest net of its A0 tree that has room
 proc net_for {key point} {
   if {[dict exists $::patch_net $key]} {
     return [dict get $::patch_net $key]
   }
   if {[dict exists $::cuts $key]} {
-    return [nearest_member $::net_by_name([dict get $::cuts $key]) $point]
+    set name [dict get $::cuts $key]
+    set root [reset_tree_root $name]
+    if {$root ne "NULL"} {
+      puts "cut $key: $name read from the reset tree of [$root getName]"
+      return [nearest_member $root $point]
+    }
+    return [nearest_member $::net_by_name($name) $point]
   }
   fail "patch net $key has no driver"
 }

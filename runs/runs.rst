@@ -261,6 +261,42 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 6,775
      - not run
      - 1,182,298
+   * - R6
+     - as R5 (flow of d7a829e)
+     - detailed route stopped after four iterations (trial setting), no ECO, GDS; sign-off by group
+     - -5.658 (sign-off, extracted)
+     - -877.9
+     - -0.535
+     - 6,775
+     - 3,805
+     - 1,182,298
+   * - T10
+     - as R6
+     - R6's clock-tree database, global route with no Metal4 capacity over the lower table
+     - -2.874
+     - -62.9
+     - not read
+     - 6,775
+     - not run
+     - as R6
+   * - T11a
+     - as R6
+     - count store and synchronizers beside the stack, global route
+     - -0.015 after the tree
+     - -0.028 after the tree
+     - not read
+     - 63,403
+     - not run
+     - not read
+   * - T11b
+     - as R6
+     - count store beside the stack (COUNT_STORE_OUT = 2), global route
+     - -0.739 after the tree
+     - -1.601 after the tree
+     - -0.167 after the tree
+     - 5,844
+     - not run
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -280,7 +316,8 @@ record is the Third pass trials record in this folder. KA to T4 are
 global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
-R5 are in the Fifth pass record.
+R5 are in the Fifth pass record; R6 and trials T10 to T11c in the Sixth pass
+record.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'

@@ -270,3 +270,101 @@ Runs of this pass
      - T11b and a move of the repair buffers; two runs in one folder, void
      - not read
      - not read
+
+R6 sign-off, group by group
+---------------------------
+
+``signoff run signoff/xs_coder.toml --only GROUP`` ran on R6's final
+database and GDS for the groups logic, timing, layout and decks, each with
+its own ``--out``. The tool's lines, shortened:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed          figures: synth_cells=57261
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   FAIL  rtl          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row xs_coder:rtl: remove the row
+         note: not a full proof: 126 of 29966 compare points rest on 20000 random cycles
+   PASS  parasitics, corners, exceptions, constrained, sdc
+   OPEN  slack        32 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -5.6575 ns, u_coef_store/bank0_captured[4]$_DFF_P_/Q
+              to u_coef_store/rd0_data[21]$_DFFE_PP_/D; 943 of 18707 endpoints miss, by 877.9 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.53475 ns, u_coef_store/g_bank[3].hold_addr[6]$_DFFE_PP_/Q
+              to u_coef_store/g_bank[3].u_sram/u_macro/A_ADDR[6]; 121 of 18700 endpoints miss, by 21.04 ns
+         (hold also -0.49915 ns typ and -0.34456 ns slow; the same in shift)
+   OPEN  clocks       11 of 16 items passed   (port skew 0.90791 ns slow, clock-pin slew 754.47 ps typ, bank 3)
+   OPEN  electrical   7 of 19 items passed    (816 slew, 291 capacitance pins at the slow corner)
+   PASS  placement, grid, macros
+   PASS  power        55.047 mW (clock 20.93 mW)
+   PASS  ir           drop/VSS 0.12542 %, drop/VDD 0.077917 % (at most 3)
+   OPEN  routing      4 of 15 items passed   (5,865 rule violations, 1,180 shorts)
+   OPEN  antenna      305 nets break an antenna rule (worst ratio 271.69 on Metal3)
+   OPEN  lvs          10 of 11 items passed   (81 shorts)
+   OPEN  drc          3 of 13 items passed    figures: drc_violations=3805
+
+The ``rtl`` check now passes on the count store's lookup module (its only
+failure was the stale pending row, which was removed). The worst setup path
+is a coefficient-store read-port gate (``sg13g2_nand2_1``) driving 671 fF
+of detoured wire: with no repair after routing, the unfinished route's
+detours stand in the timing. Setup meets at the typical (+0.244 ns) and fast
+(+2.316 ns) corners; the pclk paths keep +3.405 ns, recovery +4.718 ns, the
+crossing bounds +5.081 ns, shift setup +23.80 ns.
+
+DRC, by rule: 2,387 NW.b1, 790 M4.b, 271 M2.b, 150 M5.b, 83 V4.b, 75 M4.e,
+35 M3.b, 8 M5.e, 4 M4.a, 2 M2.a. The metal and via classes lie where the
+router left its violations. The NW.b1 markers (p-well width between
+n-wells of different nets, 1.8 um) stand in six vertical lines the height
+of the bank row: x = 534, 1,058 and 1,582 um, where the backs of banks 4
+and 1, 5 and 2, 6 and 3 abut 0.18 um apart, and x = 388, 912 and 1,436 um,
+45 um inside the mirrored banks 4, 5 and 6. The floorplan now leaves
+``BANK_GAP`` = 3.84 um between bank backs (the channels narrow from 141 to
+138 um, the row's end stays at x = 2,107 um); no routed run has used it,
+and the lines inside the mirrored banks are not explained.
+
+The project's own checks on R6's final database: the scan-shift simulation
+passes through all eight chains (1,201 to 1,202 flops on clk, 561 on
+pclk), and the reset simulation passes. ``scripts/check_floorplan.tcl``
+fails: the logic regions average 65.1% (input 62.5, search 67.4, packer
+69.3, regs 63.9, east 57.9, west 64.9%), over 53 + 10; utilization is 52.0%.
+``scripts/check_spares.tcl`` fails: all 318 spare tie nets lost dont_touch
+at global route, which released every dont_touch net for repair (now kept
+for the tie nets), and 17 spare flops have no clock leaf within 100 um (east
+of bank 7, the register strip's north-west corner, east of the tables).
+
+B0 on R6
+--------
+
+``make b0_eco B0_ROUTE_ITERATIONS=1`` on R6's final database. The first
+B0 wired its five new flops' resets to the reset synchronizers' last stage,
+which the patch's cone reaches before the test-mode bypass; the proofs hold
+with test_mode low, but the scan-shift simulation on B0's netlist failed:
+
+.. code-block:: text
+
+   FAIL chain 2: first mismatch at cycle 1205 (bit 2 in, traced length 1203), measured delay -1
+   FAIL chain 7: first mismatch at cycle 566 (bit 1 in, traced length 565), measured delay -1
+
+The last stage is itself a scan flop, so the shifted data reset the new
+flops. ``flow/b0_eco.tcl`` now reads such a cut from the reset's buffer
+tree (``cut no_fit_c13: u_apb_reset/stage2 read from the reset tree of
+apb_rst_n``), and the second B0 passes the simulation on all eight chains
+(chain 2: 1,203 flops, chain 7: 565). Its figures:
+
+.. code-block:: text
+
+   patch reserve: 25 gates (8 inv, 9 mux, 4 nand, 4 nor), 8 pins moved
+   patch no_fit: 19 gates (7 inv, 10 nand, 2 nor), 5 flops
+   proved: 46 of 46 register inputs reached by the edit equal B0's
+   nets rerouted 111; router violations 6,638 and 6,145 after iterations 0 and 1
+   PASS base layers: no difference on 5 layers (Activ, GatPoly, Cont, pSD, NWell)
+   PASS  size, structure, equiv, crossings (10 of 10), frozen (5 of 5), rtl
+   FAIL  slack   setup/func/slow -5.6595 ns (949 endpoints, 886.7 ns), hold/func/fast -0.53476 ns
+   FAIL  electrical  as A0, and fanout/func/slow: u_search/fanout13836/X 13 (at most 8)
+
+The ``crossings`` entry of the no-fit level now names the spare flop's
+output net, which the ECO names after the RTL register
+(``b0_eco_u_search_all_fit__DFFE_PN1P_``), and ``[frozen]`` lists no
+``except``: a run with ``except = ["spare_*"]`` failed because the spares
+keep their places and masters, so the name matched no change.

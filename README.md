@@ -8,10 +8,10 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![global-route layout of run R3](runs/fourth_r3.png)
+![routed layout of run R6](runs/sixth_r6_final.png)
 
-The picture is the global-route database of run R3 at seven lanes (`make
-global_route`, then `make picture PICTURE_STAGE=global_route`): the count
+The picture is R6's final database (`make gds`, then `scripts/layout_boxes.tcl`
+and `scripts/layout_picture.py` on `build/xs_coder/final.odb`): the count
 tables at the head of the middle column with the count store around them
 (grey), lanes 0 to 3 west (orange) and 4 to 6 east (blue), the input unit,
 search controller and packer below the tables, the register file in a strip
@@ -19,19 +19,50 @@ along the west edge (magenta), and the eight banks upright along the south
 edge with the coefficient store in their channels (red). Spare clusters are
 green.
 
-**Status: not signed off, no clean route.** The last whole `signoff run`
-on a GDS is that of R2 (eight lanes, `SIGNOFF OPEN`, every miss in
-`signoff/pending`, record [runs/second_pass.rst](runs/second_pass.rst)).
-Since then the lane count went to seven, the outline was frozen again, and
-the fourth pass (R3) reached global route with 24,391 overflow against the
-global-route adjustments that the detailed router needs (0.65, 0.5 and 0.15;
-R2 read 57,974 at 0.1, 0.1 and 0.05). Its detailed route read 85,198,
-43,577 and 43,758 router violations after iterations 0 to 2 and was
-stopped in iteration 3.
-The records are [runs/fourth_pass_trials.rst](runs/fourth_pass_trials.rst)
-and [runs/fourth_pass.rst](runs/fourth_pass.rst). B0's RTL, model and bench
-pass (`make b0-function`); its layout ECO is scripted but has not run on a
-routed seven-lane database.
+**Status: not signed off. A0 has no clean route; B0's ECO runs on A0's
+unfinished route.** The last sign-off figures are those of run R6 (commit
+d7a829e's flow, the RTL of 5ee05d5), read by `signoff run` group by group
+(`--only logic`, `timing`, `layout`, `decks`) on a database whose detailed
+route was stopped after four iterations (a trial setting) with 6,087 router
+violations and no repair after routing. Its misses, each in
+`signoff/pending` with its figure and cause:
+
+| check | R6 (A0) |
+|---|---|
+| routing | 5,865 rule violations (3,776 over the lower count table) and 1,180 shorts |
+| antenna | 305 nets over the ratio (worst 271.7 against 200) |
+| drc | 3,805 violations: 2,387 NW.b1 at the abutting backs of the bank pairs and inside the mirrored banks, 1,418 metal and via spacing and width from the unfinished route |
+| lvs | 81 shorts from the unfinished route; every other item passes |
+| slack | setup -5.658 ns (func, slow; met at typical and fast), hold -0.535 ns (fast); shift setup and recovery met |
+| electrical | 816 slew and 291 capacitance misses at the slow corner |
+| clocks | port skew 0.908 ns (at most 0.5) and six clock pins at 754 ps slew (typ) at bank 3 |
+| own check of region densities | 65.1% mean over the logic regions on the final database (at most 63%) |
+
+Passed on R6: size, structure, equiv, rtl (the count-store lookup module
+now passes), crossings, placement, macros, grid, power (55.0 mW), IR drop
+(VDD 0.078%, VSS 0.125%), parasitics, corners, sdc, constrained and
+exceptions; the project's scan shift through every chain and the reset
+simulation. Not run on R6: `gatesim`, `rebuilt`, `levels`, `goals`,
+`faults` and `record`, which only the whole run makes (`lock`, `design`,
+`bench`, `coverage` and `mutants` run in CI on every commit). The record
+is [runs/sixth_pass.rst](runs/sixth_pass.rst); the runs before it are in
+[runs/runs.rst](runs/runs.rst).
+
+B0's ECO ran on R6's final database (`make b0_eco B0_ROUTE_ITERATIONS=1`):
+44 spare gates (the reservation 8 inverters, 9 muxes, 4 nand and 4 nor;
+the no-fit bit 7 inverters, 10 nand and 2 nor) and 5 spare flops (four of
+pclk by the register file, one of clk by the search controller), 111 nets
+routed again, and no difference in any base layer (`make b0-xor`: Activ,
+GatPoly, Cont, pSD and NWell, 0 each). Its netlist is proved equal to the
+patched RTL (`equiv`, `rtl`), its `size`, `structure`, `crossings` and
+`frozen` checks pass, and the scan-shift simulation passes through every
+chain of its netlist (chains of 1,201 to 1,203 flops on clk, 565 on pclk).
+It carries A0's routing, DRC, LVS, timing and electrical misses, and adds
+one fanout miss (13 loads on a buffer of the reservation's enable, at most
+8). A first B0 on R6 wired its new flops' resets to the reset
+synchronizers' last stage, before the test-mode bypass, and the scan-shift
+simulation failed on chains 2 and 7; the ECO now takes them from the reset
+trees.
 
 ## RTL freeze
 
@@ -60,24 +91,24 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup -2.533 ns after the clock tree, -3.814 ns at global route (packer count unit), no routed figure; R2: -10.605 ns extracted | R3 at 511a0f8; R2 |
-| APB clock | 20 ns | not read apart in R3; +3.575 ns after the clock tree in R1 | R1 (C4) |
-| clock crossings | max delay 8.0 ns from register clock pins | +6.7 ns after the clock tree (`u_regs/cfg_data` to `u_config_sync/pend_set`) | R3 |
-| hold, fast corner | met | +0.010 ns after the clock tree, -1.050 ns at global route before any repair; R2: -0.870 ns extracted | R3; R2 |
-| shift mode | met | scan_en through its tree: +24.16 ns setup, +0.72 ns hold (fast) after the clock tree of a trial run; R2: -10.692 ns | tree trial; R2 |
-| recovery | met | +4.869 ns on the core reset tree after the clock tree; R2: -0.871 ns | R3; R2 |
+| core clock, slow corner | 8.333 ns | setup -5.658 ns (TNS -877.9, 943 endpoints) extracted from the unfinished route with no repair after routing (coefficient-store read-port selection on detoured wires); met at the typical (+0.244 ns) and fast (+2.316 ns) corners; -0.664 ns after the clock tree (packer count unit) | R6 (sign-off); R6 clock-tree stage |
+| APB clock | 20 ns | +3.405 ns (func, slow corner) | R6 (sign-off) |
+| clock crossings | max delay 8.0 ns from register clock pins | +5.081 ns worst over both modes and corners (max-delay path group); `crossings` passes | R6 (sign-off) |
+| hold, fast corner | met | -0.535 ns (TNS -21.0, 121 endpoints: bank 3's address into its SRAM); -0.499 ns typ, -0.345 ns slow; no repair after routing | R6 (sign-off) |
+| shift mode | met | setup +23.80 ns (slow); hold as in func | R6 (sign-off) |
+| recovery | met | +4.718 ns (func, slow corner) | R6 (sign-off) |
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload); 3,424 in the slowest fitting case found; 4,459 on a full-scale precinct that fits at no setting (listed miss) | bench at e6929c6 |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 56,676 cells at synthesis (seven lanes); 60,011 at eight | synthesis at 511a0f8 |
-| utilization | 53% of core less macros | 52.7% after the clock tree | R3 |
+| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes, R6's RTL); 56,676 at 511a0f8; 60,011 at eight lanes | R6 (sign-off `size`); synthesis at 511a0f8 |
+| utilization | 53% of core less macros | 52.0% on the final database (`scripts/check_floorplan.tcl`) | R6 |
 | outline | rectangle 1.3 to 1, long edge north, die at most 3,856,530 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
-| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.3% (mean 61.3%), channels 33.3 to 33.7% | R3 placement |
-| pins | streams north in spine order, APB and scan west | as specified, `make check-floorplan` | R3 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes on the placed netlist | R3 |
-| signal layers | Metal1 to Metal5 | global route 24,391 overflow; detailed route 43,758 router violations after iteration 2, stopped | R3 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.11% VSS (eight lanes) | R2 |
-| spare cells | about 2%, one cluster in every 100 um square | every square holds one (`make check-spares` in CI) | R3 placement |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 57.9 to 69.3% (mean 65.1%, over the limit), channels 35.1 to 36.2% on the final database; at placement 55.4 to 65.4% | R6 (listed miss) |
+| pins | streams north in spine order, APB and scan west | as specified (`scripts/check_floorplan.tcl` on the final database) | R6 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R6 |
+| signal layers | Metal1 to Metal5 | global route 6,775 overflow; detailed route stopped after four iterations at 6,087 router violations (trial setting); R5's uncapped route read 4,863 after nine iterations | R6; R5 |
+| static IR drop | 3% per rail | 0.078% VDD, 0.125% VSS | R6 (sign-off) |
+| spare cells | about 2%, one cluster in every 100 um square | 291 clk and 27 pclk clusters; every square holds one on the final database (`scripts/check_spares.tcl`) | R6 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -102,14 +133,15 @@ copy:
 | B0: patched RTL, B0 model and programs, B0 bench runs, the no-fit bit's register bench, gate count per change | `make b0-function` | `make b0-fails` |
 
 `make signoff` runs the whole flow to GDS, the own checks on the final
-database and the whole sign-off command; `make views` writes the hand-off
-views. The whole sign-off command last ran on R2's GDS; `make views` has
-not run, since no pass routes clean. The B0 layout ECO (`make b0_eco`,
-`make b0-xor`, `signoff/xs_coder_b0.toml`) needs A0's final database and
-has been tried only on R2's, without routing. The stages can be run one by
-one (`make place`, `make cts`, `make global_route`, `make detail_route`,
-`make gds`), and each is skipped when the content of its inputs is
-unchanged.
+database, the whole sign-off command, then B0's ECO, base-layer XOR, scan
+shift and sign-off, and the views. No whole `make signoff` has run on the
+seven-lane design: R6's figures come from the flow's stages run one by one
+(`make global_route`, then `make gds THREADS=12 DETAIL_ROUTE_END_ITER=4
+ANTENNA_REPAIR=0 ECO_REPAIR=0`, trial settings), `signoff run --only` by
+group, and the own checks on its final database. `make views` has not run.
+The stages can be run one by one (`make place`, `make cts`, `make
+global_route`, `make detail_route`, `make gds`), and each is skipped when
+the content of its inputs is unchanged.
 
 ## Tools
 
@@ -137,41 +169,49 @@ unchanged.
 
 ## Open items
 
-- No pass routes clean. R3's global route leaves 24,391 overflow, 9,463 of
-  it over the banks beside channels 0 and 3 and over the upper count table;
-  the rest east of the count tables' foot and at the channels' ends. Each
-  channel sends two read ports of 64 bits north along its height, against
-  about 355 usable vertical tracks at 141 um. The attempts so far (layer
-  adjustments, tables at the head, register file out of the bank row,
-  wider channels) are in the Fourth pass trials record.
-- R2's sign-off misses stand in `signoff/pending` with R2's figures
-  (routing, antenna, DRC, LVS, slack, electrical, clocks, rtl); none of them
-  has been read again on a seven-lane GDS.
-- Setup: the packer's count unit (`read_index` to `code_flag`, 30 stages)
-  misses by 2.533 ns after the clock tree in R3, in the packer region at
-  65.3%. Hold reads -1.050 ns at global route before any repair; it is left
-  to the ECO stage on the routed database.
-- Repair at global route and antenna repair at global route are off: the
-  incremental global route after either did not end in 28 and 35 minutes
-  with overflow left. Antenna repair runs after detailed routing instead.
+- A0 is not signed off and has no clean route. R6's detailed route was
+  stopped after four iterations (6,087 router violations); R5's uncapped
+  route fell to 4,863 after nine iterations and was stopped. Two thirds of
+  the routing violations are count-store nets crossing the lower count
+  table, whose Metal1 to Metal4 are obstructed or taken by its supply pins,
+  shorted to those pins; most of the rest lie under the table stack in the
+  middle regions. Trial T11b (the count store moved beside the stack,
+  `COUNT_STORE_OUT = 2`, not the default) cuts global-route overflow from
+  6,775 to 5,844 and the middle regions' share from 2,802 to 169, but the
+  buffers that repair puts on the table nets still land south of the table.
+  The attempts (layer adjustments, SRAM clock branches, packer logic,
+  capacity over the macros, count store beside the stack) are in the
+  Fourth pass trials, Fifth pass and Sixth pass records.
+- The ECO stage's setup repair stops with RSZ-0074 on an unfinished route
+  (an incremental global route without complete routes for some nets), so
+  R6 has no repair after routing; its setup (-5.658 ns), hold (-0.535 ns),
+  slew, capacitance and clock misses are those of the unrepaired, detoured
+  wiring.
+- DRC: 2,387 NW.b1 markers lie along the three pairs of abutting bank backs
+  and 45 um inside the mirrored banks 4 to 6. The floorplan now leaves 3.84
+  um between bank backs (`BANK_GAP`), which no routed run has used; the
+  markers inside the mirrored banks are not understood.
+- The logic regions average 65.1% on R6's final database, over the limit of
+  63% that `scripts/check_floorplan.tcl` holds; 17 spare flops have no clock
+  leaf within 100 um, and the spare tie nets lost dont_touch at global route
+  (now kept, not yet run).
+- Antenna repair was off in R6 (its route is not clean): 305 nets break the
+  rule.
+- B0's ECO could not keep the reservation's enable within the fanout limit
+  (13 loads on one buffer): no net of its tree had room, and the spare
+  clusters hold no buffer.
+- Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points on 20,000
+  random cycles (the status snapshot `u_config_sync.sts_data`), not on a
+  proof.
 - The full-scale precinct that fits at no setting (every gain 15, every
   magnitude 0x7FFF) is sent at 16,360 bytes and turns round in 4,459 cycles,
   over the 3,500-cycle limit; it stays in the rates run as a listed miss
   (design review L2). Nothing in the requirements bounds the gains.
-- B0: the layout ECO maps the reservation onto 25 spare gates and the
-  no-fit bit onto 19 gates and 5 spare flops, on R2's eight-lane database
-  without routing; no B0 database has been routed, so the base-layer XOR of
-  A0 against B0, B0's equivalence and B0's sign-off have not run.
-- The scan-enable and reset trees leave some buffers far from their loads
-  after legalization (worst slew about 1.3 ns against 2.5 ns in the tree
-  trial).
-- Banks 0 and 4 now join tree nets within reach in R3, but the SRAM clock
-  leads still come from the nearest tree net, not a designed branch.
 - Conformance of the codestream to JPEG XS is not claimed: the subpacket
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. Synthesis gives 56,676 cells at seven lanes; the
+  is 62,000. Synthesis gives 57,261 cells at seven lanes (R6); the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass (lock, design, bench, coverage and mutants ran on the RTL of
@@ -193,3 +233,5 @@ unchanged.
   and is off; placement is routability-driven in two passes.
 - The scan-shift simulation checks shift only (no capture cycle), and the
   reset simulation runs on the synthesized netlist from one idle sequence.
+- `make views` and a whole `make signoff` have not run on the seven-lane
+  design, so release 1.0 is not declared.
