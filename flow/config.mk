@@ -51,6 +51,8 @@ export CHANNEL_MIN = 60
 # the bank channels carry all the banks' wiring north, so the bank row is filled below the target
 export BANK_ROW_UTILIZATION = 45
 export MACRO_HALO = 10
+# space between the backs of neighbouring banks (um)
+export BANK_GAP = 3.84
 # the count tables' stack stands at the head of the middle column or at its foot, TABLE_CORRIDOR clear of the
 # middle regions (head) or of the bank row's halo (foot)
 export TABLE_STACK ?= head

@@ -273,7 +273,10 @@ foreach group {input search packer} {
 
 # the bank channels share the width of the row that the banks leave, since all the wiring of the banks runs
 # north through them; a channel is never narrower than its cells need at the bank row's utilization
-set free_width [expr {$core_width - 8 * ($bank_width + $site_width) - 8 * $halo}]
+# the backs of banks c + 4 and c + 1 face each other: BANK_GAP apart, since abutted (0.18 um in R6) the kit's rule
+# NW.b1 (1.8 um of p-well between n-wells of different nets) failed along the three shared edges at sign-off
+set bank_gap $::env(BANK_GAP)
+set free_width [expr {$core_width - 8 * ($bank_width + $site_width) - 8 * $halo - 3 * $bank_gap}]
 set row_need 0
 # placement gives each tied bank pin a tie cell of its own in the channel
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
@@ -319,7 +322,7 @@ for {set c 0} {$c < 4} {incr c} {
   place_at [lindex $banks $c] $x $core_y0 R90
   set x [snap_x [expr {$x + $bank_width + $width($c)}]]
   place_at [lindex $banks [expr {$c + 4}]] $x $core_y0 MXR90
-  set x [snap_x [expr {$x + $bank_width}]]
+  set x [snap_x [expr {$x + $bank_width + ($c < 3 ? $bank_gap : 0)}]]
 }
 set row_x1 $x
 
