@@ -362,6 +362,10 @@ apb_rst_n``), and the second B0 passes the simulation on all eight chains
    PASS  size, structure, equiv, crossings (10 of 10), frozen (5 of 5), rtl
    FAIL  slack   setup/func/slow -5.6595 ns (949 endpoints, 886.7 ns), hold/func/fast -0.53476 ns
    FAIL  electrical  as A0, and fanout/func/slow: u_search/fanout13836/X 13 (at most 8)
+   PASS  placement (73,676 cells, as A0), grid, power (55.089 mW), macros, ir (as A0)
+   FAIL  routing  5,925 rule violations, 1,215 shorts (one of them B0's own net
+                  b0_eco_u_regs_u_all_fit_sync_q__DFF_PN0_, on Metal2 at 26.4, 1146.6 um)
+   FAIL  antenna  307 nets
 
 The ``crossings`` entry of the no-fit level now names the spare flop's
 output net, which the ECO names after the RTL register
