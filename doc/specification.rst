@@ -550,9 +550,12 @@ their bank pins and takes the write data and the addresses of two banks,
 and no vertical track crosses a bank. The bank row therefore holds only the
 banks and the channels, which share the width that the banks leave: no
 channel is narrower than its cells need at 45%, and what is left is shared
-equally. On the frozen outline this gives channels of 140.82 to 141.78 um,
+equally. On the frozen outline this gave channels of 140.82 to 141.78 um,
 against 104.82 to 105.78 um with the register file at the row's west end
-(fourth-pass trial T4 against T2).
+(fourth-pass trial T4 against T2). The backs of neighbouring banks stand
+3.84 um apart (``BANK_GAP``): abutted, 0.18 um apart, they broke the kit's
+well rule NW.b1 along their shared edges in run R6. The channels are then
+137.94 to 138.90 um.
 
 The north band holds the logic. The register file stands in a strip along
 the west edge, beside the APB pins, filled to 45% because the west pins'

@@ -372,3 +372,49 @@ output net, which the ECO names after the RTL register
 (``b0_eco_u_search_all_fit__DFFE_PN1P_``), and ``[frozen]`` lists no
 ``except``: a run with ``except = ["spare_*"]`` failed because the spares
 keep their places and masters, so the name matched no change.
+
+R7: bank gap and the count store beside the stack
+-------------------------------------------------
+
+R7 is the flow of c28c211 (``BANK_GAP`` = 3.84 um, the spare tie nets kept
+dont_touch) with ``COUNT_STORE_OUT = 2`` on the command line, from
+synthesis in a clean clone at 6 threads to global route, then ``make gds
+THREADS=11 COUNT_STORE_OUT=2 DETAIL_ROUTE_END_ITER=4 ANTENNA_REPAIR=0
+ECO_REPAIR=0``, the trial settings of R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6
+     - R7
+   * - setup WNS / TNS after the clock tree (ns)
+     - -0.664 / -4.631
+     - -0.143 / -0.148
+   * - hold after the clock tree (ns)
+     - +0.050
+     - +0.046
+   * - global-route overflow
+     - 6,775
+     - 5,745
+   * - Metal2 / Metal3 / Metal4 / Metal5
+     - 1,135 / 975 / 2,125 / 2,540
+     - 1,520 / 803 / 1,922 / 1,500
+   * - setup WNS / TNS at global route (ns)
+     - -2.874 / -62.9
+     - -1.590 / -61.7
+   * - hold at global route (ns)
+     - -1.554
+     - -1.270
+
+.. code-block:: text
+
+   3609 congested edges, overflow 5745
+   bank row         horizontal    628 vertical     77 at zero capacity    548
+   lower table      horizontal    269 vertical   1936 at zero capacity   2100
+   table channel    horizontal    146 vertical     20 at zero capacity      0
+   upper table      horizontal    303 vertical    443 at zero capacity    679
+   west strip       horizontal    241 vertical    489 at zero capacity      0
+   east strip       horizontal    529 vertical    454 at zero capacity      0
+   corridor         horizontal     13 vertical     29 at zero capacity      0
+   middle           horizontal    167 vertical      0 at zero capacity      0
