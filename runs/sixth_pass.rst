@@ -366,6 +366,9 @@ apb_rst_n``), and the second B0 passes the simulation on all eight chains
    FAIL  routing  5,925 rule violations, 1,215 shorts (one of them B0's own net
                   b0_eco_u_regs_u_all_fit_sync_q__DFF_PN0_, on Metal2 at 26.4, 1146.6 um)
    FAIL  antenna  307 nets
+   FAIL  drc      3,814 violations (NW.b1 2,387 as A0; M2.b 278, M3.b 36, M5.b 151, M4.b 790,
+                  M4.e 75, V4.b 83, M5.e 8, M4.a 4, M2.a 2)
+   FAIL  lvs      10 of 11 items passed (105 shorts; A0: 81)
 
 The ``crossings`` entry of the no-fit level now names the spare flop's
 output net, which the ECO names after the RTL register

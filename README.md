@@ -57,7 +57,8 @@ GatPoly, Cont, pSD and NWell, 0 each). Its netlist is proved equal to the
 patched RTL (`equiv`, `rtl`), its `size`, `structure`, `crossings` and
 `frozen` checks pass, and the scan-shift simulation passes through every
 chain of its netlist (chains of 1,201 to 1,203 flops on clk, 565 on pclk).
-It carries A0's routing, DRC, LVS, timing and electrical misses, and adds
+It carries A0's routing, DRC (3,814 against A0's 3,805), LVS (105 shorts
+against 81), timing and electrical misses, and adds
 one fanout miss (13 loads on a buffer of the reservation's enable, at most
 8). A first B0 on R6 wired its new flops' resets to the reset
 synchronizers' last stage, before the test-mode bypass, and the scan-shift
