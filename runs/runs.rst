@@ -297,6 +297,15 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 5,844
      - not run
      - not read
+   * - R7
+     - as R6 (flow of c28c211, BANK_GAP, COUNT_STORE_OUT = 2)
+     - detailed route stopped after four iterations (trial setting, 8,063 router violations), no ECO, GDS; a base-layer DRC probe on its global-route database with fill reads no violation
+     - -3.631 (flow, extracted)
+     - -390.2
+     - -0.462 (flow)
+     - 5,745
+     - probe 0 (no signal wires)
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -316,8 +325,8 @@ record is the Third pass trials record in this folder. KA to T4 are
 global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
-R5 are in the Fifth pass record; R6 and trials T10 to T11c in the Sixth pass
-record.
+R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
+pass record.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'

@@ -421,3 +421,48 @@ ECO_REPAIR=0``, the trial settings of R6.
    east strip       horizontal    529 vertical    454 at zero capacity      0
    corridor         horizontal     13 vertical     29 at zero capacity      0
    middle           horizontal    167 vertical      0 at zero capacity      0
+
+R7's detailed route (four iterations, the trial cap) read 43,785, 14,568,
+14,571, 8,676 and 8,063 violations (R6: 42,642, 14,054, 13,872, 6,766 and
+6,087), and extracted, before any repair, setup -3.631 ns (TNS -390.2) and
+hold -0.462 ns (TNS -15.1) in the flow's timing (R6: -4.590 and -0.660).
+By place (``reports/route_drc.rpt``, the areas above):
+
+.. code-block:: text
+
+                 R7      R6 (the router's report, same areas)
+   lower table   3,100   3,892   (R7: Metal4 shorts 2,178, Metal4 spacing 366)
+   west strip    2,790       0   (R7: Metal2 shorts 946, Metal4 shorts 533, Metal3 shorts 489)
+   east strip    1,288      20   (R7: Metal2 shorts 506)
+   upper table     681       0   (R7: Metal4 shorts 352)
+   table channel   114       1
+   corridor         60     107
+   middle           22   1,881
+   bank row          8     186
+
+The count store's move cleared the middle regions and the bank row, as
+global route showed, but the 128 um west strip is filled solid (picture)
+and became the new hot spot, and the table nets still cross the lower
+table. ``check_antennas`` reads 338 nets. Sign-off was not run on R7's
+routed database in this session.
+
+.. image:: sixth_r7_final.png
+
+.. image:: sixth_r7_congestion.png
+
+A base-layer DRC probe: R7's global-route database with fill and without
+signal wires (``filler_placement``, then the platform's KLayout stream) was
+given to ``signoff run signoff/xs_coder.toml --only drc`` in a clone of the
+repository. It found no violation of any rule (its only failure was the
+pending row ``xs_coder:drc``, under which nothing failed):
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3602 s
+         fail pending/*: nothing fails under the pending row xs_coder:drc: remove the row
+
+So with ``BANK_GAP`` the 2,387 NW.b1 markers of R6 are gone, those inside
+the mirrored banks too, and cells, fill, macros and the power grid are clean
+by the kit's deck; what R6's GDS showed besides NW.b1 came from its
+unfinished wiring. The probe has no signal wires, so it says nothing of
+them.

@@ -180,18 +180,23 @@ the content of its inputs is unchanged.
   `COUNT_STORE_OUT = 2`, not the default) cuts global-route overflow from
   6,775 to 5,844 and the middle regions' share from 2,802 to 169, but the
   buffers that repair puts on the table nets still land south of the table.
-  The attempts (layer adjustments, SRAM clock branches, packer logic,
-  capacity over the macros, count store beside the stack) are in the
-  Fourth pass trials, Fifth pass and Sixth pass records.
+  R7 routed that setting (with four iterations, as R6): the middle regions
+  and the bank row fell from 2,067 router violations to 30, but the narrow
+  west strip beside the stack filled and took 2,790, and R7 ended at 8,063
+  against R6's 6,087. The attempts (layer adjustments, SRAM clock branches,
+  packer logic, capacity over the macros, count store beside the stack) are
+  in the Fourth pass trials, Fifth pass and Sixth pass records.
 - The ECO stage's setup repair stops with RSZ-0074 on an unfinished route
   (an incremental global route without complete routes for some nets), so
   R6 has no repair after routing; its setup (-5.658 ns), hold (-0.535 ns),
   slew, capacitance and clock misses are those of the unrepaired, detoured
   wiring.
-- DRC: 2,387 NW.b1 markers lie along the three pairs of abutting bank backs
-  and 45 um inside the mirrored banks 4 to 6. The floorplan now leaves 3.84
-  um between bank backs (`BANK_GAP`), which no routed run has used; the
-  markers inside the mirrored banks are not understood.
+- DRC: R6's GDS has 2,387 NW.b1 markers along the three pairs of abutting
+  bank backs and 45 um inside the mirrored banks 4 to 6. The floorplan now
+  leaves 3.84 um between bank backs (`BANK_GAP`); sign-off's DRC on R7's
+  global-route database with fill and no signal wires finds no violation,
+  so the base layers, fill, macros and power grid are clean by the kit's
+  deck. The wiring's DRC waits for a clean route.
 - The logic regions average 65.1% on R6's final database, over the limit of
   63% that `scripts/check_floorplan.tcl` holds; 17 spare flops have no clock
   leaf within 100 um, and the spare tie nets lost dont_touch at global route
