@@ -370,6 +370,10 @@ apb_rst_n``), and the second B0 passes the simulation on all eight chains
                   M4.e 75, V4.b 83, M5.e 8, M4.a 4, M2.a 2)
    FAIL  lvs      10 of 11 items passed (105 shorts; A0: 81)
 
+``make b0-xor-fails`` on R6's GDS moved one cell (an ``sg13g2_inv_2``) by
+four sites in a copy and the XOR failed as it must (``FAIL base layers: 42
+differences below Metal1``: Activ 4, GatPoly 4, Cont 32, pSD 1, NWell 1).
+
 The ``crossings`` entry of the no-fit level now names the spare flop's
 output net, which the ECO names after the RTL register
 (``b0_eco_u_search_all_fit__DFFE_PN1P_``), and ``[frozen]`` lists no

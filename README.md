@@ -31,20 +31,21 @@ violations and no repair after routing. Its misses, each in
 |---|---|
 | routing | 5,865 rule violations (3,776 over the lower count table) and 1,180 shorts |
 | antenna | 305 nets over the ratio (worst 271.7 against 200) |
-| drc | 3,805 violations: 2,387 NW.b1 at the abutting backs of the bank pairs and inside the mirrored banks, 1,418 metal and via spacing and width from the unfinished route |
+| drc | 3,805 violations: 2,387 NW.b1 at the abutting backs of the bank pairs and inside the mirrored banks (none on R7's base layers with `BANK_GAP`), 1,418 metal and via spacing and width from the unfinished route |
 | lvs | 81 shorts from the unfinished route; every other item passes |
 | slack | setup -5.658 ns (func, slow; met at typical and fast), hold -0.535 ns (fast); shift setup and recovery met |
 | electrical | 816 slew and 291 capacitance misses at the slow corner |
 | clocks | port skew 0.908 ns (at most 0.5) and six clock pins at 754 ps slew (typ) at bank 3 |
 | own check of region densities | 65.1% mean over the logic regions on the final database (at most 63%) |
+| own check of spares | 17 spare flops with no clock leaf within 100 um; the 318 spare tie nets released from dont_touch at global route (now kept) |
 
 Passed on R6: size, structure, equiv, rtl (the count-store lookup module
 now passes), crossings, placement, macros, grid, power (55.0 mW), IR drop
 (VDD 0.078%, VSS 0.125%), parasitics, corners, sdc, constrained and
 exceptions; the project's scan shift through every chain and the reset
 simulation. Not run on R6: `gatesim`, `rebuilt`, `levels`, `goals`,
-`faults` and `record`, which only the whole run makes (`lock`, `design`,
-`bench`, `coverage` and `mutants` run in CI on every commit). The record
+`faults` and `record` (`lock`, `design`, `bench`, `coverage` and `mutants`
+run in CI on every commit). The record
 is [runs/sixth_pass.rst](runs/sixth_pass.rst); the runs before it are in
 [runs/runs.rst](runs/runs.rst).
 
