@@ -158,6 +158,7 @@ check-floorplan-breaks:
 	@mkdir -p $(LOGS); failed=0; \
 	for entry in \
 	  "orientation|u_coef_store/g_bank\[0\]\.u_sram/u_macro is R270, its pin edge must face east into channel 0" \
+	  "table_edge|u_count_store/g_table\[1\]\.u_table/u_macro is MX" \
 	  "pin_side|port apb_sel is on the elsewhere edge, not west" \
 	  "density|region input density .* is more than" \
 	  "utilization|utilization .* is outside" \

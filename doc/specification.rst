@@ -559,22 +559,30 @@ well rule NW.b1 along their shared edges in run R6. The channels are then
 
 The north band holds the logic. The register file stands in a strip along
 the west edge, beside the APB pins, filled to 45% because the west pins'
-port buffers and the pclk spare clusters join it. Lanes 0 to 3 fill the
-west side of the band and lanes 4 to 6 its east side, so the east side,
-next to the packer, is the narrower. The two count tables (784.48 x 118.78
-um, unrotated) stand centred at the head of the middle column, under the
-north edge, with their pin edges facing a shared horizontal channel, and
-below them the middle column takes the input unit under the coefficient
-pins, the search controller between, and the packer under the codestream
-pins, down to the bank row, so that every bank channel opens into a region
-of the logic that reads it. With the tables at the foot, as before, they
-stood on the mouths of channels 1 and 2 and took 31,000 more overflow at
-global route (trials T2 and T3). The count store and the configuration
-synchronizer around the tables have no region. The global placer counts
-macros inside a region's box as free area, so it would stack their cells
-on the tables; they keep their places from a first global placement
-without regions, and those of their cells that it left inside a middle
-region join that region.
+port buffers and the pclk spare clusters join it. The two count tables
+(784.48 x 118.78 um, unrotated) stand side by side under the north edge,
+with their pin edges facing south onto a band that holds the count store,
+the configuration synchronizer and the reset synchronizers, so that no
+wire of the tables has to pass a table. The north pins stand in the gap
+between the two tables, which is as wide as the pins at 1.44 um plus a halo
+and 10 um on each side (187.20 um), placed over the input unit as far as
+the register strip allows. Below the count-store band, lanes 0 to 3 fill
+the west side and lanes 4 to 6 the east side, and the middle column takes
+the search controller, the input unit under the north pins, and the packer,
+down to the bank row, so that every bank channel opens into a region of the
+logic that reads it. The count-store band gets the density of the lanes
+and the middle column, with 18% for growth where the other regions take
+6%, since its broadcast nets take the most fanout buffers (trial T12).
+
+The tables stood before in a stack at the head of the middle column, their
+pin edges facing a shared channel. Every wire of the upper table then left
+that channel at its ends, and every wire of the count store to its readers
+crossed the lower table, where no track is free: in runs R5 to R7 that took
+a third to a half of the global route's overflow, and most of the detailed
+router's misses. At the foot of the middle column, as in the third pass,
+they stood on the mouths of bank channels 1 and 2 and took 31,000 more
+overflow at global route (trials T2 and T3). In a row they take none
+(trial T12).
 
 Each of these unit groups gets a placement region. The channels' density
 has only an upper bound (the target plus 10 points), since their width
@@ -593,7 +601,8 @@ about 49%, below the 53% that the tree and its repairs bring it to.
 Pins
    The coefficient input and the codestream output are on the north edge
    in the order of the chip's video spine, given by the project's pin-order
-   file: ``coef_`` pins on the west half, ``cs_`` pins on the east half. APB,
+   file, ``coef_`` pins first from the west, then ``cs_`` pins. They stand in
+   the gap between the two count tables at a pitch of 1.44 um. APB,
    scan, ``clk``, ``rst_n`` and ``test_mode`` are on the west edge.
 
 Layers

@@ -234,6 +234,47 @@ proc repair_hold {} {
 # runs a script with the placement regions lifted and puts them back, with the cells that the script added in the
 # region they were placed in; the legalizer inside repair_antennas cannot place diodes, which join no group, in a
 # region
+# after placement the legalizer runs without regions: its region pass places a whole group again from the
+# region's edges once one of the group's cells finds no site near its place (trial T12: after the tree's hold
+# repair, 1,971 cells of channel 0 moved up to 381 um); a cell set down outside its region joins the region that
+# holds it, or none
+proc legalize {} {
+  without_regions {
+    detailed_placement -max_displacement {2000 1600}
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[box_inside $box [[$group getRegion] getBoundaries]]} {
+      continue
+    }
+    $group removeInst $inst
+    foreach region [$block getRegions] {
+      if {[box_inside $box [$region getBoundaries]]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        break
+      }
+    }
+    incr moved
+  }
+  puts "legalize: $moved cells left their regions"
+}
+
+proc box_inside {box boundaries} {
+  foreach bound $boundaries {
+    if {[$box xMin] >= [$bound xMin] && [$box xMax] <= [$bound xMax]
+        && [$box yMin] >= [$bound yMin] && [$box yMax] <= [$bound yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc without_regions {script} {
   set block [ord::get_db_block]
   set regions {}

@@ -53,9 +53,9 @@ export BANK_ROW_UTILIZATION = 45
 export MACRO_HALO = 10
 # space between the backs of neighbouring banks (um)
 export BANK_GAP = 3.84
-# the count tables' stack stands at the head of the middle column or at its foot, TABLE_CORRIDOR clear of the
-# middle regions (head) or of the bank row's halo (foot)
-export TABLE_STACK ?= head
+# the count tables stand side by side under the north edge (row), or stacked at the head of the middle column or
+# at its foot, TABLE_CORRIDOR clear of the middle regions (head) or of the bank row's halo (foot)
+export TABLE_STACK ?= row
 export TABLE_CORRIDOR ?= 30
 export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2

@@ -53,7 +53,7 @@ foreach port {clk pclk} {
   }
 }
 join_regions $before
-detailed_placement -max_displacement {2000 1600}
+legalize
 
 # the macro clock pins stay open in the tree database; the next stage hangs them on the tree
 set file [open $build/cts_tree.macros w]

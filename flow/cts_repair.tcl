@@ -213,7 +213,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin
 repair_design
 global_connect
 join_regions $before
-detailed_placement -max_displacement {2000 1600}
+legalize
 estimate_parasitics -placement
 
 sta::redirect_string_begin

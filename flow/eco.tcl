@@ -55,7 +55,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   join_regions $names
-  detailed_placement
+  legalize
   check_placement
 
   # wires of the changed nets are taken out and routed again

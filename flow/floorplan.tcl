@@ -228,8 +228,24 @@ set density [expr {($need(west) + $need(east) + $middle_need + $need(tables) + $
 # the strip also takes the west pins' port buffers and the pclk spare clusters, so it is filled to the bank row's
 # utilization only
 set regs_width [expr {ceil($need(regs) / ($::env(BANK_ROW_UTILIZATION) / 100.0) / $band_height / $site_width) * $site_width}]
-set west_width [expr {$regs_width + $need(west) / $density / $band_height}]
-set east_width [expr {$need(east) / $density / $band_height}]
+# in a row (TABLE_STACK row) the tables stand side by side under the north edge with their pin edges facing south
+# onto a band that holds the count store, and the lanes and the middle column share what is below that band
+set table_row [expr {$::env(TABLE_STACK) eq "row"}]
+set logic_height $band_height
+if {$table_row} {
+  set table_row_height [expr {$table_height + 2 * $halo}]
+  set logic_width [expr {$core_width - $regs_width}]
+  set density [expr {($need(west) + $need(east) + $middle_need + $need(tables)) / ($logic_width * ($band_height - $table_row_height))}]
+  set table_y [expr {$core_y0 + floor(($core_y1 - $halo - $table_height - $core_y0) / $row_height + 1e-6) * $row_height}]
+  set store_y1 [expr {$table_y - $halo}]
+  # the count store's broadcast nets take more fanout buffers than the other units' nets: in trial T12 its cells
+  # grew by 18% from synthesis to legalization, against 9 to 12% in the lanes and the middle column
+  set store_need [expr {$need(tables) * 1.18 / $growth}]
+  set store_y0 [snap_y [expr {$store_y1 - $store_need / $density / $logic_width}]]
+  set logic_height [expr {$store_y0 - $band_y0}]
+}
+set west_width [expr {$regs_width + $need(west) / $density / $logic_height}]
+set east_width [expr {$need(east) / $density / $logic_height}]
 set middle_width [expr {$core_width - $west_width - $east_width}]
 if {$middle_width < $stack_width} {
   set scale [expr {($core_width - $stack_width) / ($west_width + $east_width)}]
@@ -244,7 +260,10 @@ set middle_width [expr {$middle_x1 - $middle_x0}]
 # mouths of channels 1 and 2 and the channels' wiring crossed them where no track is free
 set corridor $::env(TABLE_CORRIDOR)
 set middle_height [expr {$middle_need / ($density * $middle_width)}]
-if {$::env(TABLE_STACK) eq "head"} {
+if {$table_row} {
+  set middle_y0 $band_y0
+  set middle_y1 $store_y0
+} elseif {$::env(TABLE_STACK) eq "head"} {
   set middle_y0 $band_y0
   set middle_y1 [snap_y [expr {$band_y0 + $middle_height}]]
   # two rows allow for the stack's snapping to rows
@@ -263,8 +282,14 @@ if {$middle_y1 - $middle_y0 < 100} {
 }
 
 # input under the coefficient pins, the search controller between, the packer under the codestream pins
+# with the tables in a row, the north pins stand in the gap between them, which the register strip keeps east of
+# the middle column's west third, so the input unit moves next to the packer
+set middle_order {input search packer}
+if {$table_row} {
+  set middle_order {search input packer}
+}
 set x $middle_x0
-foreach group {input search packer} {
+foreach group $middle_order {
   set next [expr {$group eq "packer" ? $middle_x1 : [snap_x [expr {$x + $middle_width * $need($group) / $middle_need}]]}]
   set span($group) [list $x $next]
   set x $next
@@ -333,15 +358,41 @@ if {$row_x1 > $core_x1 + $halo} {
 # count tables
 # the stack stands centred, TABLE_CORRIDOR from the middle regions at the head or from the bank row's halo at the
 # foot; table A is mirrored so that both pin edges face the shared channel between them
+set order_file [open $::env(PIN_ORDER_FILE)]
+set order [lsearch -all -inline -not [split [read $order_file] "\n"] {}]
+close $order_file
+if {$table_row} {
+  # the gap holds every north pin at 1.44 um, with a halo and 10 um clear on both sides; it is centred over the
+  # input unit, as far as the tables stay on the core and off the register strip
+  set gap [expr {2 * $halo + 20 + 1.44 * [llength $order]}]
+  lassign $span(input) x0 x1
+  set low [expr {$core_x0 + $regs_width + $halo + $table_width + $gap / 2}]
+  set high [expr {$core_x1 - $halo - $table_width - $gap / 2}]
+  set centre [expr {min($high, max($low, ($x0 + $x1) / 2))}]
+  set west_x [snap_x [expr {$centre - $gap / 2 - $table_width}]]
+  set east_x [snap_x [expr {$centre + $gap / 2}]]
+  place_at [lindex $tables 0] $west_x $table_y R0
+  place_at [lindex $tables 1] $east_x $table_y R0
+  set upper_y $table_y
+  set stack_y $table_y
+  set gap_x0 [expr {$west_x + $table_width + $halo}]
+  set gap_x1 [expr {$east_x - $halo}]
+  if {$west_x - $halo < $core_x0 + $regs_width - 1e-6 || $east_x + $table_width + $halo > $core_x1 + 1e-6} {
+    fail "the count tables leave the north band"
+  }
+}
 set stack_x [snap_x [expr {($core_x0 + $core_x1 - $table_width) / 2}]]
-if {$::env(TABLE_STACK) eq "head"} {
+if {$table_row} {
+} elseif {$::env(TABLE_STACK) eq "head"} {
   set stack_y [snap_y [expr {$middle_y1 + $corridor + $halo}]]
 } else {
   set stack_y [snap_y [expr {$band_y0 + $corridor + ($middle_y0 - $band_y0 - $corridor - $stack_height) / 2 + $halo}]]
 }
-place_at [lindex $tables 0] $stack_x $stack_y MX
-set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
-place_at [lindex $tables 1] $stack_x $upper_y R0
+if {!$table_row} {
+  place_at [lindex $tables 0] $stack_x $stack_y MX
+  set upper_y [snap_y [expr {$stack_y + $table_height + $channel}]]
+  place_at [lindex $tables 1] $stack_x $upper_y R0
+}
 if {$upper_y + $table_height + $halo > $core_y1} {
   fail "the count tables end [format %.2f [expr {$upper_y + $table_height + $halo - $core_y1}]] um above the core"
 }
@@ -372,8 +423,9 @@ proc add_region {name boxes insts} {
 
 # the row ends stay outside the regions, because global placement fences a region by its bounding box,
 # which would then take in the bank channels
-set west_boxes [list [list [expr {$core_x0 + $regs_width}] $band_y0 $middle_x0 $core_y1]]
-set east_boxes [list [list $middle_x1 $band_y0 $core_x1 $core_y1]]
+set lanes_y1 [expr {$table_row ? $store_y0 : $core_y1}]
+set west_boxes [list [list [expr {$core_x0 + $regs_width}] $band_y0 $middle_x0 $lanes_y1]]
+set east_boxes [list [list $middle_x1 $band_y0 $core_x1 $lanes_y1]]
 add_region west $west_boxes $members(west)
 add_region east $east_boxes $members(east)
 set regs_y0 $band_y0
@@ -381,6 +433,9 @@ add_region regs [list [list $core_x0 $regs_y0 [expr {$core_x0 + $regs_width}] $c
 foreach group {input search packer} {
   lassign $span($group) x0 x1
   add_region $group [list [list $x0 $middle_y0 $x1 $middle_y1]] $members($group)
+}
+if {$table_row} {
+  add_region tables [list [list [expr {$core_x0 + $regs_width}] $store_y0 $core_x1 $store_y1]] $members(tables)
 }
 
 # count store and configuration sync around the count tables, without a region
@@ -396,9 +451,6 @@ foreach c {0 1 2 3} {
 }
 
 # north pins
-set order_file [open $::env(PIN_ORDER_FILE)]
-set order [lsearch -all -inline -not [split [read $order_file] "\n"] {}]
-close $order_file
 set coef_pins [lsearch -all -inline -glob $order coef_*]
 set stream_pins [lsearch -all -inline -glob $order cs_*]
 if {[llength $order] != [llength $coef_pins] + [llength $stream_pins]
@@ -409,9 +461,13 @@ set north_pins {}
 # a pin above the count tables would have to run around them, so each span gives up the part over the stack
 set stack_x0 [expr {$stack_x - $halo}]
 set stack_x1 [expr {$stack_x + $table_width + $halo}]
-foreach {pins group} [list $coef_pins input $stream_pins packer] {
-  lassign $span($group) x0 x1
-  if {$x0 < $stack_x1 && $x1 > $stack_x0} {
+set pin_spans [list $coef_pins $span(input) $stream_pins $span(packer)]
+if {$table_row} {
+  set pin_spans [list $order [list [expr {$gap_x0 + 10}] [expr {$gap_x1 - 10}]]]
+}
+foreach {pins bounds} $pin_spans {
+  lassign $bounds x0 x1
+  if {!$table_row && $x0 < $stack_x1 && $x1 > $stack_x0} {
     if {$stack_x0 - $x0 >= $x1 - $stack_x1} {
       set x1 $stack_x0
     } else {
@@ -478,7 +534,12 @@ set cells [llength [lsearch -all -inline -not [lmap inst [$block getInsts] {[[$i
 puts $report [format "cells %d, cell area %.0f um2, placed-area estimate %.0f um2" $cells $cell_area $placed_area]
 puts $report [format "bank row %.2f um, width at %.0f%% and %.2f:1 %.2f um" $row_width [expr {$target * 100}] $aspect $area_width]
 puts $report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
-puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um, corridor [format %.2f $corridor] um, stack at the $::env(TABLE_STACK)"
+if {$table_row} {
+  puts $report [format "bank channels %s um, tables in a row at %.2f um, pin gap %.2f um, count-store band %.2f to %.2f um" \
+    $channels $table_y [expr {$gap_x1 - $gap_x0}] $store_y0 $store_y1]
+} else {
+  puts $report "bank channels $channels um, table channel [format %.2f [expr {$upper_y - $stack_y - $table_height}]] um, corridor [format %.2f $corridor] um, stack at the $::env(TABLE_STACK)"
+}
 puts $report [format "middle regions %.2f to %.2f um, density %.1f%%" $middle_y0 $middle_y1 [expr {100 * $middle_need / ($middle_width * ($middle_y1 - $middle_y0))}]]
 puts $report [format "register strip %.2f um, north band %.2f um high, band density %.1f%%" $regs_width $band_height [expr {$density * 100}]]
 foreach group [concat [lsearch -all -inline -not $groups coef] channel0 channel1 channel2 channel3] {

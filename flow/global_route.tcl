@@ -46,7 +46,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   global_connect
   join_regions $before
   global_route -start_incremental
-  detailed_placement -max_displacement {2000 1600}
+  legalize
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   check_placement
   estimate_parasitics -global_routing

@@ -21,7 +21,7 @@ proc repair_round {} {
   global_connect
 
   join_regions $before
-  detailed_placement -max_displacement {2000 1600}
+  legalize
   estimate_parasitics -placement
   report_worst_slack -max -digits 3
 }

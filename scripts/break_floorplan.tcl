@@ -13,6 +13,16 @@ switch $::env(BREAK) {
     $bank setPlacementStatus FIRM
   }
 
+  table_edge {
+    # MX has the footprint of R0, so only the pin edge of table 1 turns north
+    set table [$block findInst {u_count_store/g_table\[1\].u_table/u_macro}]
+    set location [$table getLocation]
+    $table setPlacementStatus PLACED
+    $table setOrient MX
+    $table setLocation {*}$location
+    $table setPlacementStatus FIRM
+  }
+
   pin_side {
     set bterm [$block findBTerm apb_sel]
     set bpin [lindex [$bterm getBPins] 0]

@@ -153,7 +153,34 @@ for {set c 0} {$c < 4} {incr c} {
     failed [format "channel %d is %.2f um, below %s um" $c $width $setting(CHANNEL_MIN)]
   }
 }
-if {[array size table] == 2} {
+if {[array size table] == 2 && [[$table(0) getBBox] yMin] == [[$table(1) getBBox] yMin]} {
+  # a row under the north edge: both pin edges face south, and the gap between them holds the north pins
+  lassign [list $table(0) $table(1)] west east
+  if {[[$west getBBox] xMin] > [[$east getBBox] xMin]} {
+    lassign [list $east $west] west east
+  }
+  foreach inst [list $west $east] {
+    set orient [$inst getOrient]
+    if {![dict exists $pin_edge $orient] || [dict get $pin_edge $orient] ne "south"} {
+      failed "[plain_name $inst] is $orient, a table in a row must face its pin edge south"
+    }
+    set clear [expr {([$core yMax] - [[$inst getBBox] yMax]) / double($dbu)}]
+    if {$clear > 2 * $setting(MACRO_HALO)} {
+      failed [format "[plain_name $inst] stands %.2f um below the core's north edge" $clear]
+    }
+  }
+  set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
+  puts [format "pin gap between the tables %.2f um" $gap]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(coef|cs)_} [$bterm getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    if {[$pin xMin] < [[$west getBBox] xMax] || [$pin xMax] > [[$east getBBox] xMin]} {
+      failed "[$bterm getName] is not in the gap between the tables"
+    }
+  }
+} elseif {[array size table] == 2} {
   set lower $table(0)
   set upper $table(1)
   if {[[$upper getBBox] yMin] < [[$lower getBBox] yMin]} {
