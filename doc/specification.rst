@@ -558,7 +558,7 @@ well rule NW.b1 along their shared edges in run R6. The channels are then
 137.94 to 138.90 um.
 
 The north band holds the logic. The register file stands in a strip along
-the west edge, beside the APB pins, filled to 45% because the west pins'
+the west edge, beside the APB pins, filled to 50%, below the other regions, because the west pins'
 port buffers and the pclk spare clusters join it. The two count tables
 (784.48 x 118.78 um, unrotated) stand side by side under the north edge,
 with their pin edges facing south onto a band that holds the count store,

@@ -50,6 +50,9 @@ export LATER_GROWTH = 1.09
 export CHANNEL_MIN = 60
 # the bank channels carry all the banks' wiring north, so the bank row is filled below the target
 export BANK_ROW_UTILIZATION = 45
+# with the count tables in a row the logic regions read 58.7% on average at placement, and the register strip at
+# 45% was 11.5 points below that (trial T12), beyond the 10 points that the regions may differ by
+export REGS_UTILIZATION = 50
 export MACRO_HALO = 10
 # space between the backs of neighbouring banks (um)
 export BANK_GAP = 3.84

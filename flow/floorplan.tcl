@@ -225,9 +225,8 @@ set middle_need [expr {$need(input) + $need(search) + $need(packer)}]
 # the register file stands in a strip along the west edge, beside the APB pins, so that the bank row holds only
 # banks and channels (in the third pass's trials its wires crossed bank 0, and the channels were 105 um)
 set density [expr {($need(west) + $need(east) + $middle_need + $need(tables) + $need(regs)) / $free_area}]
-# the strip also takes the west pins' port buffers and the pclk spare clusters, so it is filled to the bank row's
-# utilization only
-set regs_width [expr {ceil($need(regs) / ($::env(BANK_ROW_UTILIZATION) / 100.0) / $band_height / $site_width) * $site_width}]
+# the strip also takes the west pins' port buffers and the pclk spare clusters, so it is filled below the band
+set regs_width [expr {ceil($need(regs) / ($::env(REGS_UTILIZATION) / 100.0) / $band_height / $site_width) * $site_width}]
 # in a row (TABLE_STACK row) the tables stand side by side under the north edge with their pin edges facing south
 # onto a band that holds the count store, and the lanes and the middle column share what is below that band
 set table_row [expr {$::env(TABLE_STACK) eq "row"}]
