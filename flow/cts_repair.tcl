@@ -67,7 +67,19 @@ proc branch_candidates {root x y} {
     set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
     lappend found [list $inst $net [clock_arrival [$inst getName]/X] $distance]
   }
-  return $found
+  # a branch from far away brings a slow edge to the clock pin, and the SRAM's setup and hold times grow with it
+  # (R8's first run: bank 7 took a net 3,061 um away, with 3.5 ns of setup and 2.8 ns of hold at its inputs);
+  # R7 and T12 took their branches from 506 to 1,568 um away
+  set near {}
+  foreach candidate $found {
+    if {[lindex $candidate 3] <= 1600} {
+      lappend near $candidate
+    }
+  }
+  if {[llength $near]} {
+    return $near
+  }
+  return [lrange [lsort -real -index 3 $found] 0 0]
 }
 
 # candidate whose arrival at the pin, through the branch buffer and its wire, is nearest a target
