@@ -25,6 +25,9 @@ if {$::env(ANTENNA_REPAIR)} {
   without_regions {
     repair_antennas -iterations 5 -ratio_margin 30
   }
+  # the diodes' legalization can push a neighbour out of its region (R8: 2 cells), which then joins the region
+  # that holds it
+  legalize
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
