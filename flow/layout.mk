@@ -12,6 +12,7 @@ export SEED_CHANNELS_FIRM ?= 1
 export COUNT_STORE_OUT ?= 0
 export SPARE_PITCH_X = 73
 export SPARE_PITCH_Y = 96
+export SPARES_IN_REGIONS ?= 0
 export THREADS ?= 4
 
 # clock tree

@@ -522,6 +522,25 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
         break
       }
     }
+    # with SPARES_IN_REGIONS, only where placement regions cover the whole cluster, since a spare flop away from
+    # the logic has no clock leaf near it (R8: 14 clusters east of the bank row and beside the tables)
+    if {$free && $::env(SPARES_IN_REGIONS)} {
+      set reach $x
+      while {$free && $reach < $x + $cluster_length} {
+        set next $reach
+        foreach region [$block getRegions] {
+          foreach box [$region getBoundaries] {
+            if {[$box xMin] <= $reach && $reach < [$box xMax] && [$box yMin] <= $y && $y + $row_height <= [$box yMax]} {
+              set next [expr {max($next, [$box xMax])}]
+            }
+          }
+        }
+        if {$next == $reach} {
+          set free 0
+        }
+        set reach $next
+      }
+    }
     # nor where a placement blockage closes the rows
     foreach blockage [$block getBlockages] {
       set box [$blockage getBBox]
