@@ -46,15 +46,22 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
+  # setup, then hold with the smallest delay cell, cs_ready included, each in an incremental global route of its
+  # own: a net that the first repair changed has no complete global route until the session ends, and the second
+  # repair stopped on one (RSZ-0074, R6 and R8 with hold first)
   global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
+  remove_rebuffer_chains
+  join_regions $names
+  legalize
+  global_route -end_incremental
 
-  # hold first with the smallest delay cell, cs_ready included, then setup
+  set hold_names [inst_names]
+  global_route -start_incremental
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  remove_rebuffer_chains
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  join_regions $names
+  join_regions $hold_names
   legalize
   check_placement
 
