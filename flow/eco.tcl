@@ -46,22 +46,21 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
-  # setup, then hold with the smallest delay cell, cs_ready included, each in an incremental global route of its
-  # own: a net that the first repair changed has no complete global route until the session ends, and the second
-  # repair stopped on one (RSZ-0074, R6 and R8 with hold first)
+  # the repairs estimate the wires they change from placement, with the extracted parasitics everywhere else: with
+  # the incremental global route as their source they stopped on a routed net whose saved guides give no complete
+  # tree (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6)
   global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef -corner slow $build/route.spef
+  read_spef -corner fast $build/route.spef
+
+  # setup, then hold with the smallest delay cell, cs_ready included
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
   remove_rebuffer_chains
-  join_regions $names
-  legalize
-  global_route -end_incremental
-
-  set hold_names [inst_names]
-  global_route -start_incremental
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  join_regions $hold_names
+  join_regions $names
   legalize
   check_placement
 
