@@ -46,13 +46,14 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
-  # the repairs estimate the wires they change from placement, with the extracted parasitics everywhere else: with
-  # the incremental global route as their source they stopped on a routed net whose saved guides give no complete
-  # tree (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6)
+  # the repairs estimate the wires they change from the global route; the routed database's saved guides give
+  # some nets no complete tree, and the repair stopped on one (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6),
+  # so the whole design is routed globally again first, with the flow's capacities
+  set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+  global_route -allow_congestion
   global_route -start_incremental
-  estimate_parasitics -placement
-  read_spef -corner slow $build/route.spef
-  read_spef -corner fast $build/route.spef
 
   # setup, then hold with the smallest delay cell, cs_ready included
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
