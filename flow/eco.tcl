@@ -46,14 +46,10 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
-  # the repairs estimate the wires they change from the global route; the routed database's saved guides give
-  # some nets no complete tree, and the repair stopped on one (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6),
-  # so the whole design is routed globally again first, with the flow's capacities
-  set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
-  set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
-  set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
-  global_route -allow_congestion
-  global_route -start_incremental
+  # the repairs estimate the wires they change from placement, and the extracted parasitics stay on the others;
+  # with a global route loaded as their source they stopped on a routed net that gets no complete tree from it,
+  # even after a fresh global route (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6), so the changed nets get
+  # their guides from a global route of the whole design after the repair
 
   # setup, then hold with the smallest delay cell, cs_ready included
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
@@ -78,7 +74,10 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
     }
   }
   puts "eco: [expr {[dict size [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+  global_route -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
   set end_iteration {}
   if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
     set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
