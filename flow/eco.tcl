@@ -39,21 +39,17 @@ proc net_signatures {} {
   return $signatures
 }
 
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
-if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
+if {$::env(ECO_REPAIR) && $hold_miss} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
-  # the repairs estimate the wires they change from placement, and the extracted parasitics stay on the others;
-  # with a global route loaded as their source they stopped on a routed net that gets no complete tree from it,
-  # even after a fresh global route (RSZ-0074 on u_coef_store/_2860_ in R8, as in R6), so the changed nets get
-  # their guides from a global route of the whole design after the repair
-
-  # setup, then hold with the smallest delay cell, cs_ready included
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10
-  remove_rebuffer_chains
+  # hold only, with the smallest delay cell, cs_ready included; setup repair on the routed database stops in
+  # every form tried in R8: with the incremental global route as its wire source on a routed net that gets no
+  # complete tree (RSZ-0074 on u_coef_store/_2860_, also after a fresh global route of the whole design), and
+  # without one in the global router's callback (signal 11 in GRouteDbCbk::instItermsDirty)
+  global_route -start_incremental
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -74,10 +70,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
     }
   }
   puts "eco: [expr {[dict size [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
-  set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
-  set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
-  set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
-  global_route -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
   set end_iteration {}
   if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
     set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
@@ -89,7 +82,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   check_placement
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
-  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
+  append summary "\nno repair: hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
 write_db $build/eco.odb
