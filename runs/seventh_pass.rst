@@ -111,3 +111,66 @@ The register strip, filled to 45%, read 47.2% at T12's placement against
 the logic regions' mean of 58.7%, more than the 10 points that
 ``scripts/check_floorplan.tcl`` allows, so it is now filled to 50%
 (``REGS_UTILIZATION``).
+
+R8
+--
+
+R8 is the committed flow from synthesis in a clean work folder at 12
+threads (``make gds THREADS=12``), with the tables in a row and the register
+strip at 50%. Its first run went through global route with -1.843 ns of
+setup and -1.390 ns of hold after the tree: bank 7's clock branch was taken
+from a tree net 3,061 um from its clock pin, and the slow edge gave the
+SRAM 3.5 ns of setup and 2.8 ns of hold at its inputs, which hold repair
+then filled with delay cells. R5 to R7 and T12 had taken their branches
+from 506 to 1,568 um away, so a branch now comes from a tree net within
+1,600 um. From the clock tree on:
+
+.. code-block:: text
+
+   after the tree       setup +0.046 ns (TNS 0)      hold +0.039 ns
+   global route         setup -0.862 ns (TNS -3.287) hold -0.209 ns   overflow 414 (Metal5 408, bank row)
+   detailed route       14,808  4,425  4,149  56  1  1  0 violations after iterations 0 to 6
+   antenna repair       327 nets, 460 diodes, 19 jumpers; routed again to 0 violations
+   routed, extracted    setup -1.462 ns (TNS -22.264)  hold -0.067 ns (TNS -0.197)
+   ECO                  22 hold buffers, 777 nets routed again, 0 violations
+
+The stage stopped twice after a clean route. First in ``check_placement``,
+because the diodes' legalization had pushed 2 cells out of their regions;
+they now join the region that holds them. Then in the ECO's setup repair,
+with the tool's own line:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_coef_store/_7389_/Y'
+   and net 'u_coef_store/_2860_' at grid (1090800, 817200): found route to 1 pins, expected 6
+
+R6 had stopped on the same error on its unfinished route. Three forms were
+tried on R8's routed database: setup after hold and setup before hold, each
+in the incremental global route loaded from the saved guides (the same
+error, the same net); a fresh global route of the whole design before the
+incremental session (the same error); and no global route in the session
+at all, so that the repair estimates from placement (signal 11 in
+``GRouteDbCbk::instItermsDirty`` at the first resize). The ECO now repairs
+hold only, and setup stays a miss on the routed database: 65 endpoints,
+the worst on the read data of the banks (``u_coef_store/rd0_data[27]``).
+
+Stage times at 12 threads: synthesis 41 s, placement 132 s, repair 94 s,
+clock tree 16 s and 521 s, global route 102 s, detailed route with antenna
+repair 1,144 s, ECO 378 s.
+
+.. image:: seventh_r8_final.png
+
+.. image:: seventh_r8_congestion.png
+
+Trial T13: spares only in the regions
+-------------------------------------
+
+On R8's database after the tree, ``scripts/check_spares.tcl`` finds 18
+spare flops without a clock leaf of their domain within 100 um: 9 clusters
+of clk in the strip east of the bank row and 5 beside the tables, where no
+logic stands, and 4 of pclk at the foot of the register strip. T13 ran
+placement and the clock tree with ``SPARES_IN_REGIONS = 1``, which sets
+clusters only where placement regions cover them (269 clk clusters against
+284). The clk misses went to none, but four 100 um squares beside the
+tables then hold no cluster, which the check counts as free core, and the
+four pclk misses stay. It is not in the flow.
