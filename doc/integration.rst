@@ -12,7 +12,10 @@ outline is derived by the floorplan script and becomes fixed at RTL freeze;
 the figures of the latest placement are in the README. The coefficient input
 and the codestream output sit on the north edge in the order given by the
 project's pin-order file (``coef_`` pins first from the west, then ``cs_``
-pins), so that they meet the video spine without crossings. The APB port,
+pins), so that they meet the video spine without crossings. They stand at a
+pitch of 1.44 um in the 187.20 um gap between the block's two count tables,
+which take the rest of the north edge's middle, so the spine's wires reach
+the block there. The APB port,
 ``clk``, ``rst_n``, ``test_mode`` and the scan ports are on the west edge.
 Signal pins are on Metal2 and Metal3.
 
@@ -142,13 +145,14 @@ of the two GDS files, contacts included, and must find no difference. B0's
 outline, pins, pin order, power feed and port budgets are A0's, and its
 views take the place of A0's one for one.
 
-On run R6's final database (an unfinished route, not signed off), the ECO
-used 44 spare gates and 5 spare flops (table below), routed 111 nets again,
-and the base-layer XOR found no difference on any of the five base layers
-present (Activ, GatPoly, Cont, pSD, NWell). The new flops take their resets
-from the reset trees, which test mode bypasses, so that they shift like
-every other flop; they join scan chains 2 (clk) and 7 (pclk), which then
-hold 1,203 and 565 flops.
+On run R8's final database (routed clean, not signed off), the ECO used 44
+spare gates and 5 spare flops (table below), routed 109 nets again to no
+router violation, and the base-layer XOR found no difference on any of the
+five base layers present (Activ, GatPoly, Cont, pSD, NWell). The new flops
+take their resets from the reset trees, which test mode bypasses, so that
+they shift like every other flop; they join scan chains 2 (clk) and 7
+(pclk), which then hold 1,203 and 565 flops. Each joins a clock leaf of its
+domain within 43 um, which then drives 8 sinks.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +162,7 @@ hold 1,203 and 565 flops.
      - where
    * - reservation
      - 8 inverters, 9 muxes, 4 nand2, 4 nor2
-     - clusters at x 457 to 885 um, y 767 to 956 um, beside the search controller
+     - clk clusters at x 528 to 955 um, y 956 to 1,240 um, in and beside the search controller
    * - no-fit bit
      - 7 inverters, 10 nand2, 2 nor2; 4 flops of pclk, 1 of clk
-     - the register strip (x 10 to 160 um, y 862 to 1,240 um) and x 457 to 812 um for the clk side
+     - the register strip (x 10 to 160 um, y 956 to 1,429 um), and the clk flop at (863, 1,145) um

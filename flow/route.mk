@@ -7,10 +7,10 @@ export ADJUST_METAL2 = 0.65
 export ADJUST_METAL3 = 0.5
 export ADJUST_UPPER = 0.15
 export CONGESTION_ITERATIONS = 10
-# repair at global route, with global-route parasitics: with the placement's estimates alone R8 met setup after
-# the tree and missed it by 2.371 ns at sign-off, with 327 slew misses, on the coefficient store's long read-port
-# wires; with overflow left (T2 to T4, R3) the incremental route that follows did not end, but R8 has 414
-export GLOBAL_ROUTE_REPAIR ?= 1
+# repair at global route leaves the incremental route to mend its moves; with overflow left that did not end in
+# over an hour in trials T2 to T4 and in 28 minutes in R3, and in R9 (414 overflow) it ended after 27 minutes in the
+# legalizer (DPL-0036); timing is repaired after the clock tree and on the routed database instead
+export GLOBAL_ROUTE_REPAIR ?= 0
 export ANTENNA_REPAIR ?= 1
 # 0 routes to the end; a trial sets a number of iterations
 export DETAIL_ROUTE_END_ITER ?= 0

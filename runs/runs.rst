@@ -306,6 +306,42 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 5,745
      - probe 0 (no signal wires)
      - not read
+   * - T12
+     - as R6
+     - count tables in a row under the north edge, count store in a band below them, legalizer without regions after placement; global route
+     - +0.054 after the tree
+     - 0.000 after the tree
+     - +0.050 after the tree
+     - 385
+     - not run
+     - not read
+   * - R8
+     - as R6 (flow of 5d256d6 with R8's clock-tree database, tables in a row)
+     - whole flow to GDS at 12 threads, uncapped detailed route to 0 violations, antenna repair, hold-only ECO; sign-off by group
+     - -2.371 (sign-off)
+     - -87.8
+     - +0.050 (sign-off)
+     - 414
+     - DRC_ROW
+     - 1,181,849
+   * - T13
+     - as R6
+     - R8's flow with spare clusters only inside placement regions, to the clock tree
+     - +0.046 after the tree
+     - 0.000 after the tree
+     - +0.039 after the tree
+     - not run
+     - not run
+     - not read
+   * - R9
+     - as R6
+     - R8's clock-tree database, repair at global route; the incremental global route stopped after 27 minutes (DPL-0036)
+     - -0.862 before the repair
+     - -3.287 before the repair
+     - -0.209 before the repair
+     - 414
+     - not run
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -326,7 +362,7 @@ global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
-pass record.
+pass record; T12, R8, T13 and R9 in the Seventh pass record.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'

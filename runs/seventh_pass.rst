@@ -174,3 +174,34 @@ clusters only where placement regions cover them (269 clk clusters against
 284). The clk misses went to none, but four 100 um squares beside the
 tables then hold no cluster, which the check counts as free core, and the
 four pclk misses stay. It is not in the flow.
+
+R9: repair at global route
+--------------------------
+
+R9 restarted from R8's clock-tree database with repair at global route on
+(``GLOBAL_ROUTE_REPAIR = 1``, global-route parasitics), against R8's setup
+and slew misses. The repair itself was quick (30 buffers and 17 resized
+cells for 39 slew and 14 capacitance misses, 12 cells resized for setup, 94
+hold buffers), but the incremental global route that follows ran for 27
+minutes with R8's 414 overflow left and then stopped in the legalizer:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  u_packer/u_data/_3525_        (34 cells listed)
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 53 DPL-0036
+
+It leaves no routed database, and the flow keeps the repair at global
+route off. The global route's estimate also saw 39 slew misses where
+sign-off read 327 on R8's extracted wires, so even a finished R9 would have
+left most of them to a repair on the routed database.
+
+Where R8 stands
+---------------
+
+The routing miss of R2 to R7 is closed at its cause: R8 routes to 0
+violations and sign-off reads no routing violation, short or open and a
+clean LVS. What is left is timing and electrical on the coefficient
+store's read ports, where the only repair that sees the real wires is the
+ECO's, and that stops in OpenROAD on this database (three forms above), and
+24 antenna nets.
