@@ -322,7 +322,7 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - -87.8
      - +0.050 (sign-off)
      - 414
-     - DRC_ROW
+     - 0 (sign-off), LVS clean
      - 1,181,849
    * - T13
      - as R6

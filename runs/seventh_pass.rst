@@ -162,6 +162,140 @@ repair 1,144 s, ECO 378 s.
 
 .. image:: seventh_r8_congestion.png
 
+R8 sign-off
+-----------
+
+``signoff run signoff/xs_coder.toml --only`` by group on R8's final
+database (``logic``, ``timing``, ``layout`` and ``decks`` side by side; the
+function group runs in CI). The failures marked "remove the row" are
+pending rows of R6 under which nothing fails any more; the rows are gone.
+
+.. code-block:: text
+
+   PASS  size, structure, equiv, crossings, rtl
+   PASS  placement, grid, macros, power (53.0 mW), ir (VDD 0.077 %, VSS 0.103 %)
+   FAIL  routing      nothing fails under the pending row xs_coder:routing: remove the row
+         (0 of 72848 signal nets open, 0 violations, 0 shorts)
+   FAIL  lvs          nothing fails under the pending row xs_coder:lvs: remove the row
+   FAIL  drc          nothing fails under the pending row xs_coder:drc: remove the row
+                      note: density was not checked
+   FAIL  clocks       nothing fails under the pending row xs_coder:clocks: remove the row
+                      (port skew 0.290 ns, clock slew 84 ps)
+   OPEN  slack        setup/func/slow_1p08V_125C: -2.3711 ns, u_coef_store/bank0_captured[0]$_DFF_P_/Q
+                      to u_coef_store/rd0_data[27]$_DFFE_PP_/D; 165 of 18707 endpoints miss, by 87.8 ns in all
+   OPEN  electrical   slew/func/slow_1p08V_125C: 327 pins over; capacitance 147; typ 9 and 75; fast 2 and 27
+   OPEN  antenna      24 nets break an antenna rule (worst u_coef_store/_1909_ on Metal3, ratio 456.81)
+   PASS  parasitics, corners, constrained, exceptions, sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func
+     - slow
+     - -2.371 (TNS -87.8)
+     - +0.241
+   * - func
+     - typical
+     - +1.496
+     - +0.128
+   * - func
+     - fast
+     - +2.393
+     - +0.050
+   * - shift
+     - slow
+     - +5.713
+     - +0.241
+   * - shift
+     - typical
+     - +6.561
+     - +0.128
+   * - shift
+     - fast
+     - +7.039
+     - +0.050
+
+The own checks on R8's final database: ``scripts/check_floorplan.tcl``
+passes (utilization 52.0%, logic regions 55.0 to 64.4%, mean 61.8%, channels
+36.1 to 38.9%, pin gap 207.20 um between the tables' bodies),
+``scripts/scan_shift.sh`` passes on all eight chains, ``scripts/reset_x.sh``
+passes on the netlist, and ``scripts/check_spares.tcl`` fails on 18 spare
+flops without a clock leaf (below).
+
+B0 on R8
+--------
+
+``make b0_eco`` on R8's final database (3 threads): the reservation took 25
+spare gates (8 inverters, 9 muxes, 4 nand2, 4 nor2) of the clk clusters at
+x = 528 to 955 um and y = 956 to 1,240 um, and the no-fit bit 19 gates (7
+inverters, 10 nand2, 2 nor2) and 5 spare flops, four of pclk in the register
+strip and one of clk at (863, 1,145) um, each on a clock leaf of its domain
+within 43 um. 109 nets were routed again, to 0 router violations, and no
+cell was added, removed or moved. Afterwards ``make b0-xor`` read 0
+differences on Activ, GatPoly, Cont, pSD and NWell, and ``scripts/scan_shift.sh``
+passed on all eight chains of B0's netlist (chain 2 with 1,203 flops, chain 7
+with 565). ``signoff run signoff/xs_coder_b0.toml`` (whole, 4 threads):
+
+.. code-block:: text
+
+   PASS  design, size, structure, crossings, equiv, bench, coverage, frozen
+   PASS  placement, parasitics, grid, corners, constrained, exceptions, power, sdc, macros
+   FAIL  routing, lvs, clocks   nothing fails under their pending rows (removed)
+   OPEN  slack        setup/func/slow_1p08V_125C: -3.6413 ns, u_search/state[4]$_DFF_PN0_/Q to
+                      u_search/credit[12]$_DFFE_PN0P_/D; 169 of 18717 endpoints miss, by 96.51 ns in all
+   OPEN  electrical   slew 327 and capacitance 148 pins at the slow corner (A0's), and
+                      fanout/func/slow_1p08V_125C: u_search/state[4]$_DFF_PN0_/Q 10 (at most 8)
+   OPEN  antenna      26 nets (A0: 24)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func
+     - slow
+     - -3.641 (TNS -96.5)
+     - +0.240
+   * - func
+     - typical
+     - +1.360
+     - +0.128
+   * - func
+     - fast
+     - +2.393
+     - +0.050
+   * - shift
+     - slow
+     - +5.008 (recovery included)
+     - +0.240
+   * - shift
+     - typical
+     - +6.146
+     - +0.128
+   * - shift
+     - fast
+     - +6.787
+     - +0.050
+
+B0's worst path is its own: the reservation's enable, u_search/state[4],
+now drives ten loads through the spare muxes spread over 430 um, and no
+buffer of its tree had room for them. The whole run also passed ``gatesim``,
+``rtl``, ``mutants``, ``ir`` and ``goals``, and read no DRC violation
+(density not checked) and a clean LVS; ``record`` stopped with an error,
+since ``runs/signoff.csv`` has no row for B0:
+
+.. code-block:: text
+
+   ERROR record       runs/signoff.csv has no row for xs_coder_b0: run once with --record, and commit it
+   SIGNOFF FAIL xs_coder_b0 (not signed off): 22 passed; failed: routing, drc, lvs, clocks, record;
+   open: antenna, slack, electrical; not applicable: lock, rebuilt, levels, faults
+
 Trial T13: spares only in the regions
 -------------------------------------
 

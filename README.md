@@ -8,63 +8,60 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![routed layout of run R6](runs/sixth_r6_final.png)
+![routed layout of run R8](runs/seventh_r8_final.png)
 
-The picture is R6's final database (`make gds`, then `scripts/layout_boxes.tcl`
-and `scripts/layout_picture.py` on `build/xs_coder/final.odb`): the count
-tables at the head of the middle column with the count store around them
-(grey), lanes 0 to 3 west (orange) and 4 to 6 east (blue), the input unit,
-search controller and packer below the tables, the register file in a strip
-along the west edge (magenta), and the eight banks upright along the south
-edge with the coefficient store in their channels (red). Spare clusters are
-green.
+The picture is R8's final database (`scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py` on `build/xs_coder/final.odb`): the two count
+tables side by side under the north edge with the north pins between them,
+the count store in a band below them (olive), lanes 0 to 3 west (orange) and
+4 to 6 east (blue), the search controller, input unit and packer in the
+middle, the register file in a strip along the west edge (magenta), and the
+eight banks upright along the south edge with the coefficient store in
+their channels (red). Spare clusters are green.
 
-**Status: not signed off. A0 has no clean route; B0's ECO runs on A0's
-unfinished route.** The last sign-off figures are those of run R6 (commit
-d7a829e's flow, the RTL of 5ee05d5), read by `signoff run` group by group
-(`--only logic`, `timing`, `layout`, `decks`) on a database whose detailed
-route was stopped after four iterations (a trial setting) with 6,087 router
-violations and no repair after routing. Its misses, each in
-`signoff/pending` with its figure and cause:
+**Status: not signed off.** A0 now routes clean: run R8 (the flow of
+5d256d6 from synthesis, see the Seventh pass record) ended detailed routing
+with 0 violations, and sign-off reads no routing violation, short or open
+and a clean DRC and LVS. It misses setup at the slow corner by 2.371 ns, with
+slew and capacitance misses on the coefficient store's long read-port
+wires, because the ECO's setup repair stops on the routed database. R8's
+figures were read by `signoff run --only` by group (`logic`, `timing`,
+`layout`, `decks`) on its final database, not by a whole `make signoff`.
+The misses, each in `signoff/pending` with its figure and cause:
 
-| check | R6 (A0) |
+| check | R8 (A0) |
 |---|---|
-| routing | 5,865 rule violations (3,776 over the lower count table) and 1,180 shorts |
-| antenna | 305 nets over the ratio (worst 271.7 against 200) |
-| drc | 3,805 violations: 2,387 NW.b1 at the abutting backs of the bank pairs and inside the mirrored banks (none on R7's base layers with `BANK_GAP`), 1,418 metal and via spacing and width from the unfinished route |
-| lvs | 81 shorts from the unfinished route; every other item passes |
-| slack | setup -5.658 ns (func, slow; met at typical and fast), hold -0.535 ns (fast); shift setup and recovery met |
-| electrical | 816 slew and 291 capacitance misses at the slow corner |
-| clocks | port skew 0.908 ns (at most 0.5) and six clock pins at 754 ps slew (typ) at bank 3 |
-| own check of region densities | 65.1% mean over the logic regions on the final database (at most 63%) |
-| own check of spares | 17 spare flops with no clock leaf within 100 um; the 318 spare tie nets released from dont_touch at global route (now kept) |
+| slack | setup -2.371 ns (func, slow corner, 165 endpoints, TNS -87.8): the read-port selection from channel 0 to the packer; met at typical (+1.496 ns) and fast (+2.393 ns); hold met everywhere (+0.050 ns fast) |
+| electrical | 327 slew and 147 capacitance misses at the slow corner, 2 SRAM clock-pin slews at the fast corner |
+| antenna | 24 nets over the ratio after antenna repair (worst 456.8 against 200) |
+| own check of spares | 18 spare flops with no clock leaf of their domain within 100 um |
 
-Passed on R6: size, structure, equiv, rtl (the count-store lookup module
-now passes), crossings, placement, macros, grid, power (55.0 mW), IR drop
-(VDD 0.078%, VSS 0.125%), parasitics, corners, sdc, constrained and
-exceptions; the project's scan shift through every chain and the reset
-simulation. Not run on R6: `gatesim`, `rebuilt`, `levels`, `goals`,
-`faults` and `record` (`lock`, `design`, `bench`, `coverage` and `mutants`
-run in CI on every commit). The record
-is [runs/sixth_pass.rst](runs/sixth_pass.rst); the runs before it are in
+Passed on R8: routing (0 violations, 0 shorts, 0 opens), drc (every rule of the kit's deck; density is not checked by sign-off), lvs, clocks (port
+skew 0.290 ns, clock slew 84 ps), size, structure, equiv, rtl, crossings,
+placement, macros, grid, power (53.0 mW), IR drop (VDD 0.077%, VSS 0.103%),
+parasitics, corners, sdc, constrained and exceptions; the project's region
+densities (logic regions 61.8% on average), pins and outline, scan shift
+through every chain and the reset simulation. Not run on R8: `gatesim`,
+`rebuilt`, `levels`, `goals`, `faults` and `record` (`lock`, `design`,
+`bench`, `coverage` and `mutants` run in CI on every commit). The record is
+[runs/seventh_pass.rst](runs/seventh_pass.rst); the runs before it are in
 [runs/runs.rst](runs/runs.rst).
 
-B0's ECO ran on R6's final database (`make b0_eco B0_ROUTE_ITERATIONS=1`):
-44 spare gates (the reservation 8 inverters, 9 muxes, 4 nand and 4 nor;
-the no-fit bit 7 inverters, 10 nand and 2 nor) and 5 spare flops (four of
-pclk by the register file, one of clk by the search controller), 111 nets
-routed again, and no difference in any base layer (`make b0-xor`: Activ,
-GatPoly, Cont, pSD and NWell, 0 each). Its netlist is proved equal to the
-patched RTL (`equiv`, `rtl`), its `size`, `structure`, `crossings` and
-`frozen` checks pass, and the scan-shift simulation passes through every
-chain of its netlist (chains of 1,201 to 1,203 flops on clk, 565 on pclk).
-It carries A0's routing, DRC (3,814 against A0's 3,805), LVS (105 shorts
-against 81), timing and electrical misses, and adds
-one fanout miss (13 loads on a buffer of the reservation's enable, at most
-8). A first B0 on R6 wired its new flops' resets to the reset
-synchronizers' last stage, before the test-mode bypass, and the scan-shift
-simulation failed on chains 2 and 7; the ECO now takes them from the reset
-trees.
+B0's ECO ran on R8's final database (`make b0_eco`): 44 spare gates (the
+reservation 8 inverters, 9 muxes, 4 nand and 4 nor; the no-fit bit 7
+inverters, 10 nand and 2 nor) and 5 spare flops (four of pclk by the
+register file, one of clk by the search controller, each on a clock leaf
+within 43 um), no cell added, removed or moved, and the changed nets routed
+to 0 violations. `make b0-xor` finds no difference in any base layer
+(Activ, GatPoly, Cont, pSD and NWell, 0 each), and the scan-shift
+simulation passes through every chain of B0's netlist (1,201 to 1,203 flops
+on clk, 565 on pclk). `signoff run signoff/xs_coder_b0.toml` proves B0's
+netlist equal to the patched RTL and passes `frozen`, `bench` and
+`coverage`; it misses setup by 3.641 ns on the reservation's path through
+spare gates up to 430 um apart, with one fanout miss on the reservation's
+enable, besides A0's misses. Its DRC (density not checked) and LVS are
+clean, `gatesim`, `mutants`, `rtl` and `goals` pass, and `record` cannot run,
+since `runs/signoff.csv` has no row for B0 yet.
 
 ## RTL freeze
 
@@ -93,24 +90,26 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup -5.658 ns (TNS -877.9, 943 endpoints) extracted from the unfinished route with no repair after routing (coefficient-store read-port selection on detoured wires); met at the typical (+0.244 ns) and fast (+2.316 ns) corners; -0.664 ns after the clock tree (packer count unit) | R6 (sign-off); R6 clock-tree stage |
-| APB clock | 20 ns | +3.405 ns (func, slow corner) | R6 (sign-off) |
-| clock crossings | max delay 8.0 ns from register clock pins | +5.081 ns worst over both modes and corners (max-delay path group); `crossings` passes | R6 (sign-off) |
-| hold, fast corner | met | -0.535 ns (TNS -21.0, 121 endpoints: bank 3's address into its SRAM); -0.499 ns typ, -0.345 ns slow; no repair after routing | R6 (sign-off) |
-| shift mode | met | setup +23.80 ns (slow); hold as in func | R6 (sign-off) |
-| recovery | met | +4.718 ns (func, slow corner) | R6 (sign-off) |
+| core clock, slow corner | 8.333 ns | setup -2.371 ns (TNS -87.8, 165 endpoints, coefficient-store read-port selection from channel 0 to the packer) with hold repair only after routing; +1.496 ns typical, +2.393 ns fast; +0.046 ns after the clock tree, -0.862 ns at global route | R8 (sign-off), commit 5d256d6 |
+| APB clock | 20 ns | +2.883 ns (func, slow corner) | R8 (sign-off) |
+| clock crossings | max delay 8.0 ns from register clock pins | +5.935 ns (path-delay group, func, slow corner); `crossings` passes | R8 (sign-off) |
+| hold, fast corner | met | +0.050 ns (func and shift); +0.128 ns typical, +0.241 ns slow | R8 (sign-off) |
+| shift mode | met | setup +5.713 ns (slow), +6.561 ns typical, +7.039 ns fast; recovery +5.060 ns (slow); hold as in func | R8 (sign-off) |
+| recovery | met | +4.877 ns (func, slow corner) | R8 (sign-off) |
+| clocks | port skew at most 0.5 ns | port skew 0.290 ns, clock slew 84 ps; `clocks` passes | R8 (sign-off) |
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload); 3,424 in the slowest fitting case found; 4,459 on a full-scale precinct that fits at no setting (listed miss) | bench at e6929c6 |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes, R6's RTL); 56,676 at 511a0f8; 60,011 at eight lanes | R6 (sign-off `size`); synthesis at 511a0f8 |
-| utilization | 53% of core less macros | 52.0% on the final database (`scripts/check_floorplan.tcl`) | R6 |
+| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes); 60,011 at eight lanes | R8 (sign-off `size`); synthesis at 511a0f8 |
+| utilization | 53% of core less macros | 52.0% on the final database (`scripts/check_floorplan.tcl`), cell area 1,181,849 um2 | R8 |
 | outline | rectangle 1.3 to 1, long edge north, die at most 3,856,530 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
-| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 57.9 to 69.3% (mean 65.1%, over the limit), channels 35.1 to 36.2% on the final database; at placement 55.4 to 65.4% | R6 (listed miss) |
-| pins | streams north in spine order, APB and scan west | as specified (`scripts/check_floorplan.tcl` on the final database) | R6 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R6 |
-| signal layers | Metal1 to Metal5 | global route 6,775 overflow; detailed route stopped after four iterations at 6,087 router violations (trial setting); R5's uncapped route read 4,863 after nine iterations | R6; R5 |
-| static IR drop | 3% per rail | 0.078% VDD, 0.125% VSS | R6 (sign-off) |
-| spare cells | about 2%, one cluster in every 100 um square | 291 clk and 27 pclk clusters; every square holds one on the final database (`scripts/check_spares.tcl`) | R6 |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.0 to 64.4% (mean 61.8%), channels 36.1 to 38.9% on the final database | R8 |
+| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R8 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R8 |
+| signal layers | Metal1 to Metal5 | global route 414 overflow (Metal5 over the banks); detailed route 0 violations after 6 iterations; sign-off: 0 rule violations, 0 shorts, 0 opens | R8 |
+| static IR drop | 3% per rail | 0.077% VDD, 0.103% VSS | R8 (sign-off) |
+| power | none given | 53.0 mW on the workload | R8 (sign-off) |
+| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters; every square holds one; 18 spare flops without a clock leaf within 100 um (listed miss) | R8 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -137,11 +136,10 @@ copy:
 `make signoff` runs the whole flow to GDS, the own checks on the final
 database, the whole sign-off command, then B0's ECO, base-layer XOR, scan
 shift and sign-off, and the views. No whole `make signoff` has run on the
-seven-lane design: R6's figures come from the flow's stages run one by one
-(`make global_route`, then `make gds THREADS=12 DETAIL_ROUTE_END_ITER=4
-ANTENNA_REPAIR=0 ECO_REPAIR=0`, trial settings), `signoff run --only` by
-group, and the own checks on its final database. `make views` has not run.
-The stages can be run one by one (`make place`, `make cts`, `make
+seven-lane design: R8's figures come from the flow's stages (`make gds
+THREADS=12`, restarted at the stage that changed after each fix of the
+Seventh pass record), `signoff run --only` by group, and the own checks on
+its final database. `make views` has not run. The stages can be run one by one (`make place`, `make cts`, `make
 global_route`, `make detail_route`, `make gds`), and each is skipped when
 the content of its inputs is unchanged.
 
@@ -171,42 +169,27 @@ the content of its inputs is unchanged.
 
 ## Open items
 
-- A0 is not signed off and has no clean route. R6's detailed route was
-  stopped after four iterations (6,087 router violations); R5's uncapped
-  route fell to 4,863 after nine iterations and was stopped. Two thirds of
-  the routing violations are count-store nets crossing the lower count
-  table, whose Metal1 to Metal4 are obstructed or taken by its supply pins,
-  shorted to those pins; most of the rest lie under the table stack in the
-  middle regions. Trial T11b (the count store moved beside the stack,
-  `COUNT_STORE_OUT = 2`, not the default) cuts global-route overflow from
-  6,775 to 5,844 and the middle regions' share from 2,802 to 169, but the
-  buffers that repair puts on the table nets still land south of the table.
-  R7 routed that setting (with four iterations, as R6): the middle regions
-  and the bank row fell from 2,067 router violations to 30, but the narrow
-  west strip beside the stack filled and took 2,790, and R7 ended at 8,063
-  against R6's 6,087. The attempts (layer adjustments, SRAM clock branches,
-  packer logic, capacity over the macros, count store beside the stack) are
-  in the Fourth pass trials, Fifth pass and Sixth pass records.
-- The ECO stage's setup repair stops with RSZ-0074 on an unfinished route
-  (an incremental global route without complete routes for some nets), so
-  R6 has no repair after routing; its setup (-5.658 ns), hold (-0.535 ns),
-  slew, capacitance and clock misses are those of the unrepaired, detoured
-  wiring.
-- DRC: R6's GDS has 2,387 NW.b1 markers along the three pairs of abutting
-  bank backs and 45 um inside the mirrored banks 4 to 6. The floorplan now
-  leaves 3.84 um between bank backs (`BANK_GAP`); sign-off's DRC on R7's
-  global-route database with fill and no signal wires finds no violation,
-  so the base layers, fill, macros and power grid are clean by the kit's
-  deck. The wiring's DRC waits for a clean route.
-- The logic regions average 65.1% on R6's final database, over the limit of
-  63% that `scripts/check_floorplan.tcl` holds; 17 spare flops have no clock
-  leaf within 100 um, and the spare tie nets lost dont_touch at global route
-  (now kept, not yet run).
-- Antenna repair was off in R6 (its route is not clean): 305 nets break the
-  rule.
-- B0's ECO could not keep the reservation's enable within the fanout limit
-  (13 loads on one buffer): no net of its tree had room, and the spare
-  clusters hold no buffer.
+- Setup at the slow corner: -2.371 ns on R8 (165 endpoints), on the
+  coefficient store's read-port selection from channel 0 to the packer.
+  Placement estimates met it after the clock tree, the global route read
+  -0.862 ns and the extracted route -1.462 ns. The ECO's setup repair on the
+  routed database stops in every form tried (RSZ-0074 with a global route
+  loaded from the saved guides or fresh, signal 11 in the global router's
+  callback without one), so the ECO repairs hold only. Repair at global
+  route (R9, `GLOBAL_ROUTE_REPAIR = 1`) stopped in the legalizer after 27
+  minutes of incremental global route and stays off.
+- Electrical: 327 slew and 147 capacitance misses at the slow corner on the
+  same wires, and two SRAM clock pins over the slew limit at the fast corner.
+- Antenna: 24 nets over the ratio after antenna repair and the ECO's
+  reroute.
+- 18 spare flops have no clock leaf of their domain within 100 um; trial
+  T13 (clusters only inside placement regions) cleared the clk ones but
+  left four squares beside the tables without a cluster, and is not in the
+  flow.
+- B0 on R8 misses setup by 3.641 ns on the reservation's path through spare
+  gates spread over 430 um, and the reservation's enable drives 10 loads
+  (at most 8): no net of its buffer tree had room, and the spare clusters
+  hold no buffer.
 - Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points on 20,000
   random cycles (the status snapshot `u_config_sync.sts_data`), not on a
   proof.
@@ -218,7 +201,7 @@ the content of its inputs is unchanged.
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. Synthesis gives 57,261 cells at seven lanes (R6); the
+  is 62,000. Synthesis gives 57,261 cells at seven lanes; the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass (lock, design, bench, coverage and mutants ran on the RTL of
