@@ -154,6 +154,12 @@ at all, so that the repair estimates from placement (signal 11 in
 hold only, and setup stays a miss on the routed database: 65 endpoints,
 the worst on the read data of the banks (``u_coef_store/rd0_data[27]``).
 
+R8's work folder was restarted at the stage that changed after each fix:
+the stages to the clock tree ran with the files of 169461b, detailed route
+with those of 1199b09 and the ECO with those of 5d256d6. The commits between
+change nothing before the ECO but the option ``SPARES_IN_REGIONS``, which is
+off, so a clean build of 5d256d6 at 12 threads runs the same flow.
+
 Stage times at 12 threads: synthesis 41 s, placement 132 s, repair 94 s,
 clock tree 16 s and 521 s, global route 102 s, detailed route with antenna
 repair 1,144 s, ECO 378 s.
