@@ -105,6 +105,9 @@ Views
 
 ``make views`` writes the hand-off views of A0 to ``build/xs_coder/views/a0``
 and of B0 to ``build/xs_coder/views/b0``; B0's need ``make b0_eco`` first.
+On run R8 and B0's database on R8 it wrote every file below for both (LEF
+with 228 pins and obstructions on Metal1 to TopMetal1), each corner's
+Liberty and SPEF in a session of its own.
 
 .. list-table::
    :header-rows: 1

@@ -139,7 +139,9 @@ shift and sign-off, and the views. No whole `make signoff` has run on the
 seven-lane design: R8's figures come from the flow's stages (`make gds
 THREADS=12`, restarted at the stage that changed after each fix of the
 Seventh pass record), `signoff run --only` by group, and the own checks on
-its final database. `make views` has not run. The stages can be run one by one (`make place`, `make cts`, `make
+its final database. `make views` ran in R8's work folder after B0's ECO
+(3 min 25 s at 8 threads) and wrote A0's and B0's GDS, LEF, netlist, SDC
+for both modes, and Liberty and SPEF for each corner. The stages can be run one by one (`make place`, `make cts`, `make
 global_route`, `make detail_route`, `make gds`), and each is skipped when
 the content of its inputs is unchanged.
 
@@ -223,5 +225,6 @@ the content of its inputs is unchanged.
   and is off; placement is routability-driven in two passes.
 - The scan-shift simulation checks shift only (no capture cycle), and the
   reset simulation runs on the synthesized netlist from one idle sequence.
-- `make views` and a whole `make signoff` have not run on the seven-lane
-  design, so release 1.0 is not declared.
+- A whole `make signoff` has not run on the seven-lane design, and A0 and
+  B0 are not signed off, so release 1.0 is not declared. `make views` ran
+  on R8 and B0's database on R8.
