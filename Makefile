@@ -58,13 +58,13 @@ place: pdn
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb,$(OPENROAD) flow/place.tcl)
 
 repair: place
-	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl $(COMMON) $(SDC_FILE),$(BUILD)/placed.odb,$(OPENROAD) flow/repair.tcl)
+	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/placed.odb,$(OPENROAD) flow/repair.tcl)
 
 cts_tree: repair
 	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
 
 cts: cts_tree
-	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
+	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)

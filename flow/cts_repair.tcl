@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 read_db $build/cts_tree.odb
 read_timing_with_tree
@@ -88,7 +89,8 @@ proc nearest_branch {candidates target} {
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate inst net arrival distance
-    set cost [expr {abs($arrival + $::env(SRAM_BRANCH_DELAY) + $distance * 0.0002 - $target)}]
+    # two buffer stages, the branch buffer and the repeater at the pin
+    set cost [expr {abs($arrival + 2 * $::env(SRAM_BRANCH_DELAY) + $distance * 0.0002 - $target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
@@ -118,6 +120,39 @@ proc worst_slack_at {paths} {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
+}
+
+# a cell just outside the macro's halo, on the side nearest the pin and level with it, in the region that holds
+# that place if any; the legalization after the repair sets it on a row
+proc place_beside_pin {inst macro pin_x pin_y} {
+  set box [$macro getBBox]
+  set halo [$macro getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set sides [list \
+    [list [expr {$pin_y - $y0}] $pin_x [expr {$y0 - $height}]] \
+    [list [expr {$y1 - $pin_y}] $pin_x $y1] \
+    [list [expr {$pin_x - $x0}] [expr {$x0 - $width}] $pin_y] \
+    [list [expr {$x1 - $pin_x}] $x1 $pin_y]]
+  set core [[ord::get_db_block] getCoreArea]
+  foreach side [lsort -integer -index 0 $sides] {
+    lassign $side distance x y
+    if {$x >= [$core xMin] && $x + $width <= [$core xMax] && $y >= [$core yMin] && $y + $height <= [$core yMax]} {
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  find_macro_boxes
+  set group [region_group $x $y]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
 }
 
 set report [open $reports/sram_clocks.txt w]
@@ -168,7 +203,16 @@ foreach entry $macro_clocks {
   set branch_net [odb::dbNet_create $block sram_clock_$index]
   $branch_net setSigType CLOCK
   [$buffer findITerm X] connect $branch_net
-  [$macro findITerm A_CLK] connect $branch_net
+  # a repeater beside the clock pin drives it through a short wire: R8's branches of 1,038 and 1,190 um, driven
+  # from beside the tree, brought 445 and 395 ps slews to the clock pins of banks 5 and 4 at the fast corner, over
+  # the SRAM's limit of 380 ps
+  set repeater [odb::dbInst_create $block $branch_master sram_clock_repeater_$index]
+  set pin_net [odb::dbNet_create $block sram_clock_pin_$index]
+  $pin_net setSigType CLOCK
+  [$repeater findITerm A] connect $branch_net
+  [$repeater findITerm X] connect $pin_net
+  [$macro findITerm A_CLK] connect $pin_net
+  place_beside_pin $repeater $macro $pin_x $pin_y
   set branch($macro) $buffer
   incr index
 
@@ -213,7 +257,7 @@ estimate_parasitics -placement
 # timing repair with the tree built
 # hold is repaired at the fast corner and setup at the slow one, both in one session
 set before [inst_names]
-repair_design
+repair_electrical
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
 repair_hold
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
@@ -222,7 +266,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
 
 # timing repair can take buffers out, so the fanout and slew limits are repaired once more
-repair_design
+repair_electrical
 global_connect
 join_regions $before
 legalize

@@ -39,6 +39,18 @@ proc net_signatures {} {
   return $signatures
 }
 
+# nets that break an antenna rule, by check_antennas; a count that cannot be read stops the stage
+proc antenna_net_count {} {
+  sta::redirect_string_begin
+  check_antennas
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[regexp {Found (\d+) net violations} $text -> count] || [regexp {Net violations:\s*(\d+)} $text -> count]} {
+    return $count
+  }
+  fail "check_antennas: no count of net violations in its output"
+}
+
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
 if {$::env(ECO_REPAIR) && $hold_miss} {
@@ -80,6 +92,30 @@ if {$::env(ECO_REPAIR) && $hold_miss} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+
+  # antennas: the ECO's reroute and the single repair round after detailed route leave nets over the rule (R8: 15
+  # after the repair round, 24 at sign-off after the ECO's reroute of 777 nets), so diodes go in and their nets are
+  # routed again until check_antennas finds none, for at most ANTENNA_ROUNDS rounds
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    set count [antenna_net_count]
+    puts "eco: antenna round $round, $count nets over the rule"
+    append summary "\nantenna round $round: $count nets over the rule"
+    if {$count == 0} {
+      break
+    }
+    remove_fillers
+    # one iteration, since the routing source is the detailed route (GRT-0121)
+    without_regions {
+      repair_antennas -iterations 1 -ratio_margin 30
+    }
+    legalize
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/eco_maze.log \
+      -save_guide_updates -verbose 1 {*}$end_iteration
+  }
+  append summary "\nafter the ECO: [antenna_net_count] antenna nets"
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
   append summary "\nno repair: hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"

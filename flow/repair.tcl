@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] electrical.tcl]
 
 read_db $build/place.odb
 read_timing_views
@@ -15,7 +16,7 @@ set block [ord::get_db_block]
 proc repair_round {} {
   set before [inst_names]
   estimate_parasitics -placement
-  repair_design
+  repair_electrical
   estimate_parasitics -placement
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
   global_connect

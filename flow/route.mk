@@ -15,6 +15,8 @@ export ANTENNA_REPAIR ?= 1
 # 0 routes to the end; a trial sets a number of iterations
 export DETAIL_ROUTE_END_ITER ?= 0
 export ECO_REPAIR = 1
+# rounds of antenna repair and reroute after the ECO, until check_antennas finds no net over the rule
+export ANTENNA_ROUNDS ?= 3
 # decap cells break the kit's rule M1.b, so the fill is plain
 export override FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 

@@ -1,0 +1,11 @@
+# electrical repair before routing, with margins for what the placement estimate leaves out
+# R8's read-port wires from the coefficient store's channels to the packer, 900 to 1,400 um long, each driven by
+# one nand2_1 or nor2_1, were within the slew and capacitance limits on the placement estimate and broke them once
+# routed: u_coef_store/channel0[27], 1,253 um between its pins, was estimated at 217 fF (0.173 fF/um, the
+# platform's signal wire model) and extracted at 366 fF, 1.69 times as much; 327 slew and 147 capacitance pins
+# missed at the slow corner, and the slow edges on these wires gave the worst setup paths (-2.371 ns). So the
+# repair aims 40% inside the limits (a net whose estimate is within 60% of a limit stays within it when routed at
+# 1.69 times) and buffers any wire longer than 700 um, whose routed load on a small driver nears the limit
+proc repair_electrical {} {
+  repair_design -slew_margin 40 -cap_margin 40 -max_wire_length 700
+}
