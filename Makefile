@@ -101,19 +101,26 @@ views: gds
 	done
 	cp $(B0_BUILD)/final.gds $(VIEWS_B0)/xs_coder.gds
 
-# the whole flow to GDS, the project's own checks on the final database, then the sign-off command
+# the whole flow to GDS, the project's own checks on the final database, then the sign-off command; a whole run
+# writes its main figures to runs/signoff.csv (--record), which is committed with the run's record, and the check
+# 'record' holds later runs to them; A0's sign-off runs beside B0's ECO and sign-off, each with its own log
+SIGNOFF_RECORD ?= --record
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	scripts/scan_shift.sh $(BUILD)/final.odb || status=1; \
-	signoff run signoff/xs_coder.toml -j $(THREADS) || status=1; \
+	mkdir -p $(BUILD)/logs; \
+	signoff run signoff/xs_coder.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/logs/signoff_a0.log 2>&1 & a0=$$!; \
 	$(MAKE) --no-print-directory b0_eco || status=1; \
 	$(MAKE) --no-print-directory b0-xor || status=1; \
 	SIM_DIR=$(abspath $(B0_BUILD))/sim scripts/scan_shift.sh $(abspath $(B0_BUILD))/final.odb || status=1; \
-	signoff run signoff/xs_coder_b0.toml -j $(THREADS) || status=1; \
+	signoff run signoff/xs_coder_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/logs/signoff_b0.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
+	wait $$a0 || status=1; \
+	wait $$b0 || status=1; \
+	cat $(BUILD)/logs/signoff_a0.log $(BUILD)/logs/signoff_b0.log; \
 	exit $$status
 
 # through placement; every stage exits non-zero on its own checks, and both modes are read again here

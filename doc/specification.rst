@@ -464,11 +464,14 @@ sees one buffer input.
 The 512x64 read binds the core clock. Its clock-to-output leaves about
 1.1 ns for the wire and the capture flop, while the SRAM inputs have setup
 to spare, so the SRAM clock pins are left out of the register tree and then
-joined to tree nets of an earlier level. Each pin first goes to the net
-whose arrival is nearest to its capture registers' mean arrival less
-0.5 ns, within 400 um. A second pass moves it to the net that best balances
-the read path's slack against the worst slack at the SRAM's inputs, taken
-after that first placement of the pin.
+joined to tree nets of an earlier level. Each pin gets a branch of two
+buffers: one beside the tree buffer whose net it takes, driving the long
+wire, and a repeater beside the clock pin, so that the pin sees a sharp edge
+(the SRAM's limit is 380 ps at the fast corner). Each branch first takes the
+net, within 1,600 um, whose arrival is nearest to its capture registers'
+mean arrival less 0.5 ns. A second pass moves it to the net that best
+balances the read path's slack against the worst slack at the SRAM's
+inputs, taken after that first placement of the branch.
 
 Sizing
 ------

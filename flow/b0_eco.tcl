@@ -284,6 +284,137 @@ while {$pending ne {}} {
   set pending [lsearch -all -inline -not -exact $pending $best]
 }
 
+# the greedy choice spreads a chain over the clusters it reaches first (B0 on R8: the reservation's spares stood
+# up to 430 um apart and their wires gave 30 to 80 fF a gate), so the assignment is then improved by moves to free
+# spares of the same kind and swaps between used ones, while the patch's wire length falls: the sum over its nets of
+# the half perimeter of their known points (A0's drivers and sinks, the new flops, and the gates' spares)
+set net_gates {}
+set gate_keys {}
+foreach gate $gates {
+  lassign $gate id master
+  foreach pair [lrange $gate 2 end] {
+    lassign [split $pair =] pin key
+    dict lappend net_gates $key $id
+    dict lappend gate_keys $id $key
+  }
+}
+set net_fixed {}
+foreach key [dict keys $net_gates] {
+  set points {}
+  if {[dict exists $cuts $key]} {
+    lappend points [net_place $net_by_name([dict get $cuts $key])]
+  }
+  if {[dict exists $flop_outputs $key]} {
+    lappend points [center [dict get $flop_inst [dict get $flop_outputs $key]]]
+  }
+  if {[dict exists $sink_points $key]} {
+    lappend points {*}[dict get $sink_points $key]
+  }
+  dict set net_fixed $key [lsearch -all -inline -not -exact $points {}]
+}
+set gate_pos {}
+dict for {id spare} $gate_inst {
+  dict set gate_pos $id [center $spare]
+}
+proc net_length {key} {
+  set points [dict get $::net_fixed $key]
+  foreach id [lsort -unique [dict get $::net_gates $key]] {
+    lappend points [dict get $::gate_pos $id]
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+proc keys_length {keys} {
+  set total 0
+  foreach key [lsort -unique $keys] {
+    incr total [net_length $key]
+  }
+  return $total
+}
+proc patch_length {} {
+  return [keys_length [dict keys $::net_gates]]
+}
+set kind_of {sg13g2_inv_1 inv sg13g2_nand2_1 nand sg13g2_nor2_1 nor sg13g2_mux2_1 mux}
+set length_before [patch_length]
+set reach [expr {400 * $dbu}]
+set passes 0
+for {set pass 0} {$pass < 20} {incr pass} {
+  incr passes
+  set changed 0
+  foreach gate $gates {
+    lassign $gate id master
+    set kind [dict get $kind_of $master]
+    set keys [dict get $gate_keys $id]
+    set here [dict get $gate_pos $id]
+    set current [keys_length $keys]
+    set best_move {}
+    set best_gain 0
+    # moves to a free spare of the kind within reach
+    foreach candidate [dict get $free $kind] {
+      set place [center $candidate]
+      if {[distance $place $here] > $reach} {
+        continue
+      }
+      dict set gate_pos $id $place
+      set gain [expr {$current - [keys_length $keys]}]
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_move [list move $candidate]
+      }
+    }
+    dict set gate_pos $id $here
+    # swaps with another gate of the kind
+    foreach other $gates {
+      lassign $other other_id other_master
+      if {$other_id eq $id || $other_master ne $master} {
+        continue
+      }
+      set there [dict get $gate_pos $other_id]
+      set both [concat $keys [dict get $gate_keys $other_id]]
+      set before_swap [keys_length $both]
+      dict set gate_pos $id $there
+      dict set gate_pos $other_id $here
+      set gain [expr {$before_swap - [keys_length $both]}]
+      dict set gate_pos $id $here
+      dict set gate_pos $other_id $there
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_move [list swap $other_id]
+      }
+    }
+    if {$best_move eq {}} {
+      continue
+    }
+    lassign $best_move how target
+    set spare [dict get $gate_inst $id]
+    if {$how eq "move"} {
+      dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $target] [list $spare]]
+      dict set gate_inst $id $target
+      dict set gate_pos $id [center $target]
+    } else {
+      dict set gate_inst $id [dict get $gate_inst $target]
+      dict set gate_inst $target $spare
+      dict set gate_pos $id [center [dict get $gate_inst $id]]
+      dict set gate_pos $target [center $spare]
+    }
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set used [lmap entry $used {expr {[dict exists $gate_inst [lindex $entry 1]] ? [continue] : $entry}}]
+dict for {id spare} $gate_inst {
+  lappend used [list [$spare getName] $id]
+}
+puts [format "spare choice: patch wire length %.0f um after the nearest choice, %.0f um after %d passes of moves and swaps" \
+  [expr {$length_before / double($dbu)}] [expr {[patch_length] / double($dbu)}] $passes]
+
 # global routing of what stays, before any net changes
 if {$route} {
   global_route -start_incremental
