@@ -509,6 +509,24 @@ proc net_for {key point} {
   fail "patch net $key has no driver"
 }
 
+# sinks that are buffers move first, with their subtrees, so that the other loads of the net they join can take a
+# place in those subtrees (B0 on R8 hung the reservation's enable moves on u_search/state[4] before the buffer
+# that joined it, and that net drove 10 loads)
+proc attach_sink {sink} {
+  lassign $sink name pin key
+  set inst [expr {[dict exists $::flop_inst $name] ? [dict get $::flop_inst $name] : $::inst_by_name($name)}]
+  attach [$inst findITerm $pin] [net_for $key [center $inst]]
+}
+set later_sinks {}
+foreach sink $sinks {
+  set name [lindex $sink 0]
+  if {![dict exists $flop_inst $name]
+      && [regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$inst_by_name($name) getMaster] getName]]} {
+    attach_sink $sink
+  } else {
+    lappend later_sinks $sink
+  }
+}
 foreach gate $gates {
   lassign $gate id master
   set spare [dict get $gate_inst $id]
@@ -519,10 +537,8 @@ foreach gate $gates {
     }
   }
 }
-foreach sink $sinks {
-  lassign $sink name pin key
-  set inst [expr {[dict exists $flop_inst $name] ? [dict get $flop_inst $name] : $inst_by_name($name)}]
-  attach [$inst findITerm $pin] [net_for $key [center $inst]]
+foreach sink $later_sinks {
+  attach_sink $sink
 }
 
 # clock leaves
