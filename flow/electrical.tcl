@@ -4,8 +4,11 @@
 # routed: u_coef_store/channel0[27], 1,253 um between its pins, was estimated at 217 fF (0.173 fF/um, the
 # platform's signal wire model) and extracted at 366 fF, 1.69 times as much; 327 slew and 147 capacitance pins
 # missed at the slow corner, and the slow edges on these wires gave the worst setup paths (-2.371 ns). So the
-# repair aims 40% inside the limits (a net whose estimate is within 60% of a limit stays within it when routed at
-# 1.69 times) and buffers any wire longer than 700 um, whose routed load on a small driver nears the limit
+# repair aims 40% inside the limits: a net whose estimate is within 60% of a limit stays within it when routed at
+# 1.69 times. A first run (R10) also buffered every wire over 700 um: that put 1,772 buffers on 1,236 nets, most
+# of them the coefficient store's broadcast nets along the bank row, and the buffers in the channels and at their
+# mouths took the global route from 414 overflow (R8) to 2,558, 1,554 of it across the bank row and 915 at the
+# channel mouths, where detailed routing then stopped at 22 shorts on Metal5 after 64 iterations
 proc repair_electrical {} {
-  repair_design -slew_margin 40 -cap_margin 40 -max_wire_length 700
+  repair_design -slew_margin 40 -cap_margin 40
 }
