@@ -101,10 +101,11 @@ views: gds
 	done
 	cp $(B0_BUILD)/final.gds $(VIEWS_B0)/xs_coder.gds
 
-# the whole flow to GDS, the project's own checks on the final database, then the sign-off command; a whole run
-# writes its main figures to runs/signoff.csv (--record), which is committed with the run's record, and the check
-# 'record' holds later runs to them; A0's sign-off runs beside B0's ECO and sign-off, each with its own log
-SIGNOFF_RECORD ?= --record
+# the whole flow to GDS, the project's own checks on the final database, then the sign-off command; A0's sign-off
+# runs beside B0's ECO and sign-off, each with its own log. The check 'record' holds a run's main figures to
+# runs/signoff.csv; a run after a change that moves them renews the file with SIGNOFF_RECORD=--record, and the
+# file is committed with the run's record
+SIGNOFF_RECORD ?=
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
