@@ -74,7 +74,7 @@ detail_route: global_route
 
 # the last timing repairs on the routed database, with extracted parasitics
 eco: detail_route
-	$(call stage,eco,$(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/guides.tcl && $(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)

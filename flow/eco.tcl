@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 read_db $build/route.odb
+# the guides of the global route, written by flow/guides.tcl from its database: the detailed router's updated
+# guides leave pins uncovered (GRT-0304), and on them the setup repair stopped (RSZ-0074, see below)
+read_guides $build/global_route.guide
 read_timing_with_tree
 set block [ord::get_db_block]
 
@@ -51,20 +54,27 @@ proc antenna_net_count {} {
   fail "check_antennas: no count of net violations in its output"
 }
 
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
-if {$::env(ECO_REPAIR) && $hold_miss} {
+if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
-  # hold only, with the smallest delay cell, cs_ready included; setup repair on the routed database stops in
-  # every form tried in R8: with the incremental global route as its wire source on a routed net that gets no
-  # complete tree (RSZ-0074 on u_coef_store/_2860_, also after a fresh global route of the whole design), and
-  # without one in the global router's callback (signal 11 in GRouteDbCbk::instItermsDirty)
+  # slew, capacitance and setup against the extracted wires, then hold with the smallest delay cell, cs_ready
+  # included. With the detailed router's guides loaded, the setup repair stopped on a net whose guides reach one
+  # of its pins (RSZ-0074 on u_coef_store/_2860_ in R8, also after a fresh global route of the whole design), and
+  # with no global route in the session in the router's callback (signal 11 in GRouteDbCbk::instItermsDirty);
+  # with the global route's own guides read from a file the router gives no parasitics (GRT-0008), so the nets
+  # that the repair changes are estimated without wires (EST-0027) and every other net keeps its extracted ones
+  # (trial E2 on R8's routed database: setup from -1.462 to +0.054 ns in the repair's own reckoning)
   global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  append summary "\n[report_slack {after the repair, changed nets without wires}]"
   join_regions $names
   legalize
   check_placement
@@ -118,7 +128,7 @@ if {$::env(ECO_REPAIR) && $hold_miss} {
   append summary "\nafter the ECO: [antenna_net_count] antenna nets"
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
-  append summary "\nno repair: hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
+  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
 write_db $build/eco.odb
