@@ -65,3 +65,65 @@ out of the flow; the margins stay.
 .. image:: eighth_r10_global_route.png
 
 .. image:: eighth_r10_congestion.png
+
+R11: margins only, and the release run's flow
+---------------------------------------------
+
+R11 is the work folder of the release run: a clone of main at
+``/var/cache/xs_coder/rel/src`` whose ``build`` links to a folder beside it,
+built with ``make gds THREADS=12``. Its synthesis, floorplan, power grid
+and placement are R10's (a296307, the same inputs); from the repair stage
+on it ran the flow of e1586be, which drops the wire-length buffering and
+keeps the margins. The repair found 555 slew and 346 capacitance misses
+and inserted 836 buffers on 567 nets (area 2,522,274 um2 after repair,
+2,573,304 after the tree; R8 2,513,259 and 2,565,278).
+
+.. code-block:: text
+
+   after the tree       setup +0.055 ns (TNS 0)       hold +0.046 ns
+   global route         setup -0.314 ns (TNS -2.760)  hold -0.082 ns   overflow 467 (R8 414; bank row 431)
+   detailed route       25,072 violations at iteration 0, 0 after the route and again after the antenna round
+                        (15 antenna nets left by that round); 1,106 s
+   routed, extracted    setup -0.325 ns (TNS -5.168)  hold +0.010 ns   (R8: -1.462, -0.067)
+
+Its first ECO (the flow of 13dd506, hold only) added hold buffers,
+routed their nets again, and took the antennas from 17 nets to 1 and then
+0 in three rounds; the final database had 0 router markers and 0 antenna
+nets (882 s). Sign-off's timing group (``signoff run --only timing`` on a
+copy of that database) read:
+
+.. code-block:: text
+
+   setup func slow -0.790 ns, 127 of 18,707 endpoints, TNS -40.07
+         (u_packer/u_data/u_beats/read_index to u_packer/u_data/request_count_second[1])
+   hold +0.045 ns; clocks pass (the SRAM clock pins within their slew limit at every corner)
+   slew 28 and capacitance 9 pins at the slow corner (R8: 327 and 147), worst u_coef_store/_9750_/A 4.147 ns
+   fanout: clkbuf_regs_0_clk drives 9 (at most 8)
+
+The fanout miss is the clock tree's: five SRAM branches took their input
+from the same register-tree net (``clk_regs``), since the branch step
+lists the nets with room for one more load before any branch joins and
+does not count again. It stays until the clock-tree stage is run again.
+
+Trial E2: setup repair on the routed database
+---------------------------------------------
+
+On R8's routed database, with the global route's own guides written from
+``global_route.odb`` and read with ``read_guides`` in place of the guides
+that the detailed router had saved, ``global_route -start_incremental``,
+``repair_design`` and ``repair_timing -setup`` ran without RSZ-0074: the
+router gives no parasitics from a guides file (``GRT-0008``), so the
+resizer estimated the nets it changed without wires (``EST-0027``) and kept
+the extracted ones elsewhere.
+
+.. code-block:: text
+
+   routed, extracted    setup -1.462 ns (TNS -22.264)
+   repair_design        166 slew, 12 fanout, 84 capacitance misses; 110 resized, 102 buffers on 228 nets
+   repair_timing        40 endpoints; setup +0.054 ns in the repair's reckoning
+   ECO route            187 cells added, 2,280 nets routed again; detailed route 10,371 violations at
+                        iteration 0, 0 at the end
+   antenna round 1      60 nets over the rule
+
+The trial was stopped in its antenna round's route (3 violations left at
+3 threads) once the same ECO ran on R11; the ECO of e971068 is the flow.
