@@ -105,8 +105,8 @@ Views
 
 ``make views`` writes the hand-off views of A0 to ``build/xs_coder/views/a0``
 and of B0 to ``build/xs_coder/views/b0``; B0's need ``make b0_eco`` first.
-On run R8 and B0's database on R8 it wrote every file below for both (LEF
-with 228 pins and obstructions on Metal1 to TopMetal1), each corner's
+In the release run (R11, release 1.0) it wrote every file below for both
+(LEF with 228 pins and obstructions on Metal1 to TopMetal1), each corner's
 Liberty and SPEF in a session of its own.
 
 .. list-table::
@@ -125,8 +125,10 @@ Liberty and SPEF in a session of its own.
      - timing models at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
        fast (1.32 V, -40 C) corners, each written in a session of its own
    * - ``xs_coder_slow.spef``, ``_typ``, ``_fast``
-     - parasitics of every net; the kit has one set of extraction rules, so
-       the three files are equal and the corner is in the Liberty views
+     - parasitics of every net from the kit's one set of extraction rules,
+       the capacitance scaled as sign-off scales it: 1.12 at the slow corner,
+       1.0 at the typical one and 0.88 at the fast one (release 1.0's views
+       were built before this scaling, nominal at every corner)
    * - ``xs_coder_func.sdc``, ``xs_coder_shift.sdc``
      - the block's constraints in function and shift mode
 
@@ -148,14 +150,18 @@ of the two GDS files, contacts included, and must find no difference. B0's
 outline, pins, pin order, power feed and port budgets are A0's, and its
 views take the place of A0's one for one.
 
-On run R8's final database (routed clean, not signed off), the ECO used 44
-spare gates and 5 spare flops (table below), routed 109 nets again to no
+On run R11's final database (release 1.0, not signed off), the ECO used 44
+spare gates and 5 spare flops (table below), routed 108 nets again to no
 router violation, and the base-layer XOR found no difference on any of the
-five base layers present (Activ, GatPoly, Cont, pSD, NWell). The new flops
-take their resets from the reset trees, which test mode bypasses, so that
-they shift like every other flop; they join scan chains 2 (clk) and 7
-(pclk), which then hold 1,203 and 565 flops. Each joins a clock leaf of its
-domain within 43 um, which then drives 8 sinks.
+five base layers present (Activ, GatPoly, Cont, pSD, NWell). The
+reservation's borrow chain takes one gate a bit, nor2 and nand2 in turn,
+and each bit's mux selects its input or its inverse by the chain; the
+spares are chosen nearest first and then moved and swapped while the
+patch's wire length falls (9,218 to 6,710 um). The new flops take their
+resets from the reset trees, which test mode bypasses, so that they shift
+like every other flop; they join scan chains 2 (clk) and 7 (pclk), which
+then hold 1,203 and 565 flops. Each joins a clock leaf of its domain within
+43 um, which then drives 8 sinks. No net is over the fanout limit.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +171,7 @@ domain within 43 um, which then drives 8 sinks.
      - where
    * - reservation
      - 8 inverters, 9 muxes, 4 nand2, 4 nor2
-     - clk clusters at x 528 to 955 um, y 956 to 1,240 um, in and beside the search controller
+     - clk clusters at x 741 to 956 um, y 956 to 1,240 um, in and beside the search controller
    * - no-fit bit
      - 7 inverters, 10 nand2, 2 nor2; 4 flops of pclk, 1 of clk
-     - the register strip (x 10 to 160 um, y 956 to 1,429 um), and the clk flop at (863, 1,145) um
+     - the register strip (x 10 to 152 um, y 956 to 1,429 um), clk inverters and nand2 at x 528 to 808 um, and the clk flop at (863, 1,145) um

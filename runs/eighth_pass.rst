@@ -127,3 +127,44 @@ the extracted ones elsewhere.
 
 The trial was stopped in its antenna round's route (3 violations left at
 3 threads) once the same ECO ran on R11; the ECO of e971068 is the flow.
+
+R11: the ECO with setup repair
+------------------------------
+
+The ECO stage then ran again on R11's routed database with the flow of
+e971068 (1,317 s at 12 threads):
+
+.. code-block:: text
+
+   routed, extracted     setup -0.325 ns (TNS -5.168)   hold +0.010 ns
+   repair_design         22 slew, 15 fanout, 7 capacitance misses; 8 resized, 18 buffers on 40 nets
+   repair_timing         50 endpoints; hold repair 32 buffers
+   after the repair      setup +0.057 ns, hold +0.052 ns (its new nets without wires)
+   ECO route             50 cells added, 646 nets routed again; 2,643 violations at iteration 0, 0 at the end
+   antenna rounds        20, 2 and 1 nets at the start of the three rounds; 0 router violations after each
+   final                 0 router markers, 1 antenna net (u_coef_store/net14790, ratio 382.3 on Metal2)
+
+Sign-off's timing group on its final database:
+
+.. code-block:: text
+
+   setup func slow -0.404 ns, 83 of 18,707 endpoints, TNS -14.56
+         (u_packer/u_data/u_beats/read_index to u_packer/u_data/position[3])
+   hold +0.045 ns; clocks, constrained, exceptions, sdc, corners and parasitics pass
+   slew: 13 pins at the slow corner, the address inputs of bank 1 (A_ADDR[5] 0.733 ns, at most 0.595)
+   capacitance: 5 pins at the slow corner, 4 at the typical one (g_lane[5].u_lane/count_bytes[11] Q, 369.6 fF)
+   fanout: clkbuf_regs_0_clk drives 9 at every corner
+
+The ECO's repair reckons the nets it changes without wires, and it times
+the rest with the flow's extraction at its nominal values, while sign-off's
+slow corner takes the extracted capacitance times 1.12 (its note: the kit's
+extraction rules are nominal only, and max RC is their capacitance times
+1.12). The flow's own timing of B0 on R11, which holds A0's paths, reads
++0.039 ns where sign-off reads A0 at -0.404 ns. The next step is an ECO
+that times the slow corner on parasitics scaled as sign-off's are (OpenRCX's
+``adjust_rc`` before extraction) or repairs with a margin of that size; it
+has not been run.
+
+.. image:: eighth_r11_final.png
+
+.. image:: eighth_r11_congestion.png

@@ -342,6 +342,42 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 414
      - not run
      - not read
+   * - R10
+     - as R6
+     - flow of a296307 from synthesis at 12 threads: repair with 40% slew and capacitance margins and 700 um wire-length buffering, SRAM clock repeaters; stopped in detailed route (22 Metal5 shorts after 64 iterations)
+     - -0.318 at global route
+     - -2.948 at global route
+     - -0.693 at global route
+     - 2,558
+     - 22 shorts (router)
+     - not read
+   * - R11 first ECO
+     - as R6
+     - R10's placement; from the repair stage the flow of e1586be (margins only); hold-only ECO with three antenna rounds; sign-off timing group
+     - -0.790 (sign-off)
+     - -40.07
+     - +0.045 (sign-off)
+     - 467
+     - 0 (router), 0 antenna nets
+     - not read
+   * - E2
+     - as R6
+     - R8's routed database: setup, slew and capacitance repair with the global route's guides read from a file; routed again to 0 violations; stopped in its antenna round
+     - +0.054 (repair's estimate)
+     - 0.000 (repair's estimate)
+     - not read
+     - not run
+     - 0 (router) before the antenna round
+     - not read
+   * - R11
+     - as R6
+     - R11's routed database, ECO of e971068 (setup, slew, capacitance and hold repair, three antenna rounds); release run's make signoff on c8b5ddd
+     - -0.404 (sign-off)
+     - -14.56
+     - +0.045 (sign-off)
+     - 467
+     - 0 (router), 1 antenna net
+     - see the Eighth pass record
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -362,7 +398,7 @@ global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
-pass record; T12, R8, T13 and R9 in the Seventh pass record.
+pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11 and trial E2 in the Eighth pass record, which also holds the release run.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
