@@ -9,8 +9,10 @@ read_timing_with_tree
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+# each corner's parasitics scaled as sign-off scales them (flow/extract.tcl): R11's ECO timed the slow corner at the
+# nominal values and repaired to +0.057 ns, which sign-off read as -0.404 ns
+read_spef -corner slow $build/route_slow.spef
+read_spef -corner fast $build/route_fast.spef
 
 proc report_slack {title} {
   sta::redirect_string_begin

@@ -5,3 +5,8 @@ read_db $build/route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/route.spef
+# sign-off times the slow corner on the extracted capacitance times 1.12 and the fast corner on 0.88 times it
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/route_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/route_fast.spef
