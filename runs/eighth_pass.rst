@@ -168,3 +168,35 @@ has not been run.
 .. image:: eighth_r11_final.png
 
 .. image:: eighth_r11_congestion.png
+
+Trial R12: the ECO on scaled parasitics
+---------------------------------------
+
+R12 ran the ECO stage again on R11's routed database, with extraction
+writing a slow SPEF at 1.12 times the extracted capacitance and a fast one
+at 0.88 times it (OpenRCX ``adjust_rc``), and the ECO reading those (4
+threads, scripts run by hand on copies of ``route.odb`` and
+``global_route.odb``; committed as a560d9d after it):
+
+.. code-block:: text
+
+   routed, extracted     setup -0.787 ns (TNS -40.08)   (sign-off read R11's hold-only ECO at -0.790 ns, TNS -40.07)
+   repair_design         48 slew, 15 fanout, 24 capacitance misses; 15 resized, 21 buffers on 80 nets
+   repair_timing         141 endpoints; hold repair 40 buffers
+   after the repair      setup +0.034 ns (its new nets without wires)
+   ECO route             61 cells added, 1,136 nets routed again, 0 violations
+   antenna rounds        24, 1 and 0 nets; 0 antenna nets after the ECO
+
+Sign-off's timing and antenna groups on its database:
+
+.. code-block:: text
+
+   setup func slow -0.335 ns, 13 of 18,707 endpoints, TNS -1.01 (release 1.0: -0.404 ns, 83, -14.56)
+         (u_packer/u_data/u_beats/read_index to u_packer/u_data/position[3], as before)
+   antenna: no net over the rule
+   slew 10 pins at the slow corner (bank 1's address inputs), capacitance 4 (worst u_coef_store/_6167_/Y, 381 fF)
+   fanout: clkbuf_regs_0_clk drives 9
+
+The flow now reads the slow corner as sign-off does. What is left of the
+setup miss lies on the nets that the repair changed, which it estimated
+without wires; a second round on R12's database is the next step.

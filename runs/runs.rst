@@ -378,6 +378,15 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 467
      - 0 (router), 1 antenna net
      - see the Eighth pass record
+   * - R12
+     - as R6
+     - R11's routed database, ECO on parasitics scaled as sign-off's (a560d9d); sign-off timing and antenna groups
+     - -0.335 (sign-off)
+     - -1.01
+     - not read
+     - 467
+     - 0 (router), 0 antenna nets
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -398,7 +407,7 @@ global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
-pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11 and trial E2 in the Eighth pass record, which also holds the release run.
+pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
 --record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
