@@ -193,10 +193,12 @@ Sign-off's timing and antenna groups on its database:
 
    setup func slow -0.335 ns, 13 of 18,707 endpoints, TNS -1.01 (release 1.0: -0.404 ns, 83, -14.56)
          (u_packer/u_data/u_beats/read_index to u_packer/u_data/position[3], as before)
+   hold +0.047 ns; clocks, constrained, exceptions, sdc pass
    antenna: no net over the rule
    slew 10 pins at the slow corner (bank 1's address inputs), capacitance 4 (worst u_coef_store/_6167_/Y, 381 fF)
    fanout: clkbuf_regs_0_clk drives 9
 
 The flow now reads the slow corner as sign-off does. What is left of the
 setup miss lies on the nets that the repair changed, which it estimated
-without wires; a second round on R12's database is the next step.
+without wires. The flow's own timing of R12's database, at the start of a
+second round, reads -0.335 ns and TNS -1.012, as sign-off does.

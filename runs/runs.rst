@@ -383,7 +383,7 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - R11's routed database, ECO on parasitics scaled as sign-off's (a560d9d); sign-off timing and antenna groups
      - -0.335 (sign-off)
      - -1.01
-     - not read
+     - +0.047 (sign-off)
      - 467
      - 0 (router), 0 antenna nets
      - not read
