@@ -72,9 +72,17 @@ global_route: cts
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) flow/route.mk,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-# the last timing repairs on the routed database, with extracted parasitics
+# the last timing repairs on the routed database, with extracted parasitics, in rounds: each extracts the last
+# round's result, repairs and routes again, and the rounds stop once one finds nothing to repair (trial R12:
+# -0.335, then -0.094 ns at sign-off after the first two rounds)
+ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; \
+  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+    ECO_ROUND=$$round $(OPENROAD) flow/extract.tcl || exit 1; \
+    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
+    if grep -q "^repaired 0" $(REPORTS)/eco_round.txt; then break; fi; \
+  done )
 eco: detail_route
-	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/guides.tcl && $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(ECO_COMMAND))
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
-read_db $build/route.odb
+# rounds: the first starts from the routed database, each later one from the last round's result
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_db [expr {$round > 1 ? "$build/eco.odb" : "$build/route.odb"}]
 # the guides of the global route, written by flow/guides.tcl from its database: the detailed router's updated
 # guides leave pins uncovered (GRT-0304), and on them the setup repair stopped (RSZ-0074, see below)
 read_guides $build/global_route.guide
@@ -134,9 +136,12 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
 }
 
 write_db $build/eco.odb
+set marker [open $reports/eco_round.txt w]
+puts $marker "repaired [expr {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)}]"
+close $marker
 
-set report [open $reports/eco.txt w]
-puts $report $summary
+set report [open $reports/eco.txt [expr {$round > 1 ? "a" : "w"}]]
+puts $report "round $round\n$summary"
 sta::redirect_string_begin
 report_checks -path_delay max -group_path_count 1 -digits 3 -fields {fanout}
 report_checks -path_delay min -group_path_count 1 -digits 3

@@ -15,6 +15,8 @@ export ANTENNA_REPAIR ?= 1
 # 0 routes to the end; a trial sets a number of iterations
 export DETAIL_ROUTE_END_ITER ?= 0
 export ECO_REPAIR = 1
+# ECO rounds on the routed database, each on the last one's result, until one finds nothing to repair
+export ECO_ROUNDS ?= 3
 # rounds of antenna repair and reroute after the ECO, until check_antennas finds no net over the rule
 export ANTENNA_ROUNDS ?= 3
 # decap cells break the kit's rule M1.b, so the fill is plain
