@@ -202,3 +202,38 @@ The flow now reads the slow corner as sign-off does. What is left of the
 setup miss lies on the nets that the repair changed, which it estimated
 without wires. The flow's own timing of R12's database, at the start of a
 second round, reads -0.335 ns and TNS -1.012, as sign-off does.
+
+Release run (release 1.0)
+-------------------------
+
+``make signoff THREADS=12 SIGNOFF_RECORD=--record`` ran on a clean checkout
+of c8b5ddd in R11's work folder, whose stages to the ECO had been built by
+``make gds`` from the same flow files, so the flow's stages were skipped by
+their content stamps and the GDS streamed again. It took 84.5 minutes and
+exited with an error, from the project's own ``check_spares``. Its steps:
+
+.. code-block:: text
+
+   reset-x                 PASS (coef_ready, cs_valid, cs_last, apb_ready, apb_slverr known; 3 reads known)
+   check_floorplan         passed: utilization 52.3%, logic regions 55.1 to 65.2% (mean 62.2%),
+                           channels 36.2 to 38.6%, pin gap between the tables 207.20 um
+   check_spares            18 failures: 14 clk and 4 pclk spare flops with no leaf within 100 um
+   scan shift (A0)         8 of 8 chains (1,201 to 1,202 on clk, 561 on pclk)
+   signoff xs_coder        SIGNOFF OPEN: 26 passed; open: antenna, slack, electrical;
+                           not applicable: frozen, rebuilt, levels, faults, record (17 figures written)
+   b0_eco                  25 + 19 spare gates, 5 spare flops, 108 nets routed again, 0 violations
+   b0-xor                  PASS base layers: no difference on 5 layers
+   scan shift (B0)         8 of 8 chains (1,201 to 1,203 on clk, 565 on pclk)
+   signoff xs_coder_b0     SIGNOFF OPEN: 27 passed (frozen and equiv among them); open: antenna,
+                           slack, electrical; not applicable: rebuilt, levels, faults, record
+   views                   A0 and B0: GDS, LEF, netlist, SDC per mode, Liberty and SPEF per corner
+
+A0's figures: setup -0.404 ns (func, slow corner, TNS -14.56, 83
+endpoints), +1.466 ns typical, +2.369 ns fast; hold +0.045 ns; pclk +3.395
+ns; path-delay group +5.906 ns; recovery +3.239 ns; shift clk +25.720 ns,
+pclk +23.395 ns and path delay +3.546 ns at the slow corner; port skew
+0.214 ns, clock-pin slew 91 ps at typical; IR drop 0.09% VDD and 0.12% VSS;
+power 53.29 mW; cell area 1,189,241 um2; DRC and LVS clean (DRC 4,356 s;
+density not checked, SRAMs as black boxes). B0's: setup -0.404 ns (TNS
+-14.78, 84 endpoints), hold +0.045 ns, power 53.33 mW, DRC and LVS clean.
+``runs/signoff.csv`` holds both rows as the run wrote them.

@@ -409,6 +409,7 @@ R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
 pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run.
 
-``runs/signoff.csv`` is generated: ``signoff run signoff/xs_coder.toml
---record`` wrote it from the whole sign-off run on R2's GDS, and later runs'
-main figures are held to it by the sign-off check ``record``.
+``runs/signoff.csv`` is generated: the release run (``make signoff
+SIGNOFF_RECORD=--record`` on c8b5ddd, run R11) wrote its rows for A0 and B0,
+in place of the row that ``--record`` had written from R2's GDS, and later
+runs' main figures are held to it by the sign-off check ``record``.
