@@ -237,3 +237,13 @@ power 53.29 mW; cell area 1,189,241 um2; DRC and LVS clean (DRC 4,356 s;
 density not checked, SRAMs as black boxes). B0's: setup -0.404 ns (TNS
 -14.78, 84 endpoints), hold +0.045 ns, power 53.33 mW, DRC and LVS clean.
 ``runs/signoff.csv`` holds both rows as the run wrote them.
+
+A second round by hand on R12's result (the ECO's scripts again, on its
+``eco.odb``) repaired to +0.052 ns in its own reckoning, added 5 cells,
+routed 140 nets again to 0 violations with no antenna net, and sign-off's
+timing group read setup -0.094 ns (7 endpoints, TNS -0.500, from
+``read_index`` to ``u_packer/u_data/request_address[4]``). The flow's own
+timing of that database, at the start of a third round, reads -0.094 ns and
+TNS -0.500 as well. The ECO now runs in rounds (``ECO_ROUNDS``), stopping
+when a round finds nothing to repair; no make run of the stage has been
+made with them.
