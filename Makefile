@@ -73,8 +73,8 @@ detail_route: global_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) flow/route.mk,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
 
 # the last timing repairs on the routed database, with extracted parasitics, in rounds: each extracts the last
-# round's result, repairs and routes again, and the rounds stop once one finds nothing to repair (trial R12:
-# -0.335, then -0.094 ns at sign-off after the first two rounds)
+# round's result, repairs and routes again, and the rounds stop once one finds nothing to repair or after
+# ECO_ROUNDS (trial R12: -0.335, then -0.094 ns at sign-off after the first two rounds)
 ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; \
   for round in $$(seq 1 $(ECO_ROUNDS)); do \
     ECO_ROUND=$$round $(OPENROAD) flow/extract.tcl || exit 1; \

@@ -46,6 +46,24 @@ proc net_signatures {} {
   return $signatures
 }
 
+# signal nets with two pins or more and no wire, which the router left open; any stops the stage (R12's third round,
+# whose only change was a buffer resized in place, left the buffer's input net15623 without a wire, and taking one
+# of its pins off and putting it back did not get it routed)
+proc check_wires {} {
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    fail "[llength $open] nets have no wire after the ECO's route: [lrange $open 0 9]"
+  }
+}
+
 # nets that break an antenna rule, by check_antennas; a count that cannot be read stops the stage
 proc antenna_net_count {} {
   sta::redirect_string_begin
@@ -130,6 +148,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
       -save_guide_updates -verbose 1 {*}$end_iteration
   }
   append summary "\nafter the ECO: [antenna_net_count] antenna nets"
+  check_wires
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
   append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"

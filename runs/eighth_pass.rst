@@ -247,3 +247,17 @@ timing of that database, at the start of a third round, reads -0.094 ns and
 TNS -0.500 as well. The ECO now runs in rounds (``ECO_ROUNDS``), stopping
 when a round finds nothing to repair; no make run of the stage has been
 made with them.
+
+A third round by hand repaired setup by resizing one buffer
+(``u_packer/u_data/fanout10174``, buf_1 to buf_2) and routed 2 nets again
+to 0 violations. Sign-off's timing group then found no setup miss (the
+pending row ``xs_coder:slack`` had nothing under it), but its parasitics
+check failed: the buffer's input net ``net15623`` had no wire. The
+incremental global route had given it no guide, since a cell resized in
+place changes none of the net's pins. Taking one of its pins off and
+putting it back before the route, run again on the second round's result,
+did not get it routed either. The ECO now stops with an error when a net
+with two pins or more has no wire after its route (``check_wires``: it
+names ``net15623`` on the third round's database and passes on the second
+round's), and the flow runs two rounds (``ECO_ROUNDS = 2``). A resize-only
+round is still unsolved: it stops the stage rather than leave an open.
