@@ -179,9 +179,12 @@ the content of its inputs is unchanged.
   1.12 there; the flow's own timing of B0 on R11 read +0.039 ns. An ECO on
   parasitics scaled as sign-off's (OpenRCX `adjust_rc`, committed after
   the release as a560d9d) read -0.335 ns on R11's routed database (trial
-  R12), and a second round, run by hand, -0.094 ns (7 endpoints); the flow
-  now runs the ECO in rounds (8595f12), which no whole `make signoff` has
-  run yet (Eighth pass record).
+  R12), and a second round, run by hand, -0.094 ns (7 endpoints). A third
+  round met setup at sign-off but left one net without a wire (a buffer
+  resized in place gets no guide from the incremental global route). The
+  flow now runs two ECO rounds and stops when a net is left open; no make
+  run of the stage and no whole `make signoff` has run with them (Eighth
+  pass record).
 - Electrical: 13 slew pins (bank 1's address inputs) and 5 capacitance
   pins at the slow corner, and the register tree's net `clk_regs` drives 9
   (at most 8): five SRAM clock branches joined it in one pass of the
