@@ -166,8 +166,12 @@ foreach inst [$block getInsts] {
   if {![regexp {^spare_(clk|pclk)_(\d+)_(flop|nand|nor|inv|mux)$} [$inst getName] -> domain index role]} {
     continue
   }
+  # a spare flop's clock pin hangs on a leaf of its domain since placement; every other input is tied low
   set tied 1
   foreach iterm [$inst getITerms] {
+    if {$role eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
     if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_low [[$iterm getNet] getName]])} {
       set tied 0
     }
@@ -542,7 +546,7 @@ foreach sink $later_sinks {
 }
 
 # clock leaves
-# a leaf is a net of buffered clock with flop sinks, ungated, and with room for one more sink
+# a leaf is a net of buffered clock with flop sinks, ungated; a spare flop moves to another only with room there
 set leaves {}
 foreach net [$block getNets] {
   set sinks_here 0
@@ -551,7 +555,7 @@ foreach net [$block getNets] {
       incr sinks_here
     }
   }
-  if {$sinks_here == 0 || [loads $net] >= 8 || [driver_of $net] eq "NULL"} {
+  if {$sinks_here == 0 || [driver_of $net] eq "NULL"} {
     continue
   }
   set port [clock_port $net]
@@ -602,11 +606,13 @@ foreach {name clock} $new_flops {
   set spare [dict get $flop_inst $name]
   set point [center $spare]
 
-  # nearest leaf of its clock
+  # the leaf that clocks it since placement, if of its clock; else the nearest leaf of its clock with room
   set best NULL
   set best_distance 1e18
-  foreach net [expr {[dict exists $leaves $clock] ? [dict get $leaves $clock] : {}}] {
-    if {[loads $net] >= 8} {
+  set own_net [[$spare findITerm CLK] getNet]
+  set own_leaf [expr {$own_net ne "NULL" && [dict exists $leaves $clock] && [lsearch -exact [dict get $leaves $clock] $own_net] >= 0}]
+  foreach net [expr {$own_leaf ? [list $own_net] : [dict exists $leaves $clock] ? [dict get $leaves $clock] : {}}] {
+    if {!$own_leaf && [loads $net] >= 8} {
       continue
     }
     set points {}
@@ -624,7 +630,9 @@ foreach {name clock} $new_flops {
   if {$best eq "NULL"} {
     fail "no $clock leaf with room for $name"
   }
-  attach [$spare findITerm CLK] $best
+  if {!$own_leaf} {
+    attach [$spare findITerm CLK] $best
+  }
   puts [format "%s: %s at (%.2f, %.2f), clock leaf %s (%d sinks, %.0f um off)" $name [$spare getName] \
     {*}[lmap value $point {expr {$value / double($dbu)}}] [$best getName] [loads $best] [expr {$best_distance / double($dbu)}]]
 

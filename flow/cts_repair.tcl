@@ -83,12 +83,29 @@ proc branch_candidates {root x y} {
   return [lrange [lsort -real -index 3 $found] 0 0]
 }
 
-# candidate whose arrival at the pin, through the branch buffer and its wire, is nearest a target
-proc nearest_branch {candidates target} {
+# loads of a net other than a given buffer's input, counted when asked: the candidates are listed once for each
+# macro before any branch joins, and R11 let five branches join the register tree's net clk_regs from one such
+# list, which then drove 9 loads against Liberty's fanout limit of 8
+proc other_loads {net buffer} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# candidate whose arrival at the pin, through the branch buffer and its wire, is nearest a target, among those
+# whose net can take the buffer within the fanout limit of 8
+proc nearest_branch {candidates target buffer} {
   set best ""
   set best_cost 1e9
   foreach candidate $candidates {
     lassign $candidate inst net arrival distance
+    if {[other_loads $net $buffer] >= 8} {
+      continue
+    }
     # two buffer stages, the branch buffer and the repeater at the pin
     set cost [expr {abs($arrival + 2 * $::env(SRAM_BRANCH_DELAY) + $distance * 0.0002 - $target)}]
     if {$cost < $best_cost} {
@@ -216,7 +233,10 @@ foreach entry $macro_clocks {
   set branch($macro) $buffer
   incr index
 
-  set best [nearest_branch $candidates($macro) [expr {$capture - $::env(SRAM_CLOCK_LEAD)}]]
+  set best [nearest_branch $candidates($macro) [expr {$capture - $::env(SRAM_CLOCK_LEAD)}] $buffer]
+  if {$best eq ""} {
+    fail "no tree net with room left for the branch of [plain_name $macro]"
+  }
   join_branch $buffer $best
   puts $report [format "%s: capture registers at %.3f ns, branch from %s" [plain_name $macro] $capture [[lindex $best 1] getName]]
 }
@@ -242,7 +262,10 @@ foreach entry $macro_clocks {
     set arrival [clock_arrival $name/A_CLK]
     set early [expr {max(($write - $read) / 2, $::env(SRAM_HOLD_MARGIN) - $hold)}]
     set target [expr {max($arrival - $early, $capture_at($macro) - $::env(SRAM_CLOCK_LEAD_MAX))}]
-    set best [nearest_branch $candidates($macro) $target]
+    set best [nearest_branch $candidates($macro) $target $buffer]
+    if {$best eq ""} {
+      fail "no tree net with room left for the branch of [plain_name $macro]"
+    }
     puts $report [format "%s: read slack %.3f ns, input setup %.3f ns, input hold %.3f ns at %.3f ns; target %.3f ns, branch from %s (%.3f ns, %.0f um away)" \
       [plain_name $macro] $read $write $hold $arrival $target [[lindex $best 1] getName] [lindex $best 2] [lindex $best 3]]
     if {[lindex $best 1] eq [[$buffer findITerm A] getNet]} {

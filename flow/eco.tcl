@@ -76,10 +76,121 @@ proc antenna_net_count {} {
   fail "check_antennas: no count of net violations in its output"
 }
 
+# slew and capacitance misses on the extracted wires, from report_check_types: {slew|cap pin-name} for each pin
+proc electrical_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set misses {}
+  set kind ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max slew} $line]} {
+      set kind slew
+    } elseif {[regexp {^max capacitance} $line]} {
+      set kind cap
+    } elseif {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      if {$kind eq ""} {
+        fail "report_check_types: a violation before any section: $line"
+      }
+      lappend misses [list $kind $name]
+    }
+  }
+  return $misses
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# buffers placed from the extracted wires' geometry, ahead of repair_design, which here has no estimate for the
+# nets it changes (EST-0027) and left R12's worst misses as they were after two rounds: bank 1's address pins at
+# 0.733 ns against the SRAM's 0.595 (each driven by a nor2_1 whose input came 590 um from a nand2_1, at 1.6 ns,
+# within the cell's own 2.5 ns limit), and flop outputs at 359 fF on 850 um wires to one far load.
+# An SRAM input over its slew limit gets a buffer of its own beside the pin, toward its driver; any other net with a
+# miss gets a buffer halfway to the centroid of its loads farther than half its reach, which then drives those
+proc buffer_electrical {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {($::env(MACRO_HALO) + 5) * $dbu}]
+  set done {}
+  set count 0
+  foreach miss [electrical_misses] {
+    lassign $miss kind name
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "eco: electrical miss at $name, a pin that cannot be found, left to the repair"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } elseif {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [iterm_point $driver] dx dy
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [iterm_point $iterm] px py
+      set reach [expr {abs($dx - $px) + abs($dy - $py)}]
+      set step [expr {$reach > 0 ? min(1.0, double($halo) / $reach) : 0.0}]
+      set x [expr {$px + ($dx - $px) * $step}]
+      set y [expr {$py + ($dy - $py) * $step}]
+      set far [list $iterm]
+      set cell sg13g2_buf_2
+    } else {
+      dict set done [$net getName] 1
+      set reach 0
+      foreach load $loads {
+        lassign [iterm_point $load] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+      }
+      set far {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $loads {
+        lassign [iterm_point $load] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > $reach / 2.0} {
+          lappend far $load
+          set sx [expr {$sx + $lx}]
+          set sy [expr {$sy + $ly}]
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      set x [expr {($dx + $sx / [llength $far]) / 2.0}]
+      set y [expr {($dy + $sy / [llength $far]) / 2.0}]
+      set cell sg13g2_buf_4
+    }
+    set pins [lmap load $far {sta::db_pin_to_sta $load}]
+    incr count
+    insert_buffer -net [sta::db_net_to_sta $net] -load_pins $pins -buffer_cell $cell \
+      -buffer_name eco_electrical_$::round\_$count -net_name eco_electrical_net_$::round\_$count \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "eco: %s miss at %s, %s on %d of %d loads at (%.1f, %.1f) um" $kind $name $cell [llength $far] \
+      [llength $loads] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return $count
+}
+
+set electrical_miss [llength [electrical_misses]]
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
-if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
+set repair [expr {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss || $electrical_miss)}]
+append summary "\nelectrical misses on the extracted wires: $electrical_miss pins"
+if {$repair} {
   remove_fillers
   set before [net_signatures]
   set names [inst_names]
@@ -91,6 +202,7 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   # that the repair changes are estimated without wires (EST-0027) and every other net keeps its extracted ones
   # (trial E2 on R8's routed database: setup from -1.462 to +0.054 ns in the repair's own reckoning)
   global_route -start_incremental
+  append summary "\nbuffers placed for electrical misses: [buffer_electrical]"
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -151,12 +263,12 @@ if {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)} {
   check_wires
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
-  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, ECO_REPAIR $::env(ECO_REPAIR)"
+  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, electrical misses $electrical_miss, ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
 write_db $build/eco.odb
 set marker [open $reports/eco_round.txt w]
-puts $marker "repaired [expr {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss)}]"
+puts $marker "repaired $repair"
 close $marker
 
 set report [open $reports/eco.txt [expr {$round > 1 ? "a" : "w"}]]

@@ -506,6 +506,17 @@ set pclk_y0 [expr {[tcl::mathfunc::min {*}[lmap box $register_boxes {$box yMin}]
 set pclk_x1 [expr {[tcl::mathfunc::max {*}[lmap box $register_boxes {$box xMax}]] + $margin}]
 set pclk_y1 [expr {[tcl::mathfunc::max {*}[lmap box $register_boxes {$box yMax}]] + $margin}]
 
+# each spare flop is clocked from its domain's port net, so that the tree builder hangs it on a leaf beside it and
+# B0 needs no clock wiring to use it; with their clock pins tied low, R8 to R11 left 18 spare flops with no leaf of
+# their domain within 100 um (9 in the strip east of the bank row, 5 beside the count tables, 4 at the foot of the
+# register strip), where no logic stands. Their data, scan and reset inputs stay tied low, so each holds 0 in reset
+foreach domain {clk pclk} {
+  set bterm [$block findBTerm $domain]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no $domain port net for the spare flops"
+  }
+  set clock_net($domain) [$bterm getNet]
+}
 set count(clk) 0
 set count(pclk) 0
 set untouchable {}
@@ -564,7 +575,9 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
       incr left [$master($role) getWidth]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "INPUT" || $role eq "tie")} {
+        if {$role eq "flop" && [$mterm getName] eq "CLK"} {
+          $iterm connect $clock_net($domain)
+        } elseif {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "INPUT" || $role eq "tie")} {
           $iterm connect $tie_net
         }
       }

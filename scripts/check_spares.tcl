@@ -70,6 +70,7 @@ if {[dict size $clusters] == 0} {
 }
 
 set tie_nets {}
+set spare_clock_nets {}
 dict for {cluster cells} $clusters {
   dict for {role cell} $roles {
     if {![dict exists $cells $role]} {
@@ -100,6 +101,14 @@ dict for {cluster cells} $clusters {
           failed "$pin drives no net"
         } else {
           dict set tie_nets [$net getName] $net
+        }
+      } elseif {$role eq "flop" && [$mterm getName] eq "CLK"} {
+        # clocked from its domain: the port net before the clock tree, a leaf of that domain's tree after it (the
+        # leaf check below)
+        if {$net eq "NULL"} {
+          failed "$pin is open"
+        } else {
+          dict set spare_clock_nets $name [$net getName]
         }
       } elseif {[$mterm getIoType] eq "INPUT"} {
         set tied 0
@@ -368,8 +377,21 @@ if {$clock_bterm ne "NULL" && [$clock_bterm getNet] ne "NULL"} {
     }
   }
 }
+set leaf_of_net {}
 if {!$tree} {
   puts "clock leaves: not run, the clk net drives no clock buffers (no clock tree in this database)"
+  # before the tree, a clocked spare flop hangs on its domain's port net
+  dict for {flop clock_net} $spare_clock_nets {
+    if {[dict exists $tie_nets $clock_net]} {
+      continue
+    }
+    regexp {^spare_(clk|pclk)_} $flop -> domain
+    set bterm [$block findBTerm $domain]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $clock_net} {
+      failed "$flop/CLK is on [string map {\\ ""} $clock_net], not on the $domain port net"
+    }
+  }
+  puts "  [dict size $spare_clock_nets] spare flop clock pins checked against their domain's port net"
 } else {
   puts "clock leaves: clock tree found on clk, leaf check run"
   foreach domain {clk pclk} {
@@ -401,6 +423,7 @@ if {!$tree} {
             set box [$inst getBBox]
             lappend leaves($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
               [expr {([$box yMin] + [$box yMax]) / 2}] [llength $below]]
+            dict set leaf_of_net [[$output getNet] getName] [list $domain $inst [llength $below]]
           }
         }
       }
@@ -408,6 +431,8 @@ if {!$tree} {
     puts "  $domain: [llength $leaves($domain)] leaf buffers"
   }
   set checked 0
+  set on_leaf 0
+  set farthest 0
   dict for {cluster cells} $clusters {
     if {![dict exists $cells flop] || ![regexp {^spare_(clk|pclk)_} $cluster -> domain]} {
       continue
@@ -416,6 +441,30 @@ if {!$tree} {
     set box [$flop getBBox]
     set fx [expr {([$box xMin] + [$box xMax]) / 2}]
     set fy [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr checked
+    # a spare flop clocked from a leaf: the leaf must be of its domain, within 100 um and within the fanout limit
+    # of 8; one whose clock pin is tied needs a leaf of its domain within 100 um with room for it (at most 7 sinks)
+    set clock_net [expr {[dict exists $spare_clock_nets [$flop getName]] ? [dict get $spare_clock_nets [$flop getName]] : ""}]
+    if {$clock_net ne "" && ![dict exists $tie_nets $clock_net]} {
+      if {![dict exists $leaf_of_net $clock_net]} {
+        failed "leaf: [$flop getName] is clocked from [string map {\\ ""} $clock_net], no leaf of a clock tree"
+        continue
+      }
+      lassign [dict get $leaf_of_net $clock_net] leaf_domain inst sinks
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $fx) + abs(([$box yMin] + [$box yMax]) / 2 - $fy)}]
+      if {$leaf_domain ne $domain} {
+        failed "leaf: [$flop getName] is clocked from a $leaf_domain leaf, [plain_name $inst], not from $domain"
+      } elseif {$distance > $side} {
+        failed [format "leaf: %s is clocked from %s, %s um away, over 100 um" [$flop getName] [plain_name $inst] [micron $distance]]
+      } elseif {$sinks > 8} {
+        failed [format "leaf: %s is clocked from %s, which has %d sinks, above 8" [$flop getName] [plain_name $inst] $sinks]
+      } else {
+        incr on_leaf
+        set farthest [expr {max($farthest, $distance)}]
+      }
+      continue
+    }
     set nearest {}
     foreach leaf $leaves($domain) {
       lassign $leaf inst lx ly sinks
@@ -424,7 +473,6 @@ if {!$tree} {
         set nearest [list $distance $inst $sinks]
       }
     }
-    incr checked
     if {$nearest eq {}} {
       failed "leaf: [$flop getName] has no $domain leaf buffer within 100 um"
     } elseif {[lindex $nearest 2] > 7} {
@@ -432,7 +480,7 @@ if {!$tree} {
         [plain_name [lindex $nearest 1]] [micron [lindex $nearest 0]] [lindex $nearest 2]]
     }
   }
-  puts "  $checked spare flops checked"
+  puts "  $checked spare flops checked, $on_leaf of them clocked from a leaf of their domain, the farthest [micron $farthest] um away"
 }
 
 if {[llength $failures] > 0} {
