@@ -633,8 +633,14 @@ a whole cluster. Channels narrower than 100 um between their halos hold no
 such square. On the core of run R1 the grid gave 279 clusters, 2.8% of the
 cell area, more than the 2% that the plan expected for a smaller core. Spares are placed after
 global placement with inputs tied, outputs open and ``dont_touch``, and
-stay fixed in place. Spare flops stay off the clock tree and the chains until
-B0 uses them, and every clock leaf has at most seven sinks. Clusters within
+stay fixed in place. Each spare flop's clock pin is joined to its domain's
+port net at placement, so that the tree builder hangs it on a leaf beside
+it; its data, scan and reset inputs are tied low, so it holds 0 in reset,
+and it stays out of the chains until B0 uses it. The first plan left the
+spare flops off the tree, and runs R8 to R11 then had 18 of them with no
+leaf of their domain within 100 um (in the strip east of the bank row,
+beside the count tables and at the foot of the register strip, where no
+logic stands). Every clock leaf has at most seven sinks. Clusters within
 50 um of the register file's region are of the pclk domain and the rest of
 the clk domain.
 
@@ -643,7 +649,8 @@ Late changes
 
 B0 is a metal-only respin of A0 with two changes, each within 30 gates of
 the spare cells. Every added flop is a spare flop on a nearby clock leaf of
-its own domain and joins an existing scan chain of that domain.
+its own domain (the leaf that has clocked it since A0's placement) and joins
+an existing scan chain of that domain.
 
 Packet alignment reserve
    The packetizer's next stepping adds up to 16 bytes of alignment to every

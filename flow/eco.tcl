@@ -98,6 +98,15 @@ proc electrical_misses {} {
   return $misses
 }
 
+proc iterm_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    fail "no timing pin for $name"
+  }
+  return $pin
+}
+
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -173,9 +182,9 @@ proc buffer_electrical {} {
       set y [expr {($dy + $sy / [llength $far]) / 2.0}]
       set cell sg13g2_buf_4
     }
-    set pins [lmap load $far {sta::db_pin_to_sta $load}]
+    set pins [lmap load $far {iterm_pin $load}]
     incr count
-    insert_buffer -net [sta::db_net_to_sta $net] -load_pins $pins -buffer_cell $cell \
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pins -buffer_cell $cell \
       -buffer_name eco_electrical_$::round\_$count -net_name eco_electrical_net_$::round\_$count \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     puts [format "eco: %s miss at %s, %s on %d of %d loads at (%.1f, %.1f) um" $kind $name $cell [llength $far] \
