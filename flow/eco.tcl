@@ -231,6 +231,10 @@ if {$repair} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      # the incremental global route keeps the old route of a net whose pins its guides still cover, and gave the
+      # input net15623 of a buffer resized in place no guide, so that it stayed without a wire (R12's third round,
+      # and trial R13 from R12's second); each touched net is handed to it to route
+      grt::add_net_to_route $net
       incr touched
     }
   }

@@ -1,0 +1,15 @@
+# a broken copy for the spare check's twin: the first clk spare flop's clock pin moved to the pclk port net
+read_db $::env(CHECK_SOURCE)
+set block [ord::get_db_block]
+set flop [$block findInst spare_clk_1_flop]
+set pclk [$block findBTerm pclk]
+if {$flop eq "NULL" || $pclk eq "NULL" || [$pclk getNet] eq "NULL"} {
+  puts "ERROR: no spare_clk_1_flop or no pclk port net in $::env(CHECK_SOURCE)"
+  exit 1
+}
+set iterm [$flop findITerm CLK]
+$iterm disconnect
+$iterm connect [$pclk getNet]
+puts "spare_clk_1_flop/CLK moved to [[$pclk getNet] getName]"
+write_db $::env(CHECK_DB)
+exit 0
