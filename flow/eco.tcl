@@ -231,15 +231,19 @@ if {$repair} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      # the incremental global route keeps the old route of a net whose pins its guides still cover, and gave the
-      # input net15623 of a buffer resized in place no guide, so that it stayed without a wire (R12's third round,
-      # and trial R13 from R12's second); each touched net is handed to it to route
+      # each touched net is handed to the incremental global route (this alone did not get net15623 routed in
+      # trial R13, see the guides written below)
       grt::add_net_to_route $net
       incr touched
     }
   }
   puts "eco: [expr {[dict size [inst_names]] - [dict size $names]}] cells added, $touched nets routed again"
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  # the next round reads this round's guides: the file from the global route stage has no guide for the nets that an
+  # earlier round made, and the incremental route gives none to such a net when a cell on it is only resized in
+  # place (it keeps a net's route while its guides cover the pins), so R12's third round and trial R13 left the
+  # input net15623 of a buffer made in R12's first round without a wire
+  write_guides $build/global_route.guide
   set end_iteration {}
   if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
     set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
