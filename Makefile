@@ -5,6 +5,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 include flow/layout.mk
 include flow/route.mk
+include flow/eco.mk
 include $(PLATFORM_DIR)/config.mk
 
 SHELL := /bin/bash
@@ -74,7 +75,7 @@ detail_route: global_route
 
 # the last timing repairs on the routed database, with extracted parasitics, in rounds: each extracts the last
 # round's result, repairs and routes again, and the rounds stop once one finds nothing to repair or after
-# ECO_ROUNDS (trial R12: -0.335, then -0.094 ns at sign-off after the first two rounds)
+# ECO_ROUNDS (flow/eco.mk)
 ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; \
   for round in $$(seq 1 $(ECO_ROUNDS)); do \
     ECO_ROUND=$$round $(OPENROAD) flow/extract.tcl || exit 1; \
@@ -82,7 +83,7 @@ ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; \
     if grep -q "^repaired 0" $(REPORTS)/eco_round.txt; then break; fi; \
   done )
 eco: detail_route
-	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/eco.odb,$(ECO_COMMAND))
+	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk flow/eco.mk $(SDC_FILE),$(BUILD)/eco.odb,$(ECO_COMMAND))
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)

@@ -213,7 +213,7 @@ if {$repair} {
   global_route -start_incremental
   append summary "\nbuffers placed for electrical misses: [buffer_electrical]"
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.05
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin $::env(ECO_SETUP_MARGIN)
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

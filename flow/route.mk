@@ -15,10 +15,7 @@ export ANTENNA_REPAIR ?= 1
 # 0 routes to the end; a trial sets a number of iterations
 export DETAIL_ROUTE_END_ITER ?= 0
 export ECO_REPAIR = 1
-# ECO rounds on the routed database, each on the last one's result, until one finds nothing to repair; two, since
-# R12's first two rounds routed completely (-0.335, then -0.094 ns at sign-off) and its third, a resize alone, left
-# a net without a wire
-export ECO_ROUNDS ?= 2
+# the ECO's rounds and margin are set in flow/eco.mk, an input of the ECO stage alone
 # rounds of antenna repair and reroute after the ECO, until check_antennas finds no net over the rule
 export ANTENNA_ROUNDS ?= 3
 # decap cells break the kit's rule M1.b, so the fill is plain

@@ -1,0 +1,11 @@
+# settings of the ECO stage on the routed database (an input of that stage only, so that a change here does not
+# route the design again)
+
+# ECO rounds, each on the last one's result, until one finds nothing to repair. R12 took three (-0.335, -0.094 ns
+# at sign-off, then met), but its third left a net without a wire, as did R14's second: a net that an earlier round
+# made had no guide; each round now writes its guides for the next. R14's first round went from -1.204 to -0.833
+# ns, so four rounds
+export ECO_ROUNDS ?= 4
+# setup margin of the ECO's timing repair: the repair times the nets it changes without wires (EST-0027) and read
+# +0.052 ns after R14's first round, which extraction then read as -0.833 ns
+export ECO_SETUP_MARGIN ?= 0.2
