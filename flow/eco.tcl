@@ -257,10 +257,10 @@ if {$repair} {
   # antennas: the ECO's reroute and the single repair round after detailed route leave nets over the rule (R8: 15
   # after the repair round, 24 at sign-off after the ECO's reroute of 777 nets), so diodes go in and their nets are
   # routed again until check_antennas finds none, for at most ANTENNA_ROUNDS rounds
-  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  for {set antenna_round 1} {$antenna_round <= $::env(ANTENNA_ROUNDS)} {incr antenna_round} {
     set count [antenna_net_count]
-    puts "eco: antenna round $round, $count nets over the rule"
-    append summary "\nantenna round $round: $count nets over the rule"
+    puts "eco: antenna round $antenna_round, $count nets over the rule"
+    append summary "\nantenna round $antenna_round: $count nets over the rule"
     if {$count == 0} {
       break
     }
