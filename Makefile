@@ -62,7 +62,7 @@ repair: place
 	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/placed.odb,$(OPENROAD) flow/repair.tcl)
 
 cts_tree: repair
-	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl flow/spare_leaves.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
 
 cts: cts_tree
 	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)

@@ -52,6 +52,10 @@ foreach port {clk pclk} {
     }
   }
 }
+# spare flops clocked from afar get a leaf beside them
+source [file join [file dirname [info script]] spare_leaves.tcl]
+lappend tree_cells {*}[spare_leaf_buffers]
+
 join_regions $before
 legalize
 

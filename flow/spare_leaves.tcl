@@ -1,0 +1,56 @@
+# leaf buffers beside spare flops that the tree builder clocked from afar
+# the spare clusters cover all free core, also where no logic stands (east of the bank row, beside the count tables,
+# at the foot of the register strip); with the spare flops clocked from their domain's port net, run R15's tree
+# builder hung 43 of them on tree buffers 106 to 833 um away, and scripts/check_spares.tcl wants a leaf of the flop's
+# domain within 100 um. Each such flop gets a buffer of its own beside it, driven from the net that clocked it, so
+# that it hangs on a leaf next to it; a B0 that uses the flop needs no clock wiring
+set spare_leaf_reach 80
+set spare_leaf_buffer sg13g2_buf_4
+
+# returns the buffers added
+proc spare_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::spare_leaf_reach * $dbu}]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(clk|pclk)_(\d+)_flop$} [$inst getName] -> domain index]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      fail "[$inst getName]/CLK is open"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      fail "[$inst getName]/CLK is on [$net getName], which no tree buffer drives"
+    }
+    set flop_box [$inst getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax] - [$driver_box xMin] - [$driver_box xMax]) / 2)
+      + abs(([$flop_box yMin] + [$flop_box yMax] - [$driver_box yMin] - [$driver_box yMax]) / 2)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set before [inst_names]
+    set pin [get_pins [$inst getName]/CLK]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $::spare_leaf_buffer \
+      -buffer_name clkleaf_spare_${domain}_${index} -net_name clknet_spare_${domain}_${index} \
+      -location [list [expr {[$flop_box xMin] / double($dbu)}] [expr {[$flop_box yMin] / double($dbu)}]]
+    foreach new [$block getInsts] {
+      if {![dict exists $before [$new getName]]} {
+        lappend added $new
+        [[$new findITerm X] getNet] setSigType CLOCK
+        puts [format "spare leaf: %s for %s, which %s clocked from %.0f um away" [$new getName] [$inst getName] \
+          [$driver getName] [expr {$distance / double($dbu)}]]
+      }
+    }
+  }
+  puts "spare leaf buffers: [llength $added]"
+  return $added
+}
