@@ -175,3 +175,11 @@ then hold 1,203 and 565 flops. Each joins a clock leaf of its domain within
    * - no-fit bit
      - 7 inverters, 10 nand2, 2 nor2; 4 flops of pclk, 1 of clk
      - the register strip (x 10 to 152 um, y 956 to 1,429 um), clk inverters and nand2 at x 528 to 808 um, and the clk flop at (863, 1,145) um
+
+Since 6ade9f9 the spare flops are clocked from A0's placement on (see the
+specification's Spare cells section). On run R15's final database, B0's ECO
+took the same kinds and counts of spare cells (reservation at x 742 to 956
+um, y 956 to 1,240 um), left each of its five flops on the leaf that has
+clocked it since placement, routed 103 nets again to no router violation,
+and the base-layer XOR again found no difference on the five base layers.
+R15's views scale the capacitance per corner as described above.

@@ -1,4 +1,4 @@
-Ninth pass (R13 to R16)
+Ninth pass (R13 to R18)
 =======================
 
 Release 1.0 (run R11) left A0 and B0 open on three sign-off checks (slack,
@@ -96,4 +96,120 @@ rounds, setup margin 0.2 ns). Since ``flow/route.mk`` changed, global and
 detailed routing ran again (the same results as R14: 477 overflow, 0
 violations); the stages before them were skipped by their content stamps.
 
-RESULTS_R15
+It took 2 hours 27 minutes and exited with an error (the own
+``check_spares``, and the sign-off verdicts below). Its steps:
+
+.. code-block:: text
+
+   global route     477 overflow, 326 of it where the capacity is zero (the bank row)
+   detailed route   0 violations, 8 antenna nets
+   ECO round 1      extracted -1.204 ns (TNS -38.21); 38 electrical misses, 27 buffers placed;
+                    65 cells added, 1,656 nets routed again; antenna 22, 1, then 0 nets
+   ECO round 2      extracted -0.674 ns (TNS -2.05); 9 misses, 7 buffers; 14 cells added, 472 nets
+   ECO round 3      extracted +0.160 ns; 7 misses, 5 buffers; 7 cells added, 92 nets
+   ECO round 4      extracted +0.216 ns; 1 miss, 1 buffer; 1 cell added, 41 nets; antenna 1, then 0
+   ECO stage        3,412 s at 10 threads
+   reset-x          PASS
+   check_floorplan  passed: utilization 52.7%, logic regions 55.1 to 65.6% (mean 62.5%),
+                    channels 36.8 to 39.3%, channel widths 137.9 to 138.9 um
+   check_spares     43 failures: spare flops clocked from leaves 106 to 833 um away
+   scan shift A0    8 of 8 chains (1,201 to 1,202 on clk, 561 on pclk)
+   signoff A0       SIGNOFF FAIL: 25 passed; failed: antenna, slack, electrical (each only
+                    because its pending row had nothing under it), clocks
+   b0_eco           25 + 19 spare gates, 5 spare flops on their own leaves, 103 nets routed
+                    again to 0 violations; no net over the fanout limit
+   b0-xor           PASS: 0 differences on Activ, GatPoly, Cont, pSD and NWell
+   scan shift B0    8 of 8 chains (1,201 to 1,203 on clk, 565 on pclk)
+   signoff B0       SIGNOFF FAIL: 26 passed (frozen and equiv among them); failed: slack,
+                    electrical (pending rows with nothing under them), clocks; open: antenna
+   views            A0 and B0: GDS, LEF, netlist, SDC per mode, Liberty and SPEF per corner
+
+Sign-off's figures for A0 (``runs/signoff.csv`` holds them, written by
+this run's ``--record``):
+
+.. code-block:: text
+
+   setup, func       slow +0.215 ns (u_count_store/read_pointer[0] to u_packer/u_data/arrival_significant[4]),
+                     typical +1.703, fast +2.510; TNS 0
+   hold              fast +0.044, typical +0.114, slow +0.217 ns (func and shift)
+   recovery          +3.559 ns (func, slow); removal +1.405 ns
+   shift, slow       setup +4.591 ns, output +27.135 ns
+   electrical        0 pins over at every corner; worst slew 0.5885 ns at bank 4's A_ADDR[6] (limit 0.5952),
+                     worst capacitance 300 fF at u_count_store/capture[11] Q (limit 300), fanout 8 (limit 8)
+   antenna           0 nets
+   clocks            port skew 0.150 ns (clk, slow) and 0.026 ns (pclk); clock-pin slew at typical
+                     199.78 ps at spare_clk_113_flop/CLK, 6 of 9,281 pins over 150 ps
+   routing           0 violations, 0 shorts, 0 opens
+   DRC, LVS          pass (862 rules, 3,623 s; SRAMs as black boxes); LVS 339,122 instances, 75,038 nets
+   IR drop           VDD 0.079%, VSS 0.084%
+   power             57.85 mW (R11: 53.29)
+   cell area         1,197,731 um2; wire length 4,933,140 um
+
+B0: setup +0.215 ns, hold +0.044 ns, power 57.87 mW, DRC and LVS pass,
+``frozen`` and ``equiv`` pass; antenna open with 2 nets of its reroute
+(``net9892`` at ratio 246.38 on Metal2 and ``cfg_data[22]`` at 299.64 on
+Metal3).
+
+Setup, slew, capacitance and antenna are met on A0, and the fanout limit
+holds on the clock tree. What is left:
+
+- ``clocks``: 6 clock pins over 150 ps at the typical corner, the worst a
+  spare flop's. The tree builder hung the spare flops that stand where no
+  logic stands on tree buffers up to 833 um away (``check_spares``, 43
+  flops over 100 um). 33fc825 puts a buffer beside each spare flop that
+  the tree clocked from over 80 um away (trial R17 below); it has not run
+  through the flow.
+- Power rose from 53.29 to 57.85 mW. The spare flops now take the clock
+  (310 sinks, some on long wires) and the ECO added 87 cells; the share of
+  each was not measured.
+- The three pending rows of setup, electrical and antenna had nothing under
+  them, which sign-off counts as a failure; they are removed.
+- B0's two antenna nets: a metal-only respin adds no diode (trial R18
+  below).
+
+.. image:: ninth_r15_final.png
+
+.. image:: ninth_r15_congestion.png
+
+Trial R16: placement estimates under the SPEF
+---------------------------------------------
+
+The ECO's first round read +0.052 ns (R14) and +0.203 ns (R15) on its own
+changes, and extraction then read them 0.88 ns worse, since the nets it
+changes have no wires (``EST-0027``). R16 ran ``estimate_parasitics -placement`` before
+reading the SPEF, so that changed nets would be estimated from their
+Steiner trees, on R14's routed database at 4 threads. The repair stopped at
+once with ``EST-0104`` (inconsistent parasitics state). Not taken.
+
+Trial R17: leaf buffers for spare flops
+---------------------------------------
+
+``flow/spare_leaves.tcl`` (33fc825), run on a copy of R15's clock-tree
+database and legalized: 47 spare flops were clocked from over 80 um away
+and each got a buf_4 beside it, driven from the net that clocked it. A
+first try named the buffers ``spare_*``, which ``check_spares`` reads as
+spare cells without a role (47 failures); renamed ``clkleaf_spare_*``,
+``check_spares`` passed on the result: 310 spare flops on leaves of their
+domain, the farthest 71.7 um away. The clock-tree stage now runs it; the
+clock slew, timing and power with it have not been measured.
+
+Trial R18: jumpers for B0's antenna nets
+----------------------------------------
+
+On B0's routed database of R15, ``repair_antennas -jumper_only`` found the
+two nets and inserted nothing (the routing source there is the detailed
+route), and a detailed route left both. In B0's ECO, run between its
+incremental global route and detailed route, the repair found both nets,
+and the detailed route then stopped with ``DRT-1231`` (pin
+``spare_clk_149_mux/A1`` without an access point). Not taken; B0's
+antenna stays open.
+
+Views
+-----
+
+The corrected line of the closing guide (write each corner's timing view
+in a session of its own, since with several corners loaded the fast view
+gets the slow delays) is how ``make views`` has run since release 1.0: one
+``openroad`` session per corner. Release 1.0's A0 views show it:
+``cs_data[0]``'s clock-to-output starts at 1.779 ns in the slow Liberty,
+1.129 ns in the typical one and 0.763 ns in the fast one.

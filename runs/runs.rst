@@ -387,6 +387,51 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 467
      - 0 (router), 0 antenna nets
      - not read
+   * - R13
+     - as R6
+     - R12's second-round database: one ECO round of 66c8570 (electrical misses buffered from the extracted wires), by hand at 4 threads; again with the touched nets handed to the router; stopped both times by check_wires (net15623 without a wire)
+     - not read
+     - not read
+     - not read
+     - 467
+     - stopped
+     - not read
+   * - R14
+     - as R6
+     - make signoff at 10 threads on a375350 (spare flops clocked from placement, SRAM branches within the fanout limit), its ECO script pulled to 97adf62 during detailed routing; stopped in ECO round 2 (2 nets of round 1 without a wire)
+     - -0.833 (flow's extracted timing, scaled as sign-off's, after round 1)
+     - -5.61
+     - +0.050 (flow)
+     - 477
+     - 0 (router), 0 antenna nets after round 1
+     - not read
+   * - R15
+     - as R6
+     - make signoff at 10 threads on 6ade9f9 in R14's folder: global and detailed route again, four ECO rounds with guides written between rounds and a setup margin of 0.2 ns
+     - +0.216 (sign-off)
+     - 0.000
+     - +0.044 (sign-off)
+     - 477
+     - 0 (router), 0 antenna nets
+     - 1,197,731
+   * - R16
+     - as R6
+     - R14's routed database: one ECO round with placement estimates under the extracted SPEF (trial); stopped at the repair (EST-0104, inconsistent parasitics state)
+     - not read
+     - not read
+     - not read
+     - 477
+     - stopped
+     - not read
+   * - R17
+     - as R6
+     - R15's clock-tree database: a leaf buffer beside each spare flop clocked from over 80 um away (33fc825), legalized; check_spares only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -407,9 +452,9 @@ global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
-pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run.
+pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run; trials R13, R16 and R17 and runs R14 and R15 in the Ninth pass record.
 
-``runs/signoff.csv`` is generated: the release run (``make signoff
-SIGNOFF_RECORD=--record`` on c8b5ddd, run R11) wrote its rows for A0 and B0,
-in place of the row that ``--record`` had written from R2's GDS, and later
-runs' main figures are held to it by the sign-off check ``record``.
+``runs/signoff.csv`` is generated: run R15 (``make signoff
+SIGNOFF_RECORD=--record`` on 6ade9f9) wrote its rows for A0 and B0, in
+place of those of the release run (R11, c8b5ddd), and later runs' main
+figures are held to it by the sign-off check ``record``.

@@ -8,58 +8,85 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![routed layout of run R11](runs/eighth_r11_final.png)
+![routed layout of run R15](runs/ninth_r15_final.png)
 
-The picture is R11's final database, the database of release 1.0
-(`scripts/layout_boxes.tcl` and `scripts/layout_picture.py` on
-`build/xs_coder/final.odb`): the two count tables side by side under the
-north edge with the north pins between them, the count store in a band
-below them (olive), lanes 0 to 3 west (orange) and 4 to 6 east (blue), the
-search controller, input unit and packer in the middle, the register file
-in a strip along the west edge (magenta), and the eight banks upright along
-the south edge with the coefficient store in their channels (red). Spare
-clusters are green.
+The picture is R15's final database (`scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py` on `build/xs_coder/final.odb`): the two count
+tables side by side under the north edge with the north pins between
+them, the count store in a band below them (olive), lanes 0 to 3 west
+(orange) and 4 to 6 east (blue), the search controller, input unit and
+packer in the middle, the register file in a strip along the west edge
+(magenta), and the eight banks upright along the south edge with the
+coefficient store in their channels (red). Spare clusters are green.
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit c8b5ddd:
-`make signoff THREADS=12 SIGNOFF_RECORD=--record` ran on a clean checkout
-of it (run R11, see the Eighth pass record). Its verdicts:
+**Status: not signed off.** Neither A0 nor B0 has SIGNOFF PASS.
 
-- A0 (`signoff run signoff/xs_coder.toml`): **SIGNOFF OPEN**: 26 checks pass; open (each on the pending list): antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, and record (the run wrote its 17 figures to `runs/signoff.csv`)
-- B0 (`signoff run signoff/xs_coder_b0.toml`): **SIGNOFF OPEN**: 27 checks pass, `frozen` (A0's placement, base layers, pins, pin order and outline kept) and `equiv` (B0's netlist against the patched RTL) among them; open (each on the pending list): antenna, slack, electrical; not applicable: rebuilt, levels, faults, and record (17 figures written)
+The latest whole run is R15: `make signoff THREADS=10
+SIGNOFF_RECORD=--record` on 6ade9f9 (Ninth pass record). Its stages before
+global routing had been built in the same work folder from the same
+inputs by run R14 and were skipped by their content stamps. It took 2
+hours 27 minutes. Its verdicts:
 
-Neither is SIGNOFF PASS, so neither is signed off. `make signoff` itself
-exited with an error, from the project's own `check_spares` (18 spare
-flops without a clock leaf within 100 um); every other own check passed. It
-took 84.5 minutes. The checkout's work
-folder held R11's stages from `make gds` on the same flow inputs (the
-stages of the flow are skipped when the content of their inputs is
-unchanged), so `make signoff` built the GDS, ran the own checks, A0's
-sign-off, B0's ECO, base-layer XOR, scan shift and sign-off, and the views.
-The misses, each in `signoff/pending` with its figure and cause:
+- A0 (`signoff run signoff/xs_coder.toml`): **SIGNOFF FAIL**: 25 checks
+  pass. `clocks` fails: at the typical corner, 6 of 9,281 clock pins have
+  a slew over 150 ps, the worst at a spare flop (199.78 ps). `slack`,
+  `electrical` and `antenna` are met, but each failed because its pending
+  row had nothing under it; those rows are now removed.
+- B0 (`signoff run signoff/xs_coder_b0.toml`): **SIGNOFF FAIL**: 26
+  checks pass, `frozen` and `equiv` among them. `clocks` fails as in A0.
+  `slack` and `electrical` are met but failed on their stale pending rows.
+  `antenna` is open: 2 nets from B0's reroute.
+- `make signoff` exited with an error. The project's own `check_spares`
+  failed: 43 spare flops are clocked from leaves 106 to 833 um away. Every
+  other own check passed.
 
-| check | A0 (R11) | B0 on R11 |
+Since R15, 33fc825 puts a leaf buffer beside each spare flop that the
+tree clocked from over 80 um away. On R15's clock-tree database (trial
+R17) that made `check_spares` pass. It has not yet run through the flow,
+so the clock-slew figure above still stands.
+
+Release 1.0 (commit c8b5ddd, run R11, Eighth pass record) is the declared
+release. It was SIGNOFF OPEN for A0 (26 checks passed; antenna, slack and
+electrical open) and for B0 (27 checks passed).
+
+| check | A0 (R15) | B0 on R15 |
 |---|---|---|
-| slack | setup -0.404 ns at the slow corner (83 of 18,707 endpoints, TNS -14.56), the packer's `read_index` paths; met at typical and fast; hold met (+0.045 ns) | -0.404 ns, A0's paths (84 endpoints, TNS -14.78); B0's own paths met |
-| electrical | 13 slew pins (bank 1's address inputs, 0.733 ns against 0.595), 5 capacitance pins at the slow corner, and one clock-tree net with 9 loads (at most 8) | A0's |
-| antenna | 1 net (ratio 382.3 against 200) after three rounds of repair in the ECO | A0's net and one of B0's reroute (ratio 247.3); a metal-only respin adds no diode |
-| own check of spares | 18 spare flops with no clock leaf of their domain within 100 um | as A0 |
+| slack | met: setup +0.215 ns at the slow corner (TNS 0), +1.703 typical, +2.510 fast; hold +0.044 ns fast, +0.114 typical, +0.217 slow | met: setup +0.215 ns, hold +0.044 ns |
+| electrical | met at every corner (worst slew 0.5885 ns against 0.5952 at bank 4's `A_ADDR[6]`; capacitance 300 fF against 300; fanout 8 against 8) | met |
+| antenna | 0 nets | 2 nets (ratios 246.4 and 299.6) from B0's reroute; a metal-only respin adds no diode (pending) |
+| clocks | port skew 0.150 ns; clock-pin slew 199.78 ps against 150 ps at the typical corner, 6 pins, the worst at a spare flop (pending) | as A0 (pending) |
+| own check of spares | 43 spare flops clocked from over 100 um away (pending) | as A0 |
 
-Passed in the release run on A0: lock, design, size, bench, coverage, structure, placement, parasitics, equiv, corners, crossings, grid, macros, gatesim, mutants, clocks, constrained, exceptions, sdc, power (53.3 mW), routing (0 violations, 0 shorts, 0 opens), rtl, ir (VDD 0.09%, VSS 0.12%), lvs, drc (every rule of the kit's deck; density is not checked by sign-off, and the SRAMs are black boxes) and goals. On B0: the same checks as A0's, and frozen; setup -0.404 ns (84 endpoints, TNS -14.78) and hold +0.045 ns, power 53.3 mW.
-The project's own checks on A0's final database: floorplan (utilization
-52.3%, logic regions 55.1 to 65.2%, mean 62.2%, channels 36.2 to 38.6%),
-pins and outline, scan shift through every chain, and the reset
-simulation pass; `check_spares` fails as listed. On B0: the base-layer XOR
-finds no difference on any of the five base layers present (Activ,
-GatPoly, Cont, pSD, NWell), and the scan shift passes through every chain
-(1,201 to 1,203 flops on clk, 565 on pclk).
+Passed in R15 on A0: lock, design, bench, size, coverage, structure,
+placement, equiv, crossings, grid, macros, parasitics, corners, gatesim,
+exceptions, constrained, sdc, power (57.85 mW), mutants, routing (0
+violations, 0 shorts, 0 opens), rtl, ir (VDD 0.079%, VSS 0.084%), lvs, drc
+(862 rules of the kit's deck; density is not checked by sign-off, and the
+SRAMs are black boxes) and goals. The project's own checks on A0's final
+database:
 
-B0's ECO on R11: the reservation takes 25 spare gates (8 inverters, 9
-muxes, 4 nand2, 4 nor2) at x 741 to 956 um, y 956 to 1,240 um, its borrow
-chain one gate a bit; the no-fit bit takes 19 gates (7 inverters, 10 nand2,
-2 nor2) and 5 spare flops (four of pclk by the register file, one of clk by
-the search controller, each on a clock leaf within 43 um). No cell is
-added, removed or moved; 108 nets are routed again to 0 violations, and no
-net is over the fanout limit.
+- floorplan: utilization 52.7%; logic regions 55.1 to 65.6%, mean 62.5%;
+  channels 36.8 to 39.3%
+- pins and outline: pass
+- scan shift through every chain: pass
+- reset simulation: pass
+- `check_spares`: fails, as listed above
+
+On B0, the base-layer XOR finds no difference on any of the five base
+layers present (Activ, GatPoly, Cont, pSD, NWell), and the scan shift
+passes through every chain: 1,201 to 1,203 flops on clk, 565 on pclk.
+
+B0's ECO on R15 takes these cells:
+
+- Reservation: 25 spare gates (8 inverters, 9 muxes, 4 nand2, 4 nor2) at
+  x 742 to 956 um, y 956 to 1,240 um.
+- No-fit bit: 19 gates (7 inverters, 10 nand2, 2 nor2) and 5 spare flops.
+  Four flops are pclk ones by the register file and one is a clk one by
+  the search controller. Each stays on the leaf that has clocked it since
+  A0's placement.
+
+No cell is added, removed or moved. 103 nets are routed again, to 0
+violations, and no net is over the fanout limit.
 
 ## RTL freeze
 
@@ -88,26 +115,26 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup -0.404 ns (TNS -14.56, 83 endpoints, the packer's `read_index` paths) after the ECO's setup repair; -0.325 ns on the routed database before it (flow's nominal extraction); +0.055 ns after the clock tree, -0.314 ns at global route | R11 (release run), commit c8b5ddd |
-| APB clock | 20 ns | +3.395 ns (func, slow corner), +6.488 ns typical, +8.175 ns fast | R11 (release run) |
-| clock crossings | max delay 8.0 ns from register clock pins | +5.906 ns (path-delay group, func, slow corner), +3.546 ns in shift; `crossings` passes | R11 (release run) |
-| hold, fast corner | met | +0.045 ns (func and shift) | R11 (release run) |
-| shift mode | met | clk +25.720 ns and pclk +23.395 ns at the slow corner (shift period), path delay +3.546 ns; hold as in func | R11 (release run) |
-| recovery | met | +3.239 ns (func, slow corner) | R11 (release run) |
-| clocks | port skew at most 0.5 ns | port skew 0.214 ns (clk, func, slow corner; 0.255 ns in shift against 1.2), clock-pin slew 91 ps at typical; `clocks` passes | R11 (release run) |
+| core clock, slow corner | 8.333 ns | setup +0.215 ns (TNS 0) after four ECO rounds; -1.204 ns on the routed database before them (the flow's extraction scaled as sign-off's); +0.048 ns after the clock tree | R15, commit 6ade9f9 |
+| APB clock | 20 ns | +3.515 ns (func, slow corner), +6.548 ns typical, +8.203 ns fast | R15 |
+| clock crossings | max delay 8.0 ns from register clock pins | +5.954 ns (path-delay group, func, slow corner), +3.755 ns in shift; `crossings` passes | R15 |
+| hold, fast corner | met | +0.044 ns (func and shift); +0.114 ns typical, +0.217 ns slow | R15 |
+| shift mode | met | clk +25.744 ns and pclk +23.515 ns at the slow corner (shift period), path delay +3.755 ns; hold as in func | R15 |
+| recovery | met | +3.559 ns (func, slow corner) | R15 |
+| clocks | port skew at most 0.5 ns; clock-pin slew at most 150 ps at typical | port skew 0.150 ns (clk, func, slow corner), 0.026 ns (pclk); clock-pin slew 199.78 ps at a spare flop, 6 of 9,281 pins over 150 ps (`clocks` fails; R11, with the spare flops off the tree, read 91 ps and passed) | R15 |
 | precinct turnaround | at most 3,500 cycles | 2,832 (workload); 3,424 in the slowest fitting case found; 4,459 on a full-scale precinct that fits at no setting (listed miss) | bench at e6929c6 |
 | search | at most 1,440 cycles | 793 | bench |
 | input stall | 0 | 0 | bench |
-| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes); 60,011 at eight lanes | R11 (sign-off `size`); synthesis at 511a0f8 |
-| utilization | 53% of core less macros | 52.3% on the final database (`scripts/check_floorplan.tcl`), cell area 1,189,241 um2 | R11 |
+| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes); 60,011 at eight lanes | R15 (sign-off `size`); synthesis at 511a0f8 |
+| utilization | 53% of core less macros | 52.7% on the final database (`scripts/check_floorplan.tcl`), cell area 1,197,731 um2 | R15 |
 | outline | rectangle 1.3 to 1, long edge north, die at most 3,856,530 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
-| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.2% (mean 62.2%), channels 36.2 to 38.6% on the final database | R11 |
-| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R11 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R11 |
-| signal layers | Metal1 to Metal5 | global route 467 overflow (the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens | R11 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.12% VSS | R11 (release run) |
-| power | none given | 53.3 mW on the workload | R11 (release run) |
-| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.84% of the cell area; every square holds one; 18 spare flops without a clock leaf within 100 um (listed miss) | R11 |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.6% (mean 62.5%), channels 36.8 to 39.3% on the final database | R15 |
+| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R15 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R15 |
+| signal layers | Metal1 to Metal5 | global route 477 overflow (the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R15 |
+| static IR drop | 3% per rail | 0.079% VDD, 0.084% VSS | R15 |
+| power | none given | 57.85 mW on the workload (R11: 53.29 mW, before the spare flops took the clock) | R15 |
+| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.82% of the cell area; every square holds one; 43 spare flops clocked from a leaf over 100 um away (listed miss) | R15 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -125,7 +152,7 @@ copy:
 | check | script | broken copy |
 |---|---|---|
 | floorplan, pins, macros, layers, utilization, regions, scan flops | `scripts/check_floorplan.tcl` | `make check-floorplan-fails`, `check-pins-fails`, `check-floorplan-breaks` |
-| spare clusters, sliding 100 um squares, domains, clock leaves | `scripts/check_spares.tcl` | `make check-spares-fails` |
+| spare clusters, sliding 100 um squares, domains, spare flops' clock leaves | `scripts/check_spares.tcl` | `make check-spares-fails` (the spares of one window removed; one clk spare flop clocked from the pclk port net) |
 | scan shift through every chain on the placed netlist | `scripts/scan_shift.sh` | `make scan-shift-fails` |
 | four-state reset simulation in Icarus, control outputs known | `scripts/reset_x.sh` | `make reset-x-fails` |
 | clock-gate enables low while their unit is idle (RTL assertions run by the bench) | `rtl/xs_coder.sv` | `make gate-enables-fail` |
@@ -136,12 +163,12 @@ database, the whole sign-off command on A0 (in the background, its log in
 `build/xs_coder/logs/signoff_a0.log`), then B0's ECO, base-layer XOR, scan
 shift and sign-off, and the views; it prints both sign-off logs at the end
 and fails if any step fails. With `SIGNOFF_RECORD=--record` it renews
-`runs/signoff.csv`, which the check `record` holds later runs to; the
-release run did so. Release 1.0 is the `make signoff THREADS=12
-SIGNOFF_RECORD=--record` of c8b5ddd described above; its stages to GDS had
-been built in the same work folder by `make gds` from the same inputs (the
-clock tree and global route of e1586be, the ECO of e971068, whose flow
-files equal c8b5ddd's) and were skipped by their content stamps. The
+`runs/signoff.csv`, which the check `record` holds later runs to; run
+R15 wrote the present file. Release 1.0 is the `make signoff THREADS=12
+SIGNOFF_RECORD=--record` of c8b5ddd; its stages to GDS had been built in
+the same work folder by `make gds` from the same inputs and were skipped
+by their content stamps. The ECO's rounds and setup margin are in
+`flow/eco.mk`, an input of the ECO stage only. The
 stages can be run one by one (`make place`, `make cts`, `make
 global_route`, `make detail_route`, `make gds`), and each is skipped when
 the content of its inputs is unchanged.
@@ -172,33 +199,32 @@ the content of its inputs is unchanged.
 
 ## Open items
 
-- Setup at the slow corner: -0.404 ns on release 1.0 (R11, 83 endpoints),
-  on the packer's `read_index` paths. The ECO repairs setup, slew and
-  capacitance on the routed database, but it times the slow corner on the
-  flow's nominal extraction, while sign-off takes the capacitance times
-  1.12 there; the flow's own timing of B0 on R11 read +0.039 ns. An ECO on
-  parasitics scaled as sign-off's (OpenRCX `adjust_rc`, committed after
-  the release as a560d9d) read -0.335 ns on R11's routed database (trial
-  R12), and a second round, run by hand, -0.094 ns (7 endpoints). A third
-  round met setup at sign-off but left one net without a wire (a buffer
-  resized in place gets no guide from the incremental global route). The
-  flow now runs two ECO rounds and stops when a net is left open; no make
-  run of the stage and no whole `make signoff` has run with them (Eighth
-  pass record).
-- Electrical: 13 slew pins (bank 1's address inputs) and 5 capacitance
-  pins at the slow corner, and the register tree's net `clk_regs` drives 9
-  (at most 8): five SRAM clock branches joined it in one pass of the
-  clock-tree stage, which counts each net's room before any branch joins.
-- Antenna: 1 net over the ratio after the ECO's three rounds of repair;
-  B0 adds one from its reroute, and a metal-only respin adds no diode.
-- 18 spare flops have no clock leaf of their domain within 100 um; trial
-  T13 (clusters only inside placement regions) cleared the clk ones but
-  left four squares beside the tables without a cluster, and is not in the
-  flow.
-- The views' Liberty and SPEF are built from the flow's nominal extraction
-  at every corner, while sign-off scales the capacitance by 1.12 at the
-  slow corner and 0.88 at the fast one; the slow timing model is the more
-  optimistic by that much wire load.
+- Clock-pin slew (`clocks`, A0 and B0): 6 of 9,281 clock pins exceed
+  150 ps at the typical corner in R15, the worst a spare flop's (199.78
+  ps). Since 6ade9f9 every spare flop is clocked from its domain's port
+  net. The tree builder then hung the spare flops that stand where no logic
+  stands on tree buffers up to 833 um away, and `check_spares` lists 43 of
+  them. 33fc825 adds a leaf buffer beside each spare flop clocked from over
+  80 um away. Trial R17 passed `check_spares` on R15's clock-tree database,
+  but the change has not run through the flow, so its clock slew, timing
+  and power are not measured.
+- Power rose from 53.29 mW (R11) to 57.85 mW (R15). The spare flops now
+  take the clock and the ECO added 87 cells; the share of each was not
+  measured.
+- B0's antenna: 2 nets from B0's reroute are over the ratio (246.4 and
+  299.6). A metal-only respin adds no diode. Jumper insertion
+  (`repair_antennas -jumper_only`, trial R18) inserted nothing on the
+  routed database, and in B0's own route it stopped the detailed router
+  (`DRT-1231`).
+- Electrical margins are thin in R15: the worst slew is 0.5885 ns against
+  0.5952, and the worst capacitance is 300 fF against 300.
+- The ECO's repair times the nets it changes without wires (`EST-0027`). It
+  read +0.05 to +0.2 ns after its first rounds, which extraction then read
+  0.88 ns worse (0.06 ns in R15's second round). Four rounds closed setup in
+  R15. Placement estimates
+  under the SPEF stopped the repair (`EST-0104`, trial R16).
+- The flow at HEAD differs from R15's in its clock-tree stage (33fc825)
+  and in the ECO's report labels (eede0d7); no whole run has used it.
 - Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points on 20,000
   random cycles (the status snapshot `u_config_sync.sts_data`), not on a
   proof.
