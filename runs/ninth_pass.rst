@@ -1,4 +1,4 @@
-Ninth pass (R13 to R18)
+Ninth pass (R13 to R19)
 =======================
 
 Release 1.0 (run R11) left A0 and B0 open on three sign-off checks (slack,
@@ -192,6 +192,24 @@ spare cells without a role (47 failures); renamed ``clkleaf_spare_*``,
 ``check_spares`` passed on the result: 310 spare flops on leaves of their
 domain, the farthest 71.7 um away. The clock-tree stage now runs it; the
 clock slew, timing and power with it have not been measured.
+
+Run R19: the clock tree with spare leaves
+-----------------------------------------
+
+``make global_route THREADS=6`` on a clean checkout of cb4884a in a new
+work folder, so that synthesis, placement, the clock tree (with
+``flow/spare_leaves.tcl``) and global routing ran from the committed files.
+The tree stage added 47 leaf buffers (``cts_tree`` 51 s, against 16 s in
+R15). After the tree the flow read setup +0.058 ns and hold +0.051 ns; at
+global route, 504 overflow (R15: 477), setup -0.294 ns (TNS -2.063) and
+hold -0.031 ns before any repair there (R14's global route read -0.341
+ns). ``check_spares`` passed on its global-route database: 310 spare flops
+on leaves of their domain, the farthest 71.7 um away. Detailed routing, the
+ECO and sign-off were not run, so the clock-pin slew is not measured.
+
+.. image:: ninth_r19_global_route.png
+
+.. image:: ninth_r19_congestion.png
 
 Trial R18: jumpers for B0's antenna nets
 ----------------------------------------

@@ -432,6 +432,15 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - not run
      - not run
      - not read
+   * - R19
+     - as R6
+     - make global_route at 6 threads on cb4884a in a new folder (spare leaf buffers in the clock-tree stage); check_spares on the global-route database
+     - -0.294 at global route (+0.058 after the tree)
+     - -2.063 at global route
+     - -0.031 at global route (+0.051 after the tree)
+     - 504
+     - not run
+     - not read
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The
@@ -452,7 +461,7 @@ global-route trials of the fourth pass (the Fourth pass trials record),
 before any repair at global route; T2, T3 and T5 are in that record only.
 R3 is the fourth pass, whose record is the Fourth pass record. T6, R4 and
 R5 are in the Fifth pass record; R6, trials T10 to T11c and R7 in the Sixth
-pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run; trials R13, R16 and R17 and runs R14 and R15 in the Ninth pass record.
+pass record; T12, R8, T13 and R9 in the Seventh pass record; R10, R11, trials E2 and R12 in the Eighth pass record, which also holds the release run; trials R13, R16 to R18 and runs R14, R15 and R19 in the Ninth pass record.
 
 ``runs/signoff.csv`` is generated: run R15 (``make signoff
 SIGNOFF_RECORD=--record`` on 6ade9f9) wrote its rows for A0 and B0, in

@@ -41,9 +41,11 @@ hours 27 minutes. Its verdicts:
   other own check passed.
 
 Since R15, 33fc825 puts a leaf buffer beside each spare flop that the
-tree clocked from over 80 um away. On R15's clock-tree database (trial
-R17) that made `check_spares` pass. It has not yet run through the flow,
-so the clock-slew figure above still stands.
+tree clocked from over 80 um away. Run R19 (`make global_route` on
+cb4884a) added 47 such buffers, and `check_spares` passed on its
+global-route database (504 overflow, setup -0.294 ns before repair). No
+run has routed it or signed it off, so the clock-slew figure above still
+stands.
 
 Release 1.0 (commit c8b5ddd, run R11, Eighth pass record) is the declared
 release. It was SIGNOFF OPEN for A0 (26 checks passed; antenna, slack and
@@ -205,9 +207,10 @@ the content of its inputs is unchanged.
   net. The tree builder then hung the spare flops that stand where no logic
   stands on tree buffers up to 833 um away, and `check_spares` lists 43 of
   them. 33fc825 adds a leaf buffer beside each spare flop clocked from over
-  80 um away. Trial R17 passed `check_spares` on R15's clock-tree database,
-  but the change has not run through the flow, so its clock slew, timing
-  and power are not measured.
+  80 um away. `check_spares` passed on R15's clock-tree database with it
+  (trial R17) and on R19's global-route database (`make global_route` on
+  cb4884a). No run has routed or signed it off, so its clock slew, timing
+  after routing and power are not measured.
 - Power rose from 53.29 mW (R11) to 57.85 mW (R15). The spare flops now
   take the clock and the ECO added 87 cells; the share of each was not
   measured.
