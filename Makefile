@@ -43,7 +43,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place repair cts_tree cts global_route detail_route eco final gds views signoff \
-        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function gate-enables-fail early ci picture clean
+        scan-shift scan-shift-fails reset-x reset-x-fails check-spares check-spares-fails check-pins-fails check-floorplan-breaks ci-flow check-floorplan check-floorplan-fails function bench-wait-fails gate-enables-fail early ci picture clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(NETLIST),$(ORFS) clean_synth >/dev/null && $(ORFS) synth)
@@ -247,6 +247,10 @@ function:
 	signoff run signoff/xs_coder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/../signoff/function
 	python3 -m pytest -q model
 
+# the bench must fail a precinct that waits for its predecessor in a run that keeps cs_ready within the allowance
+bench-wait-fails:
+	WORK=$(BUILD)/bench_wait THREADS=$(THREADS) scripts/bench_wait_fails.sh
+
 # the clock-gate assertions must fail on copies of the RTL whose input unit or packer keeps its enable high while idle
 gate-enables-fail:
 	WORK=$(BUILD)/broken_gates THREADS=$(THREADS) scripts/gate_enables_fail.sh
@@ -254,7 +258,7 @@ gate-enables-fail:
 early: place
 	signoff run signoff/xs_coder.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(BUILD)/../signoff/early
 
-ci: function gate-enables-fail b0-function b0-fails b0-antenna-fails ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
+ci: function bench-wait-fails gate-enables-fail b0-function b0-fails b0-antenna-fails ci-flow early check-floorplan check-floorplan-fails check-pins-fails check-floorplan-breaks check-spares check-spares-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails
 
 # layout picture of a stage's database, for the run records

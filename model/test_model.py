@@ -190,8 +190,40 @@ def test_malformed_precinct_raises():
     groups[7] = (0, 0x10000, 0, 0)
     with pytest.raises(xm.ModelError):
         xm.Precinct(0, groups)
-    with pytest.raises(xm.ModelError):
-        xm.code_precinct(xm.Precinct(3, random_groups(4)), xm.DEFAULT_CONFIG, None, 0)
+
+
+# full-scale content at gain 15 fits no setting: the precinct goes out as its headers and one flag bit a beat
+def full_scale_groups():
+    return [(0x7FFF, 0xFFFF, 0x7FFF, 0xFFFF)] * xm.GROUPS
+
+
+def test_blank_precinct():
+    config = xm.Config(128, (15,) * 24, (31,) * 24)
+    coded = xm.code_precinct(xm.Precinct(0, full_scale_groups()), config, None, 0)
+    evaluation = coded.evaluation
+    assert not coded.fit and coded.setting == xm.BLANK_SETTING
+    assert evaluation.truncation == (15,) * 24 and evaluation.count_bytes == (16, 8, 8)
+    assert evaluation.data_bits == (0, 0, 0) and not any(evaluation.modes) and not any(evaluation.raw)
+    assert evaluation.lprc == 52 and len(coded.words) == 13
+    assert coded.words[0][0] == (52 << 8) | 31 and coded.words[1][0] == 0
+    assert coded.level == coded.budget - 52
+
+
+def test_no_prediction_after_blank_precinct():
+    model = xm.XsModel()
+    model.apb_write(xm.ADDRESS_RATE, 16)
+    for band in range(xm.BANDS):
+        model.apb_write(xm.ADDRESS_BAND + 4 * band, 15)
+    model.apb_write(xm.ADDRESS_CONTROL, xm.CONTROL_COMMIT)
+    model.poll(xm.ADDRESS_CONTROL, xm.CONTROL_BUSY, 0)
+    blank = send(model, full_scale_groups(), 0)
+    assert not blank.fit and blank.evaluation.lprc == 52
+    assert model.previous is None
+    coded = send(model, [(0, 0, 0, 0)] * xm.GROUPS, 1)
+    assert coded.fit and not any(coded.evaluation.modes)
+    model.drain()
+    model.pclk_wait(40)
+    assert model.apb_read(xm.ADDRESS_STATUS_LAST)[0] == (coded.evaluation.lprc << 16) | coded.setting
 
 
 # block behaviour

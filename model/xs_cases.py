@@ -283,18 +283,19 @@ def rates():
     program.commit()
     program.status()
     coded = program.precinct(scene.groups(), 0)
-    require(not coded.fit and coded.setting == xm.LAST_SETTING, "rates: the last precinct fits")
+    require(not coded.fit and coded.evaluation.lprc == 52, "rates: the gain-9 precinct is not sent blank")
     program.status()
 
-    # gain 15 holds every T at 0, and the Y counts cost 3,844 bits under significance coding, four above raw
-    program.configure(16, (15,) * xm.BANDS)
+    # gain 15 holds every T at 0, and the Y counts cost 3,844 bits under significance coding, four above raw.
+    # chroma is zero so that the precinct fits at rate 128
+    program.configure(128, (15,) * xm.BANDS)
     program.commit()
-    groups = scene.groups()
+    groups = [(0, 0, 0, 0)] * xm.GROUPS
     planes = planes_with_sum(program.random, 960, 3844 - 121 - 960, 1, 5)
     groups[:960] = [planed_group(program.random, count) for count in planes]
     coded = program.precinct(groups, 0)
     luma_cost = significance_cost(xm.Precinct(0, groups).counts, xm.PACKETS[0])
-    require(not coded.fit and coded.evaluation.raw[0] and luma_cost == 3844, "rates: Y raw margin")
+    require(coded.fit and coded.evaluation.raw[0] and luma_cost == 3844, "rates: Y raw margin")
     program.status()
 
     # slow packing at the budget cap. luma and Cb groups of eight planes keep one plane each at Q = 7, so
@@ -318,12 +319,14 @@ def rates():
                 f"rates: slow packing at {coded.setting}, {coded.evaluation.lprc} bytes")
     program.status()
 
-    # gain 15 everywhere and full-scale content fit no setting, and the precinct far exceeds the cap
+    # gain 15 everywhere and full-scale content fit no setting (16,360 bytes at every one), so the precinct
+    # goes out blank
     program.configure(128, (15,) * xm.BANDS, (31,) * xm.BANDS)
     program.commit()
     groups = [tuple(0x7FFF | (program.random.getrandbits(1) << 15) for _ in range(4)) for _ in range(xm.GROUPS)]
     coded = program.precinct(groups, 0)
-    require(not coded.fit and coded.evaluation.lprc == 16360, f"rates: full scale at {coded.evaluation.lprc}")
+    require(not coded.fit and coded.evaluation.lprc == 52 and coded.search.passes[0].fits == (False,) * xm.LANES,
+            f"rates: full scale at {coded.evaluation.lprc}")
     program.status()
     program.end()
     return program
@@ -354,20 +357,28 @@ def modes():
         previous = groups
     program.status()
 
-    # row 0 fits no setting and is coded at s = 399, so T' = 6. row 1 first fits at s = 349 (lane 6 of
-    # pass 3), where T = 4, because priority 0 drops every T to 3 at s = 348. band 12 has M' = 5 and M = 6,
-    # so its top comes from T' alone and every residual is 0
+    # row 0 fits first at s = 399, the one setting where gain 9 and priority 0 give T' = 6, since the rate
+    # is the lowest whose budget holds it there. band 12 has M' = 5 and M = 6 and row 1 fits with T below 6,
+    # so band 12's top comes from T' alone and every residual is 0
     predicted = 12
-    program.configure(96, (9,) * xm.BANDS, (0,) * xm.BANDS)
-    program.commit()
-    groups = [planed_group(generator, 5 if band == predicted else generator.randint(8, 10))
+    gains = (9,) * xm.BANDS
+    priorities = (0,) * xm.BANDS
+    groups = [planed_group(generator, 5 if band == predicted else generator.randint(7, 9))
               for band in xm.TRANSFER_BANDS]
+    coder = xm.PrecinctCoder(xm.Precinct(0, groups), xm.Config(128, gains, priorities))
+    rate = -(-coder.evaluate(xm.LAST_SETTING).lprc // xm.CREDIT_PER_RATE)
+    require(rate <= xm.RATE_MAX and coder.evaluate(xm.LAST_SETTING - 1).lprc > xm.CREDIT_PER_RATE * rate,
+            f"modes: no rate makes row 0 fit at s = 399 alone ({rate})")
+    program.configure(rate, gains, priorities)
+    program.commit()
     coded = program.precinct(groups, 0)
-    require(not coded.fit, "modes: the dense row 0 fits")
+    require(coded.fit and coded.setting == xm.LAST_SETTING and coded.evaluation.truncation[predicted] == 6,
+            f"modes: row 0 at {coded.setting}")
     groups = [planed_group(generator, 6 if band == predicted else generator.randint(3, 7))
               for band in xm.TRANSFER_BANDS]
     coded = program.precinct(groups, 1)
-    require(coded.setting == 349 and coded.evaluation.modes[predicted], f"modes: row 1 at {coded.setting}")
+    require(coded.evaluation.truncation[predicted] < 6 and coded.evaluation.modes[predicted],
+            f"modes: row 1 at {coded.setting}")
     program.status()
     program.end()
     return program
@@ -455,7 +466,8 @@ def core_reset():
     program = Program("core_reset", 707)
     generator = program.random
     scene = Scene(generator)
-    program.configure(16, (4,) * xm.BANDS)
+    faint = Scene(generator, strength=0.005)
+    program.configure(128, (3,) * xm.BANDS)
     program.commit()
     program.precinct(scene.groups(), 0, align=FIRST_ALIGN)
     program.drain()
@@ -464,13 +476,14 @@ def core_reset():
     program.precinct(scene.groups(), 1, count=600)
     program.align(0)
     program.core_reset()
-    program.precinct(scene.groups(), 0, align=None)
+    program.precinct(faint.groups(), 0, align=None)
     program.drain()
 
-    # mid-packing of a precinct that cannot fit; its output outlasts the idle stretch
+    # mid-packing of a dense precinct that fits the full budget the faint row leaves it. its search ends
+    # within 793 cycles and its output outlasts the idle stretch
     coded = program.precinct(noise_groups(generator, 0x3000, 0x7FFF), 1, mark=False)
-    require(not coded.fit and len(coded.words) > 1000, "core_reset: the long precinct is short")
-    program.idle(600)
+    require(coded.fit and len(coded.words) > 1000, "core_reset: the long precinct is short or does not fit")
+    program.idle(900)
     program.core_reset()
 
     # stale predecessor: the next row after a reset is dropped

@@ -6,6 +6,9 @@ SLOTS = 8
 LANES = 7
 SETTINGS = 400
 LAST_SETTING = 399
+BLANK_SETTING = 400
+BLANK_QUANTIZATION = 31
+BLANK_REFINEMENT = 0
 ROWS = 540
 MAX_PLANES = 15
 
@@ -223,8 +226,12 @@ class PrecinctCoder:
     def evaluate(self, setting):
         if setting in self._evaluations:
             return self._evaluations[setting]
-        quantization, refinement = setting_fields(setting)
-        points = truncations(setting, self.config)
+        if setting == BLANK_SETTING:
+            quantization, refinement = BLANK_QUANTIZATION, BLANK_REFINEMENT
+        else:
+            quantization, refinement = setting_fields(setting)
+        points = tuple(truncation(quantization, refinement, self.config.gains[band], self.config.priorities[band])
+                       for band in range(BANDS))
         modes = [0] * BANDS
         raw = []
         count_bits = []
@@ -422,9 +429,8 @@ def pack(precinct, evaluation, previous=None):
 Coded = namedtuple("Coded", "row setting fit evaluation budget level search words")
 
 
+# previous is None for a row 0 and after a blank precinct, which both code without prediction
 def code_precinct(precinct, config, previous, level):
-    if precinct.row and previous is None:
-        raise ModelError(f"row {precinct.row} needs the counts of the precinct before it")
     config = check_config(config)
     credit = CREDIT_PER_RATE * config.rate
     if precinct.row == 0:
@@ -432,11 +438,15 @@ def code_precinct(precinct, config, previous, level):
     budget = precinct_budget(level, credit)
     if budget < CREDIT_PER_RATE * RATE_MIN:
         raise ModelError(f"budget {budget} below the floor")
-    coder = PrecinctCoder(precinct, config, previous if precinct.row else None)
+    previous = previous if precinct.row else None
+    coder = PrecinctCoder(precinct, config, previous)
     result = search(lambda setting: coder.evaluate(setting).lprc, budget)
-    evaluation = coder.evaluate(result.setting)
-    words = pack(precinct, evaluation, previous if precinct.row else None)
-    return Coded(precinct.row, result.setting, result.fit, evaluation, budget,
+    setting = result.setting if result.fit else BLANK_SETTING
+    evaluation = coder.evaluate(setting)
+    if not result.fit and (evaluation.lprc > budget or any(evaluation.modes) or any(evaluation.data_bits)):
+        raise ModelError(f"blank precinct of {evaluation.lprc} bytes is not blank or over the budget {budget}")
+    words = pack(precinct, evaluation, previous)
+    return Coded(precinct.row, setting, result.fit, evaluation, budget,
                  level_after(budget, evaluation.lprc), result, words)
 
 
@@ -665,7 +675,7 @@ class XsModel:
             self._load_pending()
         coded = code_precinct(precinct, self.active, self.previous, self.level)
         self.level = coded.level
-        self.previous = (precinct.counts, coded.evaluation.truncation)
+        self.previous = (precinct.counts, coded.evaluation.truncation) if coded.fit else None
         self.previous_row = precinct.row
         self.packed = (self.packed + 1) % 65536
         self.last_setting = coded.setting

@@ -318,6 +318,7 @@ module xs_coder
   logic                   pk_vp_ok;
   logic [3:0]             pk_q;
   logic [4:0]             pk_r;
+  logic                   pk_blank;
   logic [4*BANDS-1:0]     pk_trunc;
   logic [4*BANDS-1:0]     pk_trunc_prev;
   logic [BANDS-1:0]       pk_modes;
@@ -365,6 +366,7 @@ module xs_coder
     .pk_vp_ok(pk_vp_ok),
     .pk_q(pk_q),
     .pk_r(pk_r),
+    .pk_blank(pk_blank),
     .pk_trunc(pk_trunc),
     .pk_trunc_prev(pk_trunc_prev),
     .pk_modes(pk_modes),
@@ -387,6 +389,7 @@ module xs_coder
     .pk_vp_ok(pk_vp_ok),
     .pk_q(pk_q),
     .pk_r(pk_r),
+    .pk_blank(pk_blank),
     .pk_trunc(pk_trunc),
     .pk_trunc_prev(pk_trunc_prev),
     .pk_modes(pk_modes),

@@ -11,6 +11,7 @@ module xs_packer
   input  logic               pk_vp_ok,
   input  logic [3:0]         pk_q,
   input  logic [4:0]         pk_r,
+  input  logic               pk_blank,
   input  logic [4*BANDS-1:0] pk_trunc,
   input  logic [4*BANDS-1:0] pk_trunc_prev,
   input  logic [BANDS-1:0]   pk_modes,
@@ -205,7 +206,7 @@ module xs_packer
     case (phase)
       PRECINCT_HEADER: begin
         source_valid = 1'b1;
-        source_data = {8'd0, pk_lprc, 4'd0, pk_q, 3'd0, pk_r, band_modes};
+        source_data = {8'd0, pk_lprc, pk_blank ? 8'(BLANK_Q) : {4'd0, pk_q}, 3'd0, pk_r, band_modes};
         source_length = 7'd64;
         phase_next = PACKET_HEADER;
       end

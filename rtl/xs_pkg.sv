@@ -11,6 +11,14 @@ package xs_pkg;
   localparam int SETTINGS = 400;
   localparam int LAST_SETTING = 399;
 
+  // blank precinct, sent when no setting fits
+  // every band truncates to nothing, so each packet is its header and one
+  // flag bit a beat: 121, 61 and 61 bits, 16, 8 and 8 bytes
+  localparam int BLANK_Q = 31;
+  localparam int BLANK_SETTING = 400;
+  localparam int BLANK_LPRC = 52;
+  localparam logic [41:0] BLANK_LCNT = {14'd8, 14'd8, 14'd16};
+
   // budget, in bytes
   localparam int BUDGET_CAP = 5760;
   localparam int CREDIT_PER_RATE = 30;

@@ -43,6 +43,7 @@ module xs_search
   output logic                pk_vp_ok,
   output logic [3:0]          pk_q,
   output logic [4:0]          pk_r,
+  output logic                pk_blank,
   output logic [4*BANDS-1:0]  pk_trunc,
   output logic [4*BANDS-1:0]  pk_trunc_prev,
   output logic [BANDS-1:0]    pk_modes,
@@ -148,7 +149,7 @@ module xs_search
     end else if (search_begin) begin
       index <= queue_index[0];
       index_prev <= queue_index[0] - 2'd1;
-      vp_ok <= !queue_row0[0];
+      vp_ok <= !queue_row0[0] && !h_none;
     end
   end
 
@@ -158,6 +159,11 @@ module xs_search
   assign pk_region = index;
   assign pk_region_prev = index_prev;
   assign pk_vp_ok = vp_ok;
+
+  // the last search found no fit, so its precinct goes out blank and the
+  // next one is coded without prediction. h_none holds from the end of a
+  // search until the next one starts, which is after packing.
+  assign pk_blank = h_none;
 
   // active configuration
   logic       set_load;
@@ -235,7 +241,6 @@ module xs_search
   logic             last_pass;
   logic [LANES-1:0] fitting;
   logic [LANES-1:0] chosen;
-  logic [LANES-1:0] take;
   logic [LANES-1:0] step;
 
   always_comb begin
@@ -244,10 +249,6 @@ module xs_search
     found = |fitting;
     chosen = fitting & (~fitting + LANES'(1));
     last_pass = (pass_number == 2'(PASSES)) || (pass_number == 2'd1 && !found);
-    take = chosen;
-    if (!found) begin
-      take = (pass_number == 2'd1) ? LANES'(1) << (LANES - 1) : '0;
-    end
     // used lanes form a prefix, so the highest one is where the run ends
     step = found ? (chosen >> 1) : (used & ~(used >> 1));
   end
@@ -274,13 +275,13 @@ module xs_search
     step_q = '0;
     step_r = '0;
     for (int j = 0; j < LANES; j++) begin
-      take_q |= lane_q[4*j +: 4] & {4{take[j]}};
-      take_r |= lane_r[5*j +: 5] & {5{take[j]}};
-      take_total |= res_total[16*j +: 16] & {16{take[j]}};
-      take_raw |= res_raw[3*j +: 3] & {3{take[j]}};
-      take_lcnt |= res_lcnt[42*j +: 42] & {42{take[j]}};
-      take_ldat |= res_ldat[48*j +: 48] & {48{take[j]}};
-      take_modes |= res_modes[24*j +: 24] & {24{take[j]}};
+      take_q |= lane_q[4*j +: 4] & {4{chosen[j]}};
+      take_r |= lane_r[5*j +: 5] & {5{chosen[j]}};
+      take_total |= res_total[16*j +: 16] & {16{chosen[j]}};
+      take_raw |= res_raw[3*j +: 3] & {3{chosen[j]}};
+      take_lcnt |= res_lcnt[42*j +: 42] & {42{chosen[j]}};
+      take_ldat |= res_ldat[48*j +: 48] & {48{chosen[j]}};
+      take_modes |= res_modes[24*j +: 24] & {24{chosen[j]}};
       step_q |= lane_q[4*j +: 4] & {4{step[j]}};
       step_r |= lane_r[5*j +: 5] & {5{step[j]}};
     end
@@ -311,9 +312,10 @@ module xs_search
     end
   end
 
-  // settings of the chosen lane, held for the packer
+  // settings of the chosen lane, held for the packer, or the blank
+  // precinct's lengths after a first pass without a fit
   always_ff @(posedge clk) begin
-    if (results && (|take)) begin
+    if (results && found) begin
       pk_q <= take_q;
       pk_r <= take_r;
       pk_lprc <= take_total;
@@ -321,6 +323,13 @@ module xs_search
       pk_lcnt <= take_lcnt;
       pk_ldat <= take_ldat;
       pk_modes <= take_modes;
+    end else if (results && h_none) begin
+      pk_r <= 5'd0;
+      pk_lprc <= 16'(BLANK_LPRC);
+      pk_raw <= 3'd0;
+      pk_lcnt <= BLANK_LCNT;
+      pk_ldat <= 48'd0;
+      pk_modes <= '0;
     end
   end
 
@@ -384,9 +393,9 @@ module xs_search
     end
     if (state == FINISH) begin
       for (int b = 0; b < BANDS; b++) begin
-        pk_trunc[4*b +: 4] <= truncation(pk_q, pk_r, act_gain[4*b +: 4], act_prio[5*b +: 5]);
+        pk_trunc[4*b +: 4] <= h_none ? 4'd15 : truncation(pk_q, pk_r, act_gain[4*b +: 4], act_prio[5*b +: 5]);
       end
-      setting <= 9'(pk_q) * 9'd25 + 9'd24 - 9'(pk_r);
+      setting <= h_none ? 9'(BLANK_SETTING) : 9'(pk_q) * 9'd25 + 9'd24 - 9'(pk_r);
     end
   end
 

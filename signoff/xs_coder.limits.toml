@@ -66,23 +66,24 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
-# workload figures
+# turnaround, search and input stall: the worst precinct of every bench run
 [[goal]]
-figure = "bench_turnaround_cycles"
+figure = "bench_max_turnaround_cycles"
 max = 3500
 
 [[goal]]
-figure = "bench_search_cycles"
+figure = "bench_max_search_cycles"
 max = 1440
 
 [[goal]]
-figure = "bench_input_stall_cycles"
+figure = "bench_max_input_stall_cycles"
 max = 0
 
-# outline, fixed at RTL freeze: a rectangle of 1.3 to 1, no larger than the first freeze
+# outline, fixed at RTL freeze: the seven-lane die, 2,200.32 x 1,701.00 um, a rectangle of 1.3 to 1
 [[goal]]
 figure = "die_area_um2"
-max = 3856530
+min = 3705000
+max = 3742800
 
 [[goal]]
 figure = "die_aspect_ratio"

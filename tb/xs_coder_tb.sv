@@ -7,6 +7,7 @@ module xs_coder_tb;
   localparam int DRAIN_LIMIT = 20000;
   localparam int POLL_LIMIT = 1000;
   localparam int PCLK_PERIOD_PS = 20000;
+  localparam int READY_ALLOWANCE = 400;
 
   localparam logic [3:0] OP_SEND = 4'd0;
   localparam logic [3:0] OP_IDLE = 4'd1;
@@ -124,6 +125,9 @@ module xs_coder_tb;
   int   ready_hold = 0;
   int   ready_request = 0;
   logic ready_request_valid = 1'b0;
+  logic ready_beyond_allowance = 1'b0;
+  logic ready_hold_long = 1'b0;
+  int   long_hold_end = 0;
 
   // apb master
   logic        apb_pending = 1'b0;
@@ -151,6 +155,7 @@ module xs_coder_tb;
   int          words_received = 0;
 
   // figures
+  int turnaround_start = 0;
   int turnaround_cycles = 0;
   int search_cycles = 0;
   int input_stall_cycles = 0;
@@ -218,6 +223,7 @@ module xs_coder_tb;
 
     if (ready_request_valid) begin
       ready_hold = ready_request;
+      ready_hold_long = ready_request > READY_ALLOWANCE;
       ready_request_valid = 1'b0;
     end
     cs_ready = ready_hold == 0;
@@ -296,21 +302,38 @@ module xs_coder_tb;
         expected_head = expected_head + 1;
         words_received = words_received + 1;
 
+        // a precinct whose predecessor's last word came after its own last coefficient has waited for it,
+        // which only a run that holds cs_ready low beyond the allowance may cause. In such a run a turnaround
+        // counts from the latest of the last coefficient, the predecessor's last word and the end of the hold
         if (cs_last) begin
           awaiting_first_word = 1'b1;
-          previous_last_cycle = cycle;
           if (last_head != last_tail) begin
-            $display("precinct %0d turnaround %0d cycles", last_head + 1, cycle - last_send_cycles[last_head % LAST_DEPTH]);
-            if (cycle - last_send_cycles[last_head % LAST_DEPTH] > turnaround_cycles) begin
-              turnaround_cycles = cycle - last_send_cycles[last_head % LAST_DEPTH];
+            turnaround_start = last_send_cycles[last_head % LAST_DEPTH];
+            if (previous_last_cycle > turnaround_start && !ready_beyond_allowance) begin
+              fail($sformatf("precinct %0d waited for its predecessor: last coefficient at cycle %0d, predecessor's last word at %0d",
+                             last_head + 1, turnaround_start, previous_last_cycle));
+            end
+            if (ready_beyond_allowance && previous_last_cycle > turnaround_start) begin
+              turnaround_start = previous_last_cycle;
+            end
+            if (ready_beyond_allowance && long_hold_end > turnaround_start) begin
+              turnaround_start = long_hold_end;
+            end
+            $display("precinct %0d turnaround %0d cycles", last_head + 1, cycle - turnaround_start);
+            if (cycle - turnaround_start > turnaround_cycles) begin
+              turnaround_cycles = cycle - turnaround_start;
             end
             last_head = last_head + 1;
           end
+          previous_last_cycle = cycle;
         end
       end
 
       if (ready_hold > 0) begin
         ready_hold = ready_hold - 1;
+        if (ready_hold == 0 && ready_hold_long) begin
+          long_hold_end = cycle;
+        end
       end
     end
   end
@@ -483,6 +506,9 @@ module xs_coder_tb;
         OP_READY_LOW: begin
           ready_request = word[31:0];
           ready_request_valid = 1'b1;
+          if (ready_request > READY_ALLOWANCE) begin
+            ready_beyond_allowance = 1'b1;
+          end
         end
 
         OP_PCLK_WAIT: begin
