@@ -67,7 +67,7 @@ def test_no_fit_bit():
     model.apb_write(xm.ADDRESS_CONTROL, xm.CONTROL_COMMIT)
     model.poll(xm.ADDRESS_CONTROL, xm.CONTROL_BUSY, 0)
     coded = send(model, dense_groups(1), 0)
-    assert not coded.fit and coded.setting == xm.LAST_SETTING
+    assert not coded.fit and coded.setting == xm.BLANK_SETTING and coded.evaluation.lprc == 52
 
     # unsettled until the output drains and the crossing is waited out
     with pytest.raises(xm.ModelError):

@@ -21,23 +21,12 @@ def credit_of(config):
 
 
 def code_precinct(precinct, config, previous, level):
-    if precinct.row and previous is None:
-        raise xm.ModelError(f"row {precinct.row} needs the counts of the precinct before it")
-    config = xm.check_config(config)
-    if precinct.row == 0:
-        level = 0
-    budget = xm.precinct_budget(level, credit_of(config))
-    if budget < BUDGET_FLOOR:
-        raise xm.ModelError(f"budget {budget} below the floor")
-    coder = xm.PrecinctCoder(precinct, config, previous if precinct.row else None)
-    result = xm.search(lambda setting: coder.evaluate(setting).lprc, budget)
-    evaluation = coder.evaluate(result.setting)
-    words = xm.pack(precinct, evaluation, previous if precinct.row else None)
-    return xm.Coded(precinct.row, result.setting, result.fit, evaluation, budget,
-                    xm.level_after(budget, evaluation.lprc), result, words)
+    return xm.code_precinct(precinct, config, previous, level, RESERVE)
 
 
 class XsModelB0(xm.XsModel):
+    reserve = RESERVE
+
     def __init__(self):
         self.no_fit = False
         self.no_fit_event = SETTLED
@@ -110,19 +99,7 @@ class XsModelB0(xm.XsModel):
         return data
 
     def _complete(self):
-        precinct = xm.Precinct(self.row, self.groups)
-        self.groups = []
-        if precinct.row == 0:
-            self._load_pending()
-        coded = code_precinct(precinct, self.active, self.previous, self.level)
-        self.level = coded.level
-        self.previous = (precinct.counts, coded.evaluation.truncation)
-        self.previous_row = precinct.row
-        self.packed = (self.packed + 1) % 65536
-        self.last_setting = coded.setting
-        self.last_lprc = coded.evaluation.lprc
-        self.awaiting_drain = True
-        self.awaiting_status = True
+        coded = super()._complete()
         if not coded.fit:
             self.no_fit_event = SEARCHING
         return coded

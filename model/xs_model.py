@@ -429,14 +429,15 @@ def pack(precinct, evaluation, previous=None):
 Coded = namedtuple("Coded", "row setting fit evaluation budget level search words")
 
 
-# previous is None for a row 0 and after a blank precinct, which both code without prediction
-def code_precinct(precinct, config, previous, level):
+# previous is None for a row 0 and after a blank precinct, which both code without prediction. A reserve is
+# taken off the credit, and so off the budget's floor
+def code_precinct(precinct, config, previous, level, reserve=0):
     config = check_config(config)
-    credit = CREDIT_PER_RATE * config.rate
+    credit = CREDIT_PER_RATE * config.rate - reserve
     if precinct.row == 0:
         level = 0
     budget = precinct_budget(level, credit)
-    if budget < CREDIT_PER_RATE * RATE_MIN:
+    if budget < CREDIT_PER_RATE * RATE_MIN - reserve:
         raise ModelError(f"budget {budget} below the floor")
     previous = previous if precinct.row else None
     coder = PrecinctCoder(precinct, config, previous)
@@ -457,6 +458,8 @@ UNCERTAIN = "uncertain"
 
 
 class XsModel:
+    reserve = 0
+
     def __init__(self):
         # the committed set has no reset
         self.committed_set = DEFAULT_CONFIG
@@ -673,7 +676,7 @@ class XsModel:
         self.groups = []
         if precinct.row == 0:
             self._load_pending()
-        coded = code_precinct(precinct, self.active, self.previous, self.level)
+        coded = code_precinct(precinct, self.active, self.previous, self.level, self.reserve)
         self.level = coded.level
         self.previous = (precinct.counts, coded.evaluation.truncation) if coded.fit else None
         self.previous_row = precinct.row

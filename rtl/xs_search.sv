@@ -140,6 +140,7 @@ module xs_search
   // precinct under search
   logic [1:0] index;
   logic [1:0] index_prev;
+  logic       h_none;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,7 +232,6 @@ module xs_search
 
   // pass evaluation
   logic [1:0]       pass_number;
-  logic             h_none;
   logic [3:0]       base_q;
   logic [4:0]       base_r;
   logic [LANES-1:0] used;
