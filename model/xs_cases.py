@@ -449,6 +449,10 @@ def order():
                      changes={399: (xm.TRANSFER_BANDS[399], 1)})
     program.precinct(scene.groups(), 0)
 
+    # wrong band inside band 0, then the same row from its start, so the unit's position must have been cleared
+    program.precinct(scene.groups(), 0, align=None, count=6, changes={5: (1, 0)})
+    program.precinct(scene.groups(), 0)
+
     # skipped row
     program.precinct(scene.groups(), 2, align=None, count=20)
 
@@ -457,7 +461,7 @@ def order():
     program.precinct(scene.groups(), 0, align=None)
     program.precinct(scene.groups(), 1)
     program.status()
-    require(program.model.order_errors == 4, "order: error count")
+    require(program.model.order_errors == 5, "order: error count")
     program.end()
     return program
 
