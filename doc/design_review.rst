@@ -182,8 +182,8 @@ column are those that the testbench prints for the run.
    * - L2
      - medium
      - gain 15 and priority 31 on every band, every magnitude 0x7FFF: no setting fits, and s = 399 is sent in 16,360 bytes, far above the 5,760 that the scheduling bound assumed
-     - none in the design. The requirements set no limit on gains or magnitudes that excludes the case, so it is an open miss of the 3,500-cycle turnaround. The specification now limits the scheduling bound to precincts that fit and gives the size at s = 399 against the gains
-     - rates: precinct 13, 4,459 cycles, beyond 3,500
+     - none in the design at release 1.1, where it stood as an open miss of the 3,500-cycle turnaround. Closed by the blank precinct of the change after release 1.1 (see C1 to C4 below)
+     - rates: precinct 13, 4,459 cycles at release 1.1; sent blank in 52 bytes, 918 cycles, since the change
    * - L3
      - medium
      - the outline in Floorplan comes from the eight-lane pass R1, and at seven lanes the utilization would be about 49.9%
@@ -199,3 +199,44 @@ column are those that the testbench prints for the run.
      - Precinct scheduling said that precinct k + 2 uses the count region of precinct k, while the memory map gives region k mod 4
      - wording: precinct k + 2 shares the bank half of precinct k, and a count region is written again by precinct k + 4
      - none needed beyond the wording
+
+Review of the change after release 1.1
+---------------------------------------
+
+The change bounds a precinct that fits no setting. It was reviewed from the
+requirements, the specification and the plan. Its first form extended the
+settings to 416, of which the sixteen coarsest reached ``Q = 31``, and was
+dropped after findings C1 and C2. The change as built keeps the 400
+candidates and sends the blank precinct (``Q = 31``, ``R = 0``, 52 bytes)
+when none fits. The bench figures below are from the testbench on the RTL
+of commit d56da34 and its programs.
+
+.. list-table:: Findings of the review of the change after release 1.1
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - C1
+     - high
+     - with settings up to s = 415 the specification, the model's field split, the pass constants, the carry adder and STATUS_LAST still take Q = s div 25. The rates run's full-scale precinct would fit at s = 412 in 3,656 bytes, while pass 1's lane 6 becomes Q = 16, R = 9 (15,400 bytes), nothing fits, and the model makes the same mistake, so the testbench compares equal
+     - the settings stay at 400 and the pass table is unchanged. The blank setting lies outside the search and is taken only after a first pass without a fit
+     - rates: precinct 13 (every gain 15, every magnitude 0x7FFF) is sent as the 52-byte blank precinct with a turnaround of 918 cycles; the model's tests ``test_blank_precinct`` and the pass settings at seven lanes (57 to 399)
+   * - C2
+     - high
+     - with the extended range a candidate always fits, so B0's NO_FIT, defined as no candidate meeting the budget and the precinct sent at the coarsest setting, never sets, and a new meaning would not fit in B0's 30 gates
+     - a search still ends without a fit, and the blank precinct is the coarsest setting, so NO_FIT keeps its meaning and B0's two patches apply unchanged (16 and 14 gates)
+     - B0's ``no_fit`` run: NO_FIT reads 1 after each blank precinct and 0 after fitting ones, also after a clear; B0's metal-only ECO on the changed A0 in the release run
+   * - C3
+     - medium
+     - the overrun run holds cs_ready low for 9,000 cycles. Its row 1 then waits for row 0's packing, its own search and packing, 4,200 to 4,800 cycles even without the low cycles, so a limit on the worst precinct over all runs fails on a run that behaves as specified
+     - in a run that holds cs_ready beyond the allowance a precinct counts from the latest of its last group, its predecessor's last word and the end of the hold. Every other run fails a precinct that waited for its predecessor
+     - every run prints its worst turnaround (overrun 2,838 cycles, worst of all runs 3,424 in rates); ``make bench-wait-fails`` shows the testbench failing a precinct that waited; the locked limit on the worst turnaround over all runs
+   * - C4
+     - medium
+     - cases built on a no-fit precinct change meaning: core_reset needs a long no-fit precinct to reset during packing, modes needs row 0 to fit at Q = 15 (T' = 6) for the only test of prediction from T' alone, and rates and B0's runs assert no fit on precincts 5, 6 and 13
+     - cases rebuilt: a dense precinct that fits at 8.0 bpp in 1,432 words with rst_n 900 cycles after its last group, a row 0 that fits first at s = 399, the Y raw margin at a fitting setting, and no-fit precincts that check the blank precinct and, in B0, NO_FIT. The program generator stops when a case has lost its property
+     - coverage (99.7% of lines, 99.0% of branches) and mutants (28 of 30, 18 of 20 in control logic) on the changed RTL, with the four survivors listed in the README

@@ -81,8 +81,9 @@ a row that is 0 or one above the previous precinct's, and below 540.
 A transfer that reveals an order error is itself tested as in the dropping
 state, so a row-0 precinct that follows a truncated precinct starts at once.
 Each error adds one to its count in ``STATUS_ERRORS``. Vertical prediction is
-allowed exactly for an accepted precinct whose row is not 0, since every
-accepted precinct of another row follows its predecessor row without a gap.
+allowed exactly for an accepted precinct whose row is not 0 and whose
+predecessor was not sent blank, since every accepted precinct of another row
+follows its predecessor row without a gap.
 
 Codestream output
 -----------------
@@ -93,10 +94,11 @@ accepted. ``cs_last`` is high on the last word. ``cs_valid`` stays high and
 ``cs_data`` and ``cs_last`` hold while ``cs_ready`` is low. The packetizer
 may hold ``cs_ready`` low as the specification's Precinct scheduling allows.
 
-Figures of the workload run:
+Figures of every run of the testbench:
 
 - turnaround: cycles from the transfer of a precinct's last group to the
-  transfer of its ``cs_last`` word, at most 3,500;
+  transfer of its ``cs_last`` word, at most 3,500 for every precinct,
+  whether it fits or is sent blank;
 - search: cycles from the transfer of a precinct's last group to the first
   cycle in which a word of its codestream is offered, for a precinct whose
   predecessor had been sent by then, at most 1,440 (the search and about 20
@@ -127,8 +129,8 @@ error.
    RATE           0x008    RW     [7:0] rate in sixteenths of a bit per pixel; a written value  64
                                   below 16 is stored as 16 and above 128 as 128
    STATUS_COUNT   0x010    RO     [15:0] precincts packed since ``rst_n``, modulo 65,536        0
-   STATUS_LAST    0x014    RO     [8:0] setting ``s`` of the last packed precinct;              0
-                                  [31:16] its ``Lprc`` in bytes
+   STATUS_LAST    0x014    RO     [8:0] setting ``s`` of the last packed precinct, 400 when it  0
+                                  was sent blank; [31:16] its ``Lprc`` in bytes (52 when blank)
    STATUS_ERRORS  0x018    RO     [7:0] order errors, [15:8] overruns, [23:16] configuration    0
                                   loads, each since ``rst_n`` and modulo 256
    BAND0..BAND23  0x040 +  RW     [3:0] gain ``G[b]``, [12:8] priority ``P[b]``                 gain 0,
@@ -240,8 +242,8 @@ this document holds for B0 unchanged.
    ============== ======== ====== ============================================================= ===========
    register       address  access fields                                                        reset
    ============== ======== ====== ============================================================= ===========
-   CONTROL        0x004    RW1C   [10] NO_FIT, a precinct was sent at ``s`` = 399 because no    0
-                                  setting fits its budget
+   CONTROL        0x004    RW1C   [10] NO_FIT, a precinct was sent blank, the coarsest setting, 0
+                                  because no setting fits its budget
    ============== ======== ====== ============================================================= ===========
 
 NO_FIT sets for every precinct whose search finds no setting within its

@@ -90,9 +90,10 @@ Significance coding
 
 Vertical prediction
    Allowed only when the precinct before was the previous row of the same
-   frame and was accepted whole (``coef_line`` not 0, see the interface
-   specification). Let ``M'`` be the count of the same group in that
-   precinct and ``T'[b]`` the band's truncation point there. The decoder
+   frame, was accepted whole (``coef_line`` not 0, see the interface
+   specification) and was not sent blank (see Codestream). Let ``M'`` be
+   the count of the same group in that precinct and ``T'[b]`` the band's
+   truncation point there. The decoder
    knows only ``max(M', T'[b])`` of it, so the prediction is taken from
    that value::
 
@@ -177,6 +178,23 @@ The size of a precinct under a setting is therefore::
 with ``Lc[p]`` the count subpacket bits and ``Ld[p]`` the data subpacket
 bits, ``4 + 4 q`` for each significant group. All lengths are in bytes.
 
+Blank precinct
+   A precinct that fits no setting is sent blank: its header carries
+   ``Q = 31`` and ``R = 0``, outside the 400 settings, and the truncation
+   rule then gives ``T[b] = 15`` for every band whatever its gain. Every
+   group is insignificant, every band is significance coded and no packet
+   is raw (its raw cost is far above the flag bits). Each packet is
+   therefore its header, one zero flag bit a beat and no data::
+
+      Y:  4 + ceil(121 / 8) = 20 bytes
+      Cb: 4 + ceil(61 / 8)  = 12 bytes
+      Cr: 4 + ceil(61 / 8)  = 12 bytes
+      Lprc = 8 + 20 + 12 + 12 = 52 bytes
+
+   The length is a multiple of four, so no padding follows. The decoder
+   knows only that every count is at most 15, so the next precinct is
+   coded without vertical prediction.
+
 Departures from JPEG XS
    The subpacket arrangement follows JPEG XS with signs sent inside the
    data subpacket (sign handling Fs = 0), which keeps every length a
@@ -203,20 +221,16 @@ The buffer model holds a level ``L`` of unspent bytes. For every precinct::
 The cap of 5,760 bytes (46,080 bits, 12 bpp) bounds the packing time of
 every precinct that fits. The budget is never below 480 bytes.
 
-When no setting fits, the precinct is coded with the coarsest setting
-(``s = 399``) and its size may exceed the budget. Neither the budget nor
-the cap then limits it. At ``s = 399`` the truncation point of band ``b``
-is ``15 - G[b]``, so the size depends only on the gains and the content.
-Full-scale content (every magnitude 0x7FFF) gives 2,456 bytes with every
-gain at 1, 4,828 at 3 and 5,788 at 4. With every gain at 15 the precinct
-is sent with all its planes in 16,360 bytes. Its output alone takes 4,090
-cycles, and its turnaround is 4,459 cycles (``rates`` run), beyond the
-turnaround limit of 3,500 cycles and the precinct period, so the next
-precinct's search waits for it. The requirements set no limit on gains or
-on coefficient magnitudes that excludes this case, and it is an open miss.
-The bound of Precinct scheduling holds only for precincts that fit. A
-precinct that does not fit and is larger than the cap has no turnaround
-bound.
+When no setting fits, the precinct is sent blank (see Codestream) and the
+model is charged with its 52 bytes, which every budget holds. At the
+coarsest of the 400 settings (``s = 399``) the truncation point of band
+``b`` is ``15 - G[b]``, so whether a precinct fits depends on the gains
+and the content. Full-scale content (every magnitude 0x7FFF) needs 2,456
+bytes at ``s = 399`` with every gain at 1, 4,828 at 3 and 5,788 at 4, and
+16,360 bytes at every setting with every gain at 15. The requirements set
+no limit on gains or magnitudes, so without the blank precinct such a
+precinct had no size bound, and its turnaround (4,459 cycles at 16,360
+bytes) broke the turnaround limit and delayed the next precinct's search.
 
 Search
 ------
@@ -242,9 +256,17 @@ After each pass, let ``j*`` be the lowest used lane whose total fits. If
 there is one, ``h`` becomes its setting and ``a`` becomes one above the
 setting of used lane ``j* - 1`` (``a`` is kept when ``j* = 0``). If none
 fits, ``a`` becomes one above the highest used lane's setting. When no lane
-fits in pass 1 the search ends at ``s = 399`` with no fit. Otherwise it ends
-after pass 3 with ``s = h``. Every search that finds a fit takes exactly
-three passes. A lane setting above 399 is held at 399 and is never used.
+fits in pass 1 the search ends with no fit and the precinct is sent blank.
+Otherwise it ends after pass 3 with ``s = h``. Every search that finds a fit
+takes exactly three passes. A lane setting above 399 is held at 399 and is
+never used.
+
+After a search without a fit, the controller loads the blank precinct's
+lengths in place of a lane's totals, sets every truncation point to 15 and
+clears prediction for the next search. The blank setting is never a
+candidate, so the lanes keep their four-bit ``Q`` and the pass table is
+unchanged. The packer writes ``Q = 31`` into the header of a blank
+precinct.
 
 Pass 1 tests 57, 114 and so on up to 399, which leaves 57 settings untested
 below lane 0 (0 to 56) and 56 between any two neighbouring lanes. Pass 2
@@ -380,14 +402,19 @@ bytes. The bound rests on this arrangement and the variants of it that were
 simulated. Arrangements that mix one-plane and large groups within one beat
 were not simulated.
 
+A blank precinct takes one pass of search (263 cycles), one count cycle a
+beat and 13 output words, and turns round in 918 cycles (``rates`` run).
+The bound therefore covers every precinct, whether it fits or not.
+
 The search is at most 793 cycles from the last group to the first output
 word, as measured. Realistic content stays far below the slowest
 arrangement (the measured figures are in the README). The packetizer may
 hold ``cs_ready`` low for at most 30 cycles in a precinct under the slowest
 arrangement, which gives 3,454 cycles in simulation, and for at most 400
 cycles with content whose turnaround at a ready output is at most 3,100
-cycles. A precinct that no setting fits is not covered (see Budget and
-smoothing-buffer model).
+cycles. A packetizer that holds ``cs_ready`` low for longer delays the
+precinct being sent and then the search of the next one, and a precinct
+that arrives meanwhile waits for its predecessor's last word.
 
 Precinct ``k + 2`` is written to the same half of the banks as precinct
 ``k`` (address bit 8 is ``k mod 2``). Its first group is accepted only when
@@ -488,31 +515,43 @@ count nearest the estimate, was chosen from it.
    ===================== ======== ======== ======= ========= =====
    unit                  8 lanes  7 lanes  flops   buffers   ties
    ===================== ======== ======== ======= ========= =====
-   lanes                 23,040   20,160   3,003   1,253     14
-   packer                15,278   15,150   1,941   1,167     9
-   coefficient store     6,810    6,810    1,268   520       17
-   search controller     6,157    5,841    779     547       2
-   count store           4,166    4,166    833     396       5
-   register file         2,229    2,229    559     176       1
-   configuration sync    1,267    1,267    300     80        1
-   input unit            1,025    1,025    284     26        1
-   other                 39       38       4       8         3
-   total                 60,011   56,686   8,971   4,173     53
+   lanes                 23,048   20,161   3,003   1,253     14
+   packer                15,378   15,387   1,941   1,194     9
+   coefficient store     6,770    6,770    1,268   520       1
+   search controller     6,187    5,764    779     548       2
+   count store           4,156    4,156    833     396       1
+   register file         2,223    2,223    553     176       1
+   configuration sync    1,263    1,263    296     80        1
+   input unit            1,026    1,026    284     26        1
+   other                 89       89       14      8         23
+   total                 60,140   56,839   8,971   4,201     53
    ===================== ======== ======== ======= ========= =====
 
-The flop, buffer and tie columns are for seven lanes. The counts include
-the ten SRAM macros and the clock gates, and are taken per instance from the
-hierarchical report. A lane holds 2,880 cells, of which 429 are flops.
-Leaving out buffers and ties, seven lanes give 52,460 cells. Synthesized
-again at eight lanes, the present RTL gives 60,011 cells.
+The counts are from ``make synth`` of the RTL at commit d56da34, once as
+it stands and once with ``LANES`` at 8, and are summed per unit from the
+hierarchical report by ``scripts/unit_cells.py``. The flop, buffer and tie
+columns are for seven lanes. The counts include the ten SRAM macros, and
+each clock gate is counted with the unit it clocks. A lane holds 2,880
+cells, of which 429 are flops. Leaving out buffers and ties, seven lanes
+give 52,585 cells.
+
+The blank precinct of the change after release 1.1 took the search
+controller from 6,191 to 5,764 cells, although it adds the blank lengths
+and a header field. The pass results are now taken only from a lane that
+fits, so the lanes' totals reach the held registers through one plain
+one-hot selection, where release 1.1 forced lane 6 in after a first pass
+without a fit. The packer gained 1 cell net (header field against
+resynthesis elsewhere) and lane 6 lost 6, so the whole RTL went from
+57,271 to 56,839 cells (synthesis of release 1.1's commit 0e941d4 against
+d56da34, same settings).
 
 The estimate was low because of the lanes and the packer, which together
-hold 35,310 cells at seven lanes, more than the whole estimate. The packer
+hold 35,548 cells at seven lanes, more than the whole estimate. The packer
 is wide: its data queues alone hold 4,591 cells (chunk queue 3,114, beat
-queue 1,477), and its count path another 3,632. Every register bit is a
+queue 1,477), and its count path another 3,830. Every register bit is a
 cell of its own (8,971 flops, 16% of the count), and the kit has no flop
 with a load enable, so every held register bit also takes a hold gate in
-front of it. Buffers (4,173, 7%) and inverters (5,295, 9%) inflate the
+front of it. Buffers (4,201, 7%) and inverters (5,284, 9%) inflate the
 count, but the buffers are removed again at the floorplan stage. Tie cells (53)
 and the count store's skid ring (four entries of 82 bits, 328 flops of the
 count store's 833) do not account for the gap.
@@ -679,14 +718,16 @@ No-fit status bit
    synchronizer resets low, so neither the rise at ``rst_n`` nor a level that
    is already low when ``presetn`` ends sets the bit. A set meets a clear in
    the same cycle as a priority, and the set wins. The bit is CONTROL bit 10
-   (NO_FIT), whose behaviour is given in the interface specification.
+   (NO_FIT), whose behaviour is given in the interface specification. A
+   search ends without a fit exactly when its precinct is sent blank, so
+   NO_FIT reports the precincts sent at the coarsest setting.
 
 .. table:: Gate counts of the B0 changes (Yosys generic cells)
 
    ==================== ============= ============= ============= =============
    module               A0, ABC       B0, ABC       A0, no ABC    B0, no ABC
    ==================== ============= ============= ============= =============
-   search controller    5,111         5,131         6,352         6,402
+   search controller    5,158         5,164         6,439         6,489
    register file        1,389         1,406         1,257         1,267
    ==================== ============= ============= ============= =============
 
@@ -695,4 +736,6 @@ either way, so each change is counted on its own. The reserve is a
 subtraction of 16 from bits 4 to 12 of the credit's input, 16 cells
 (8 XNOR, 7 OR, 1 NOT) when synthesized alone, plus the decode of the
 search's first state for the new load enable. The no-fit bit adds 14 cells
-without ABC: 5 flops (one clk, four pclk) and 9 gates.
+without ABC: 5 flops (one clk, four pclk) and 9 gates. The counts are
+``eco/b0_gates.sh`` on the RTL of commit d56da34, on which B0's patches
+apply unchanged.
