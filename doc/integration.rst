@@ -133,7 +133,8 @@ Liberty and SPEF in a session of its own.
      - the block's constraints in function and shift mode
 
 Run R23 (Tenth pass record) wrote them again for both, from the A0 that
-sign-off passed.
+sign-off passed, and run R25 (release 1.2, Eleventh pass record) for the
+A0 and B0 of that release.
 
 The timing models count no driving cell at the inputs, so the chip's own
 drivers are timed once. They are built from committed files on each run and
@@ -156,7 +157,15 @@ views take the place of A0's one for one.
 Nets that B0's reroute leaves over an antenna ratio are routed again with
 their long runs lifted two layers (``flow/b0_antenna.tcl``): a metal-only
 respin can add no diode, but it can change layers. On run R23's A0, one net
-(``net9892``, Metal2) was lifted, and B0 has no net over the ratio.
+(``net9892``, Metal2) was lifted, and on run R25's A0 (release 1.2) one
+net (``b0_eco_no_fit_t3``, Metal3). B0 has no net over the ratio in
+either.
+
+On release 1.2's A0, which sends a precinct that fits no setting blank,
+B0's patches apply unchanged and its ECO takes the same spare cells by kind
+and count as on R23 (table below), routes 103 nets again to no router
+violation, and the base-layer XOR finds no difference on the five base
+layers.
 
 On run R11's final database (release 1.0, not signed off), the ECO used 44
 spare gates and 5 spare flops (table below), routed 108 nets again to no
