@@ -110,7 +110,7 @@ Sign-off of R25
                     rebuilt, levels, faults, record not applicable
    make signoff     exited 1 (B0's killed sign-off); every other step passed
    --release A0     SIGNOFF PASS: 30 passed, record compared
-   --release B0     @B0RELEASE@
+   --release B0     SIGNOFF PASS: 31 passed, frozen and record among them
 
 A0's figures, with each path group's worst slack from the sign-off's
 timing reports (TNS 0 in every group, mode and corner):
@@ -199,7 +199,10 @@ Before and after
      - 10,960 (overrun, counted from the last group; 4,459 in rates)
      - 3,424 (rates)
 
-What ran and what did not: R25's flow, B0's ECO and every own check ran
-once in the clean checkout. B0's sign-off ran twice, the first killed.
-R24's B0 was not judged. The release bars ran on R25's databases.
+What ran and what did not: R25's flow, B0's ECO, the views and every own
+check ran once in the clean checkout. B0's sign-off ran twice, the first
+killed. R24's B0 was not judged. The release bars ran on R25's databases
+in their own output folders; their DRC leaves out the kit's extra rules
+(the tool's note for a release of over 10,000 cells), while R25's own
+sign-offs ran all 862 rules.
 

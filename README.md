@@ -8,9 +8,9 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![routed layout of run R23](runs/tenth_r23_final.png)
+![routed layout of run R25](runs/eleventh_r25_final.png)
 
-The picture is R23's final database (`scripts/layout_boxes.tcl` and
+The picture is R25's final database (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py` on `build/xs_coder/final.odb`): the two count
 tables side by side under the north edge with the north pins between
 them, the count store in a band below them (olive), lanes 0 to 3 west
@@ -19,55 +19,62 @@ packer in the middle, the register file in a strip along the west edge
 (magenta), and the eight banks upright along the south edge with the
 coefficient store in their channels (red). Spare clusters are green.
 
-**Status: A0 and B0 signed off (SIGNOFF PASS), release 1.1.**
+**Status: A0 and B0 signed off (SIGNOFF PASS), release 1.2.** Every
+locked limit is met, the worst precinct of every testbench run included
+(3,424 cycles against 3,500). Open: the items at the end of this file,
+none of which is a sign-off check.
 
-The latest whole run is R23: `make signoff THREADS=8
-SIGNOFF_RECORD=--record` on f57ee31 (Tenth pass record), its sign-off
-read with the tree at ace2edc, which changed only the pending rows (all
-removed) and a power script. Synthesis to the repair stage had been built
-in the same work folder from the same inputs and were skipped by their
-content stamps; the clock tree and everything after it ran again. Its
-verdicts:
+Release 1.2 is run R25 (Eleventh pass record): `make signoff THREADS=8
+SIGNOFF_RECORD=--record` on 4bdba05 from a clean checkout with `build/`
+empty, every stage run. Release 1.2 adds the blank precinct: a precinct
+that fits no setting is sent in 52 bytes with header Q = 31, so every
+precinct is within the turnaround target. Its verdicts:
 
 - A0 (`signoff run signoff/xs_coder.toml`): **SIGNOFF PASS**, 29 checks
   passed; frozen, rebuilt, levels, faults and record not applicable (the
-  run wrote `runs/signoff.csv`).
+  run wrote A0's rows of `runs/signoff.csv`).
 - B0 (`signoff run signoff/xs_coder_b0.toml`): **SIGNOFF PASS**, 30
   checks passed, `frozen` and `equiv` among them; rebuilt, levels, faults
-  and record not applicable.
-- `make signoff` exited 0.
+  and record not applicable (B0's rows of `runs/signoff.csv`). B0's first
+  sign-off in R25 was killed by the kernel's out-of-memory handler while
+  trial R24's sign-off ran beside it, and was run again, in the same
+  work folder on the same databases, with the command that `make signoff`
+  gives it. `make signoff` therefore exited 1; every other step of it
+  passed.
 - The project's own checks passed on A0's final database (floorplan and
   pins, spares, scan shift through every chain, reset-x) and on B0's
   (base-layer XOR, scan shift).
 - The release bars, `signoff run --release` on the same databases in
-  their own output folders: **SIGNOFF PASS** for A0 (30 passed, `record`
-  among them) and for B0 (31 passed). Their DRC leaves out the kit's
-  extra rules (the tool's note: a release of over 10,000 cells); R23's own
-  sign-off ran all 862 rules. Release 1.1 is this run.
+  their own output folders: **SIGNOFF PASS** for A0 (30 passed,
+  `record` among them) and for B0 (31 passed). Their DRC leaves out the
+  kit's extra rules (the tool's note: a release of over 10,000 cells);
+  R25's own sign-off ran all 862 rules.
 
-Release 1.0 (commit c8b5ddd, run R11, Eighth pass record) was SIGNOFF
-OPEN for A0 (26 checks passed; antenna, slack and electrical open) and
-for B0 (27 checks passed).
+Release 1.1 (tag `release-1.1`, run R23, Tenth pass record) signed off A0
+and B0 under the earlier limits, which read only the workload's turnaround.
+Its full-scale no-fit precinct turned round in 4,459 cycles. Release 1.0
+(commit c8b5ddd, run R11) was SIGNOFF OPEN.
 
-| check | A0 (R23) | B0 on R23 |
+| check | A0 (R25) | B0 on R25 |
 |---|---|---|
-| slack | met: setup +0.164 ns at the slow corner (TNS 0), +1.666 typical, +2.489 fast; hold +0.048 ns fast, +0.114 typical, +0.212 slow | met: setup +0.164 ns slow (TNS 0), +1.666 typical, +2.489 fast; hold +0.048 ns fast, +0.113 typical, +0.212 slow |
-| electrical | met at every corner (worst slew 0.588 ns against 0.5952 at bank 6's `A_ADDR[6]`; capacitance 294.9 fF against 300; fanout 8 against 8) | met, the same worst pins as A0 |
-| antenna | 0 nets | 0 nets (one net of B0's reroute lifted to Metal4) |
-| clocks | clock-pin slew 63.4 ps at the worst of 9,281 pins (at most 150 ps at the typical corner); port skew 0.129 ns clk, 0.164 ns pclk | as A0 (pclk port skew 0.164 ns) |
-| DRC, LVS | pass (862 rules of the kit's deck); LVS 338,813 instances | pass; LVS 338,813 instances |
-| own check of spares | pass: 310 spare flops on leaves of their domain, the farthest 71.7 um away | as A0 |
+| slack | met: setup +0.190 ns at the slow corner (TNS 0), +1.762 typical, +2.540 fast; hold +0.050 ns fast, +0.118 typical, +0.231 slow | met: setup +0.188 ns slow (TNS 0), +1.763 typical, +2.541 fast; hold +0.050 ns fast, +0.118 typical, +0.231 slow |
+| electrical | met at every corner (worst slew 0.5913 ns against 0.5952 at count table 1's `A_DIN[28]`; capacitance 295.8 fF against 300; fanout 8 against 8) | met, the same worst pins as A0 |
+| antenna | 0 nets | 0 nets (one net of B0's reroute lifted from Metal3 to Metal5) |
+| clocks | clock-pin slew 68.2 ps at the worst of 9,281 pins (at most 150 ps at the typical corner); port skew 0.236 ns clk, 0.145 ns pclk (slow corner) | clock-pin slew 68.2 ps; port skew 0.236 ns clk, 0.147 ns pclk |
+| DRC, LVS | pass (862 rules of the kit's deck); LVS 338,352 instances | pass; LVS 338,352 instances |
+| goals | worst turnaround 3,424 cycles (at most 3,500), search 793 (1,440), input stall 0; die 3,742,744 um2 (3,705,000 to 3,742,800), aspect 1.294 | as A0 |
+| own check of spares | pass: 310 spare flops on leaves of their domain, the farthest 76.0 um away | as A0 |
 
-Passed in R23 on A0: lock, design, bench, size, coverage, structure,
+Passed in R25 on A0: lock, design, bench, size, coverage, structure,
 placement, equiv, crossings, grid, macros, parasitics, electrical, slack,
-corners, gatesim, constrained, clocks, exceptions, sdc, power (58.21 mW),
-mutants, routing (0 violations, 0 shorts, 0 opens), rtl, ir (VDD 0.083%,
-VSS 0.088%), antenna, lvs, drc (862 rules of the kit's deck; density is
+corners, gatesim, constrained, clocks, exceptions, sdc, power (58.33 mW),
+mutants, routing (0 violations, 0 shorts, 0 opens), rtl, ir (VDD 0.072%,
+VSS 0.051%), antenna, lvs, drc (862 rules of the kit's deck; density is
 not checked by sign-off, and the SRAMs are black boxes) and goals. The
 project's own checks on A0's final database:
 
-- floorplan: utilization 52.8%; logic regions 55.1 to 65.7%, mean 62.6%;
-  channels 37.0 to 39.5%
+- floorplan: utilization 52.9%; logic regions 55.2 to 65.2%, mean 62.6%;
+  channels 36.9 to 40.3%
 - pins and outline: pass
 - spares: pass (284 clk and 26 pclk clusters, 2.81% of the cell area)
 - scan shift through every chain: pass (1,201 to 1,202 flops on clk, 561
@@ -78,7 +85,7 @@ On B0, the base-layer XOR finds no difference on any of the five base
 layers present (Activ, GatPoly, Cont, pSD, NWell), and the scan shift
 passes through every chain: 1,201 to 1,203 flops on clk, 565 on pclk.
 
-B0's ECO on R23 takes these cells:
+B0's ECO on R25 takes these cells, the same kinds and counts as on R23:
 
 - Reservation: 25 spare gates (8 inverters, 9 muxes, 4 nand2, 4 nor2).
 - No-fit bit: 19 gates (7 inverters, 10 nand2, 2 nor2) and 5 spare flops.
@@ -87,11 +94,11 @@ B0's ECO on R23 takes these cells:
   A0's clock tree.
 
 No cell is added, removed or moved. 103 nets are routed again, to 0
-violations, and no net is over the fanout limit. One of them, `net9892`,
-came out over the antenna ratio on Metal2; B0's antenna repair
-(`flow/b0_antenna.tcl`) routed it again with its long run lifted to
-Metal4, after which no net is over the ratio. A metal-only respin adds no
-diode; the repair changes layers only.
+violations, and no net is over the fanout limit. One of them,
+`b0_eco_no_fit_t3`, came out over the antenna ratio on Metal3; B0's
+antenna repair (`flow/b0_antenna.tcl`) routed it again with its long run
+lifted to Metal5, after which no net is over the ratio. A metal-only
+respin adds no diode; the repair changes layers only.
 
 ## RTL freeze
 
@@ -130,26 +137,26 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup +0.164 ns (TNS 0) after four ECO rounds; -0.973 ns on the routed database before them (the flow's extraction scaled as sign-off's); +0.058 ns after the clock tree | R23, commit f57ee31 |
-| APB clock | 20 ns | +3.535 ns (func, slow corner), +6.569 ns typical, +8.211 ns fast | R23 |
-| clock crossings | max delay 8.0 ns from register clock pins | +5.846 ns (path-delay group, func, slow corner), +3.932 ns in shift; `crossings` passes | R23 |
-| hold, fast corner | met | +0.048 ns (func and shift); +0.114 ns typical, +0.212 ns slow | R23 |
-| shift mode | met | clk +25.411 ns and pclk +23.535 ns at the slow corner (shift period), path delay +3.932 ns; hold as in func | R23 |
-| recovery | met | +3.933 ns (func, slow corner) | R23 |
-| clocks | port skew at most 0.5 ns (clk) and 0.6 ns (pclk); clock-pin slew at most 150 ps at typical | port skew 0.129 ns (clk, func, slow corner), 0.164 ns (pclk); clock-pin slew 63.4 ps at the worst pin (R15: 199.78 ps at a spare flop; R21: 167.25 ps at a flop on a level-7 tree net) | R23 |
-| precinct turnaround | at most 3,500 cycles for every precinct of every run | 3,424 at worst (rates, the slowest fitting arrangement found); 2,832 in the workload; 918 for a blank precinct | bench at b9a6cb2, every run below |
-| search | at most 1,440 cycles | 793 in every run | bench at b9a6cb2 |
-| input stall | 0 | 0 in every run | bench at b9a6cb2 |
-| planned size | 62,000 cells (locked) | 57,261 cells at synthesis (seven lanes); 60,011 at eight lanes | R23 (sign-off `size`); synthesis at 511a0f8 |
-| utilization | 53% of core less macros | 52.8% on the final database (`scripts/check_floorplan.tcl`), cell area 1,199,364 um2 | R23 |
-| outline | rectangle 1.3 to 1, long edge north, die at most 3,856,530 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
-| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.1 to 65.7% (mean 62.6%), channels 37.0 to 39.5% on the final database | R23 |
-| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R23 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R23 |
-| signal layers | Metal1 to Metal5 | global route 462 overflow (331 of it where the capacity is zero, over the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R23 |
-| static IR drop | 3% per rail | 0.083% VDD, 0.088% VSS | R23 |
-| power | none given | 58.21 mW on the workload (R11: 53.29 mW, before the spare flops took the clock) | R23 |
-| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.81% of the cell area; every square holds one; every spare flop on a leaf of its domain within 71.7 um | R23 |
+| core clock, slow corner | 8.333 ns | setup +0.190 ns (TNS 0) after four ECO rounds; -0.739 ns on the routed database before them (the flow's extraction scaled as sign-off's); -0.392 ns at global route, +0.036 ns after the clock tree | R25, commit 4bdba05 |
+| APB clock | 20 ns | +2.787 ns (func, slow corner), +6.155 ns typical, +7.992 ns fast | R25 |
+| clock crossings | max delay 8.0 ns from register clock pins | +5.832 ns (path-delay group, func, slow corner), +2.682 ns in shift; `crossings` passes | R25 |
+| hold, fast corner | met | +0.050 ns (func and shift); +0.118 ns typical, +0.231 ns slow | R25 |
+| shift mode | met | clk +25.201 ns and pclk +22.787 ns at the slow corner (shift period), path delay +2.682 ns; hold as in func | R25 |
+| recovery | met | +2.569 ns (func, slow corner) | R25 |
+| clocks | port skew at most 0.5 ns (clk) and 0.6 ns (pclk); clock-pin slew at most 150 ps at typical | port skew 0.236 ns (clk, func, slow corner), 0.145 ns (pclk); clock-pin slew 68.2 ps at the worst pin | R25 |
+| precinct turnaround | at most 3,500 cycles for every precinct of every run | 3,424 at worst (rates, the slowest fitting arrangement found); 2,832 in the workload; 918 for a blank precinct | R25 (sign-off `bench` and `goals`), every run below |
+| search | at most 1,440 cycles | 793 in every run | R25 |
+| input stall | 0 | 0 in every run | R25 |
+| planned size | 62,000 cells (locked) | 56,829 cells at synthesis (seven lanes), 52,575 without buffers and ties; 60,140 at eight lanes | R25 (sign-off `size`); eight lanes from `make synth` of d56da34 with LANES at 8 |
+| utilization | 53% of core less macros | 52.9% on the final database (`scripts/check_floorplan.tcl`), cell area 1,200,728 um2 | R25 |
+| outline | rectangle 1.3 to 1, long edge north, die 3,705,000 to 3,742,800 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.2 to 65.2% (mean 62.6%), channels 36.9 to 40.3% on the final database | R25 |
+| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R25 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R25 |
+| signal layers | Metal1 to Metal5 | global route 444 overflow (374 of it where the capacity is zero, over the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R25 |
+| static IR drop | 3% per rail | 0.072% VDD, 0.051% VSS | R25 |
+| power | none given | 58.33 mW on the workload (R11: 53.29 mW, before the spare flops took the clock) | R25 |
+| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.81% of the cell area; every square holds one; every spare flop on a leaf of its domain within 76.0 um | R25 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -201,16 +208,16 @@ database, the whole sign-off command on A0 (in the background, its log in
 shift and sign-off, and the views; it prints both sign-off logs at the end
 and fails if any step fails. With `SIGNOFF_RECORD=--record` it renews
 `runs/signoff.csv`, which the check `record` holds later runs to; run
-R23 wrote the present file. Release 1.1 (tag `release-1.1`) is run R23,
-the `make signoff THREADS=8 SIGNOFF_RECORD=--record` of f57ee31 in a work
-folder whose stages through repair had been built from the same inputs
-and were skipped by their content stamps; its sign-off read the tree at
-ace2edc, which differs from f57ee31 only in the pending rows (all removed)
-and a power script, and the tag's commit differs from it only in records
-and documents. Release 1.0 is the `make signoff THREADS=12
-SIGNOFF_RECORD=--record` of c8b5ddd; its stages to GDS had been built in
-the same work folder by `make gds` from the same inputs and were skipped
-by their content stamps. The ECO's rounds and setup margin are in
+R25 wrote the present file. Release 1.2 (tag `release-1.2`) is run R25,
+the `make signoff THREADS=8 SIGNOFF_RECORD=--record` of 4bdba05 from a
+clean checkout with `build/` empty; B0's sign-off in it was run again
+after the kernel killed it for lack of memory, and the tag's commit
+differs from 4bdba05 only in records and documents. Release 1.1 (tag
+`release-1.1`) is run R23 on f57ee31, whose stages through repair were
+reused by their content stamps in its work folder. Release 1.0 is the
+`make signoff THREADS=12 SIGNOFF_RECORD=--record` of c8b5ddd. A sign-off
+needs about 8 GB of memory and its DRC decks about 2 GB each, so two runs'
+sign-offs at once do not fit in 48 GB. The ECO's rounds and setup margin are in
 `flow/eco.mk`, an input of the ECO stage only. The
 stages can be run one by one (`make place`, `make cts`, `make
 global_route`, `make detail_route`, `make gds`), and each is skipped when
@@ -242,7 +249,8 @@ the content of its inputs is unchanged.
 
 ## Open items
 
-- Power: 58.21 mW on the workload in R23 against 53.29 mW in R11. By
+- Power: 58.33 mW on the workload in R25 (58.21 mW in R23) against 53.29
+  mW in R11. By
   `scripts/power_split.py` on sign-off's per-instance power, the 4.56 mW
   from R11 to R15 is the spare flops taking the clock (1.49 mW in the
   spare flops' clock pins, 3.07 mW in 112 more tree cells that reach
@@ -250,21 +258,23 @@ the content of its inputs is unchanged.
   record). The spare flops are clocked so that a metal-only respin can
   use them with no clock wiring; no power limit is given, but it costs
   about 8% of the block's power on the workload.
-- Electrical margins are thin: in R23 the worst slew is 0.588 ns against
-  0.5952 (bank 6's `A_ADDR[6]`), and the worst capacitance 294.9 fF
+- Electrical margins are thin: in R25 the worst slew is 0.5913 ns against
+  0.5952 (count table 1's `A_DIN[28]`), and the worst capacitance 295.8 fF
   against 300.
-- R23 is not from a clean checkout: its stages through repair were reused
-  by their content stamps in the work folder, and its sign-off read the
-  tree two commits on (pending rows and a power script only).
+- R25's `make signoff` exited 1: the kernel killed B0's sign-off for lack
+  of memory while trial R24's sign-off ran beside it. B0's sign-off was run
+  again in the same work folder, on the same databases and with the
+  same command, and passed; the flow, B0's ECO and every own check ran
+  once, in the clean checkout.
 - The ECO's repair times the nets it changes without wires (`EST-0027`). It
   read +0.05 to +0.2 ns after its first rounds, which extraction then read
   0.88 ns worse (0.06 ns in R15's second round). Four rounds closed setup in
-  R15, R21 and R23 (R23: -0.973, -0.665, -0.477, then +0.164 ns extracted
-  before each round's repair). Placement estimates
+  R15, R21, R23 and R25 (R25: -0.739, -1.969, -0.526, then +0.186 ns
+  extracted before each round's repair), and the stage now allows six. Placement estimates
   under the SPEF stopped the repair (`EST-0104`, trial R16).
-- Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points on 20,000
-  random cycles (the status snapshot `u_config_sync.sts_data`), not on a
-  proof.
+- Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points (29,978
+  in B0) on 20,000 random cycles (the status snapshot
+  `u_config_sync.sts_data`), not on a proof.
 - In the overrun run, which holds cs_ready low for 9,000 cycles on purpose,
   turnaround counts from the latest of a precinct's last group, its
   predecessor's last word and the end of the hold. The plan's rule names
@@ -275,7 +285,7 @@ the content of its inputs is unchanged.
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. Synthesis gives 57,261 cells at seven lanes; the
+  is 62,000. Synthesis gives 56,829 cells at seven lanes; the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass. Four survivors of the draw stand. Two hold a clock gate's
