@@ -126,7 +126,7 @@ module xs_coder
                      && !prc_done && !err_order && !err_overrun;
 
   // the input unit settles within four cycles of its last visible activity
-  assert property (@(posedge clk) !core_rst_n || !input_busy
+  input_idle: assert property (@(posedge clk) !core_rst_n || !input_busy
                    || !(input_quiet && $past(input_quiet, 1) && $past(input_quiet, 2)
                         && $past(input_quiet, 3) && $past(input_quiet, 4)));
 
@@ -139,10 +139,50 @@ module xs_coder
   logic [2:0]  rd1_bank;
   logic [8:0]  rd1_addr;
   logic [63:0] rd1_data;
+  logic [7:0]  coef_hold_load;
+  logic [7:0]  coef_hold_clk;
+  logic [1:0]  coef_port_load;
+  logic [1:0]  coef_port_clk;
+
+  // the banks, their read capture and the selection stay on the free clock
+  for (genvar bank = 0; bank < 8; bank++) begin : g_coef_hold
+    xs_clock_gate u_coef_hold_gate (
+      .clk(clk),
+      .enable(coef_hold_load[bank]),
+      .test_enable(scan_en),
+      .gclk(coef_hold_clk[bank])
+    );
+
+    // a bank's holding register loads only on a write to that bank
+    coef_hold_idle: assert property (@(posedge clk) !core_rst_n || !coef_hold_load[bank]
+                                     || (grp_wr_valid && grp_wr_bank == 3'(bank)));
+  end
+
+  xs_clock_gate u_coef_read0_gate (
+    .clk(clk),
+    .enable(coef_port_load[0]),
+    .test_enable(scan_en),
+    .gclk(coef_port_clk[0])
+  );
+
+  xs_clock_gate u_coef_read1_gate (
+    .clk(clk),
+    .enable(coef_port_load[1]),
+    .test_enable(scan_en),
+    .gclk(coef_port_clk[1])
+  );
+
+  // a read port's output register loads only two cycles after a read on that port
+  coef_read0_idle: assert property (@(posedge clk) !core_rst_n || !coef_port_load[0] || $past(rd0_valid, 2));
+  coef_read1_idle: assert property (@(posedge clk) !core_rst_n || !coef_port_load[1] || $past(rd1_valid, 2));
 
   xs_coef_store u_coef_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .hold_load(coef_hold_load),
+    .hold_clk(coef_hold_clk),
+    .port_load(coef_port_load),
+    .port_clk(coef_port_clk),
     .wr_valid(grp_wr_valid),
     .wr_bank(grp_wr_bank),
     .wr_addr(grp_wr_addr),
@@ -189,10 +229,44 @@ module xs_coder
   logic [3:0]             lb_gain;
   logic [4:0]             lb_prio;
   logic [3:0]             lb_tprev;
+  logic                   count_hold_load;
+  logic                   count_hold_clk;
+  logic                   count_fan_load;
+  logic                   count_fan_clk;
+  logic                   count_skid_load;
+  logic                   count_skid_clk;
+
+  // the count tables, their read capture and the second lane stage stay on the free clock
+  xs_clock_gate u_count_hold_gate (
+    .clk(clk),
+    .enable(count_hold_load),
+    .test_enable(scan_en),
+    .gclk(count_hold_clk)
+  );
+
+  xs_clock_gate u_count_fan_gate (
+    .clk(clk),
+    .enable(count_fan_load),
+    .test_enable(scan_en),
+    .gclk(count_fan_clk)
+  );
+
+  xs_clock_gate u_count_skid_gate (
+    .clk(clk),
+    .enable(count_skid_load),
+    .test_enable(scan_en),
+    .gclk(count_skid_clk)
+  );
 
   xs_count_store u_count_store (
     .clk(clk),
     .rst_n(core_rst_n),
+    .hold_load(count_hold_load),
+    .hold_clk(count_hold_clk),
+    .fan_load(count_fan_load),
+    .fan_clk(count_fan_clk),
+    .skid_load(count_skid_load),
+    .skid_clk(count_skid_clk),
     .wr_valid(cnt_wr_valid),
     .wr_region(cnt_wr_region),
     .wr_word(cnt_wr_word),
@@ -294,10 +368,33 @@ module xs_coder
   logic                   sts_ack;
   logic [STS_BITS-1:0]    sts_data;
   logic [STS_BITS-1:0]    status;
+  logic                   config_pend_load;
+  logic                   config_pend_clk;
+  logic                   config_status_load;
+  logic                   config_status_clk;
+
+  // both enables come from clk flops; synchronizers, handshake and snapshot loop stay on the free clock
+  xs_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_pend_load),
+    .test_enable(scan_en),
+    .gclk(config_pend_clk)
+  );
+
+  xs_clock_gate u_config_status_gate (
+    .clk(clk),
+    .enable(config_status_load),
+    .test_enable(scan_en),
+    .gclk(config_status_clk)
+  );
 
   xs_config_sync u_config_sync (
     .clk(clk),
     .rst_n(core_rst_n),
+    .pend_load(config_pend_load),
+    .pend_clk(config_pend_clk),
+    .status_load(config_status_load),
+    .status_clk(config_status_clk),
     .cfg_req(cfg_req),
     .cfg_data(cfg_data),
     .cfg_ack(cfg_ack),
@@ -310,6 +407,14 @@ module xs_coder
     .sts_ack(sts_ack),
     .sts_data(sts_data)
   );
+
+  // the pending set loads once a transfer, in the cycle before its acknowledge rises
+  config_pend_idle: assert property (@(posedge clk) !core_rst_n || !$past(config_pend_load)
+                                     || (cfg_ack && !$past(cfg_ack)));
+
+  // the status word loads once a snapshot, in the cycle before its request rises
+  config_status_idle: assert property (@(posedge clk) !core_rst_n || !$past(config_status_load)
+                                       || (sts_req && !$past(sts_req)));
 
   // search controller
   logic                   pk_parity;
@@ -327,10 +432,21 @@ module xs_coder
   logic [47:0]            pk_ldat;
   logic [15:0]            pk_lprc;
   logic                   packer_done;
+  logic                   search_active;
+  logic                   search_clk;
+
+  // the controller takes prc_done, pk_done and the error pulses while in IDLE, so each opens the gate
+  xs_clock_gate u_search_gate (
+    .clk(clk),
+    .enable(search_active | prc_done | packer_done | err_order | err_overrun),
+    .test_enable(scan_en),
+    .gclk(search_clk)
+  );
 
   xs_search u_search (
-    .clk(clk),
+    .clk(search_clk),
     .rst_n(core_rst_n),
+    .active(search_active),
     .prc_done(prc_done),
     .prc_index(prc_index),
     .prc_row0(prc_row0),
@@ -427,8 +543,18 @@ module xs_coder
   );
 
   // the packer is idle from the cycle after it finishes a precinct until its next start
-  assert property (@(posedge clk) !core_rst_n || !$past(packer_done) || !packer_busy);
-  assert property (@(posedge clk) !core_rst_n || $past(packer_busy) || $past(packer_start) || !packer_busy);
+  packer_idle_done: assert property (@(posedge clk) !core_rst_n || !$past(packer_done) || !packer_busy);
+  packer_idle_start: assert property (@(posedge clk) !core_rst_n || $past(packer_busy) || $past(packer_start)
+                                      || !packer_busy);
+
+  // the search controller is idle from the cycle after it starts the packer until its next search
+  search_idle: assert property (@(posedge clk) !core_rst_n || !$past(packer_start) || !search_active);
+
+  // the count store's holding registers load only on a count write, the lane stage only while the lanes run,
+  // and the skid ring only while the packer runs
+  count_hold_idle: assert property (@(posedge clk) !core_rst_n || !count_hold_load || cnt_wr_valid);
+  count_fan_idle: assert property (@(posedge clk) !core_rst_n || !count_fan_load || lanes_active);
+  count_skid_idle: assert property (@(posedge clk) !core_rst_n || !count_skid_load || packer_busy);
 
   // register file
   xs_regs u_regs (

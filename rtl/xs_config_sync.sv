@@ -4,6 +4,12 @@ module xs_config_sync
   input  logic                clk,
   input  logic                rst_n,
 
+  // gated branches, on capture and snapshot
+  output logic                pend_load,
+  input  logic                pend_clk,
+  output logic                status_load,
+  input  logic                status_clk,
+
   input  logic                cfg_req,
   input  logic [CFG_BITS-1:0] cfg_data,
   output logic                cfg_ack,
@@ -70,10 +76,10 @@ module xs_config_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      pend_set <= cfg_data;
-    end
+  assign pend_load = capture;
+
+  always_ff @(posedge pend_clk) begin
+    pend_set <= cfg_data;
   end
 
   // status snapshot loop
@@ -101,10 +107,10 @@ module xs_config_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snapshot) begin
-      sts_data <= status;
-    end
+  assign status_load = snapshot;
+
+  always_ff @(posedge status_clk) begin
+    sts_data <= status;
   end
 
 endmodule

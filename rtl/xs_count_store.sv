@@ -4,6 +4,14 @@ module xs_count_store
   input  logic               clk,
   input  logic               rst_n,
 
+  // gated branches, on the load terms below
+  output logic               hold_load,
+  input  logic               hold_clk,
+  output logic               fan_load,
+  input  logic               fan_clk,
+  output logic               skid_load,
+  input  logic               skid_clk,
+
   input  logic               wr_valid,
   input  logic [1:0]         wr_region,
   input  logic [6:0]         wr_word,
@@ -162,6 +170,7 @@ module xs_count_store
 
   assign counts_address = {counts_high, stream_word};
   assign tops_address = {tops_high, stream_word};
+  assign hold_load = wr_valid && read_issue;
 
   for (genvar t = 0; t < 2; t++) begin : g_table
     logic write_here;
@@ -180,7 +189,8 @@ module xs_count_store
       end
     end
 
-    always_ff @(posedge clk) begin
+    // one gate serves both tables, so each keeps its own load term
+    always_ff @(posedge hold_clk) begin
       if (write_here && read_issue) begin
         hold_address[t] <= {wr_region[1], wr_word};
         hold_data[t] <= wr_data;
@@ -308,7 +318,6 @@ module xs_count_store
   logic [3:0]  fan_gain;
   logic [4:0]  fan_prio;
   logic [3:0]  fan_tprev;
-  logic        fan_load;
 
   assign fan_load = emit && stream_lanes;
 
@@ -321,20 +330,18 @@ module xs_count_store
   end
 
   // the long lane wires toggle only while the lanes stream
-  always_ff @(posedge clk) begin
-    if (fan_load) begin
-      fan_band <= band;
-      fan_real <= beat_real;
-      fan_first_band <= beat_first_band;
-      fan_last_band <= beat_last_band;
-      fan_last_packet <= beat_last_packet;
-      fan_last <= beat_last;
-      fan_counts <= beat_counts;
-      fan_tops <= beat_tops;
-      fan_gain <= act_gain[4*band +: 4];
-      fan_prio <= act_prio[5*band +: 5];
-      fan_tprev <= prev_trunc[4*band +: 4];
-    end
+  always_ff @(posedge fan_clk) begin
+    fan_band <= band;
+    fan_real <= beat_real;
+    fan_first_band <= beat_first_band;
+    fan_last_band <= beat_last_band;
+    fan_last_packet <= beat_last_packet;
+    fan_last <= beat_last;
+    fan_counts <= beat_counts;
+    fan_tops <= beat_tops;
+    fan_gain <= act_gain[4*band +: 4];
+    fan_prio <= act_prio[5*band +: 5];
+    fan_tprev <= prev_trunc[4*band +: 4];
   end
 
   // lane fan-out, second stage
@@ -390,6 +397,8 @@ module xs_count_store
     head = skid[read_pointer];
   end
 
+  assign skid_load = push;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -411,10 +420,8 @@ module xs_count_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid[write_pointer] <= arriving;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid[write_pointer] <= arriving;
   end
 
   assign ps_valid = occupancy != 3'd0;

@@ -3,6 +3,7 @@ module xs_search
 (
   input  logic                clk,
   input  logic                rst_n,
+  output logic                active,
 
   input  logic                prc_done,
   input  logic [1:0]          prc_index,
@@ -400,6 +401,9 @@ module xs_search
   end
 
   assign pk_trunc_prev = prev_trunc;
+
+  // the clock gate's own terms; pk_start must still fall in IDLE
+  assign active = search_begin || state != IDLE || pk_start;
 
   // sequence
   always_ff @(posedge clk or negedge rst_n) begin
