@@ -1,33 +1,50 @@
 #!/bin/bash
-# the bench's clock-gate assertions must fail on a copy of the RTL whose unit keeps its enable high while idle:
-# the input unit's busy stuck high, then the packer's busy held after its last word
+# the bench's clock-gate assertions must fail on a copy of the RTL whose gate enable stays high while its unit or
+# register group is idle, each on the assertion of that gate
 set -euo pipefail
 cd "$(dirname "$0")/.."
 work=${WORK:-build/broken_gates}
 status=0
 
-for fault in input packer; do
+# name, file, assertion label, text and its broken form, apart by #
+faults=(
+  "input#xs_input.sv#input_idle#  assign busy = !coef_ready | transfer_valid#  assign busy = 1'b1 | !coef_ready | transfer_valid"
+  "packer#xs_packer.sv#packer_idle_done#          phase <= IDLE;
+          busy <= 1'b0;#          phase <= IDLE;
+          busy <= 1'b1;"
+  "search#xs_search.sv#search_idle#  assign active = search_begin || state != IDLE || pk_start;#  assign active = search_begin || state != IDLE || pk_start || packer_busy;"
+  "coef_hold#xs_coef_store.sv#coef_hold_idle#    assign hold_load[j] = write_new;#    assign hold_load[j] = wr_valid;"
+  "coef_read#xs_coef_store.sv#coef_read0_idle#  assign port_load = {valid1[1], valid0[1]};#  assign port_load = {valid1[1], valid0[1] | valid0[0]};"
+  "count_hold#xs_count_store.sv#count_hold_idle#  assign hold_load = wr_valid && read_issue;#  assign hold_load = read_issue;"
+  "count_fan#xs_count_store.sv#count_fan_idle#  assign fan_load = emit && stream_lanes;#  assign fan_load = emit;"
+  "count_skid#xs_count_store.sv#count_skid_idle#  assign skid_load = push;#  assign skid_load = emit;"
+  "config_pending#xs_config_sync.sv#config_pend_idle#  assign pend_load = capture;#  assign pend_load = request_sync;"
+  "config_status#xs_config_sync.sv#config_status_idle#  assign status_load = snapshot;#  assign status_load = !sts_req;"
+)
+
+for entry in "${faults[@]}"; do
+  IFS='#' read -r fault file label old new <<< "$(printf '%s' "$entry" | tr '\n' '\r')"
+  old=${old//$'\r'/$'\n'}
+  new=${new//$'\r'/$'\n'}
   rm -rf $work/$fault
   mkdir -p $work/$fault
   cp -r rtl $work/$fault/rtl
-  case $fault in
-    input)
-      sed -i 's/^  assign busy = !coef_ready | transfer_valid/  assign busy = 1'"'"'b1 | !coef_ready | transfer_valid/' $work/$fault/rtl/xs_input.sv
-      file=$work/$fault/rtl/xs_input.sv ;;
-    packer)
-      python3 - $work/$fault/rtl/xs_packer.sv <<'PY'
+  if ! python3 - $work/$fault/rtl/$file "$old" "$new" <<'PY'
 import sys
-path = sys.argv[1]
+path, old, new = sys.argv[1:]
 text = open(path).read()
-old = "        if (pk_done) begin\n          phase <= IDLE;\n          busy <= 1'b0;"
-if old not in text:
-    sys.exit("packer: the busy release was not found")
-open(path, "w").write(text.replace(old, old.replace("busy <= 1'b0;", "busy <= 1'b1;")))
+if text.count(old) != 1:
+    sys.exit(f"{path}: the enable to break was found {text.count(old)} times")
+open(path, "w").write(text.replace(old, new))
 PY
-      file=$work/$fault/rtl/xs_packer.sv ;;
-  esac
-  if cmp -s $file rtl/$(basename $file); then
+  then
     echo "FAIL $fault: the fault was not written into $file"
+    status=1
+    continue
+  fi
+  line=$(grep -n "^ *$label: assert property" $work/$fault/rtl/xs_coder.sv | cut -d: -f1)
+  if [ -z "$line" ]; then
+    echo "FAIL $fault: xs_coder.sv has no assertion $label"
     status=1
     continue
   fi
@@ -37,10 +54,10 @@ PY
   if signoff run $work/$fault/xs_coder.toml --only bench -j ${THREADS:-4} --out $work/$fault/signoff > $log 2>&1; then
     echo "FAIL $fault: the bench passed with the enable held high"
     status=1
-  elif grep -rqE "xs_coder.sv:[0-9]+: Assertion failed" $work/$fault/signoff/bench; then
-    echo "PASS $fault: the bench fails on a clock-gate assertion"
+  elif grep -rqE "xs_coder.sv:$line:[0-9:]* *Assertion failed" $work/$fault/signoff/bench; then
+    echo "PASS $fault: the bench fails on $label"
   else
-    echo "FAIL $fault: the bench failed without a clock-gate assertion, see $log"
+    echo "FAIL $fault: the bench failed without $label (xs_coder.sv:$line), see $log"
     status=1
   fi
 done
