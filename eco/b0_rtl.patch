@@ -1,15 +1,15 @@
 diff -ruN a/rtl/xs_coder.sv b/rtl/xs_coder.sv
---- a/rtl/xs_coder.sv	2026-12-24 16:34:57.822809006 +0000
-+++ b/rtl/xs_coder.sv	2026-12-24 16:34:57.979848797 +0000
-@@ -326,6 +326,7 @@
+--- a/rtl/xs_coder.sv	2026-12-26 15:36:49.280121777 +0000
++++ b/rtl/xs_coder.sv	2026-12-26 15:36:49.638236961 +0000
+@@ -432,6 +432,7 @@
    logic [47:0]            pk_ldat;
    logic [15:0]            pk_lprc;
    logic                   packer_done;
 +  logic                   all_fit;
+   logic                   search_active;
+   logic                   search_clk;
  
-   xs_search u_search (
-     .clk(clk),
-@@ -373,7 +374,8 @@
+@@ -491,7 +492,8 @@
      .pk_ldat(pk_ldat),
      .pk_lprc(pk_lprc),
      .pk_done(packer_done),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/xs_coder.sv b/rtl/xs_coder.sv
    );
  
    // packer
-@@ -447,7 +449,8 @@
+@@ -576,7 +578,8 @@
      .cfg_data(cfg_data),
      .sts_req(sts_req),
      .sts_ack(sts_ack),
@@ -30,9 +30,9 @@ diff -ruN a/rtl/xs_coder.sv b/rtl/xs_coder.sv
  
  endmodule
 diff -ruN a/rtl/xs_pkg.sv b/rtl/xs_pkg.sv
---- a/rtl/xs_pkg.sv	2026-12-24 16:34:57.823553983 +0000
-+++ b/rtl/xs_pkg.sv	2026-12-24 16:34:57.977038367 +0000
-@@ -17,6 +17,7 @@
+--- a/rtl/xs_pkg.sv	2026-12-26 15:36:49.280824736 +0000
++++ b/rtl/xs_pkg.sv	2026-12-26 15:36:49.638501237 +0000
+@@ -25,6 +25,7 @@
    localparam int RATE_MIN = 16;
    localparam int RATE_MAX = 128;
    localparam int RATE_RESET = 64;
@@ -41,8 +41,8 @@ diff -ruN a/rtl/xs_pkg.sv b/rtl/xs_pkg.sv
    // packed widths
    localparam int CFG_BITS = 224;
 diff -ruN a/rtl/xs_regs.sv b/rtl/xs_regs.sv
---- a/rtl/xs_regs.sv	2026-12-24 16:34:57.823596232 +0000
-+++ b/rtl/xs_regs.sv	2026-12-24 16:34:57.981403462 +0000
+--- a/rtl/xs_regs.sv	2026-12-26 15:36:49.280882014 +0000
++++ b/rtl/xs_regs.sv	2026-12-26 15:36:49.638670274 +0000
 @@ -24,7 +24,9 @@
  
    input  logic                sts_req,
@@ -126,9 +126,9 @@ diff -ruN a/rtl/xs_regs.sv b/rtl/xs_regs.sv
          WORD_RATE: read_value[7:0] = rate;
          WORD_COUNT: read_value[15:0] = status_capture[STS_COUNT +: 16];
 diff -ruN a/rtl/xs_search.sv b/rtl/xs_search.sv
---- a/rtl/xs_search.sv	2026-12-24 16:34:57.822915776 +0000
-+++ b/rtl/xs_search.sv	2026-12-24 16:34:57.978862918 +0000
-@@ -52,11 +52,12 @@
+--- a/rtl/xs_search.sv	2026-12-26 15:36:49.280996137 +0000
++++ b/rtl/xs_search.sv	2026-12-26 15:36:49.638927386 +0000
+@@ -54,11 +54,12 @@
    output logic [15:0]         pk_lprc,
    input  logic                pk_done,
  
@@ -143,7 +143,7 @@ diff -ruN a/rtl/xs_search.sv b/rtl/xs_search.sv
  
    // pass strides
    // pass 1 ends on the last setting, so the run below lane 0 can be one
-@@ -187,15 +188,17 @@
+@@ -195,15 +196,17 @@
    end
  
    // rate credit
@@ -165,7 +165,7 @@ diff -ruN a/rtl/xs_search.sv b/rtl/xs_search.sv
      end
    end
  
-@@ -488,4 +491,18 @@
+@@ -501,4 +504,18 @@
  
    assign status = {loads, overruns, order_errors, packed_setting, packed_lprc, packed_count};
  
