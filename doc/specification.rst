@@ -303,13 +303,77 @@ Units
 
 SRAMs, clock gates, synchronizers and reset synchronizers stand behind the
 wrappers ``xs_sram_512x64``, ``xs_sram_256x64``, ``xs_clock_gate``,
-``xs_sync`` and ``xs_reset_sync``. Each lane, the packer and the input unit
-run on their own gated branch of ``clk``, and a gate's enable must be low
-while its unit is idle. The lanes are idle outside a search. The input unit
-is idle while ``coef_valid`` is low, ``coef_ready`` is high and it holds no
-transfer, bank or count write, precinct-done event or error event. The
-packer is idle from the cycle after it has finished a precinct until its
-next start.
+``xs_sync`` and ``xs_reset_sync``.
+
+Clock gating
+------------
+
+Every clock gate is an ``xs_clock_gate`` instance in ``xs_coder`` with its
+test enable on ``scan_en``, and drives a branch of ``clk`` of its own. A
+group of at least 64 flops gets a gate when it holds its value for more than
+half of the workload run, as measured by the duty of its enable (the share
+of ``clk`` cycles after reset in which the enable is high, printed by
+``scripts/gate_duty.sh``). A gate that serves a single register group takes
+the group's load term as its enable, and those flops have no load enable of
+their own.
+
+.. table:: Clock gates
+
+   =================================== ==================================== ======== ========================================================= ===========
+   gate                                registers                            flops    enable                                                    duty
+   =================================== ==================================== ======== ========================================================= ===========
+   ``u_input_gate``                    input unit                           284      ``coef_valid`` or the unit's busy                         50.7%
+   ``u_packer_gate``                   packer                               1,941    packer start or busy                                      53.3%
+   ``g_lane[k].u_gate``                lane ``k``                           429 each ``lanes_active``                                          20.5%
+   ``u_search_gate``                   search controller                    779      search start, state not IDLE, ``pk_start``,               20.7%
+                                                                                     ``prc_done``, ``pk_done``, ``err_order``, ``err_overrun``
+   ``g_coef_hold[j].u_coef_hold_gate`` write holding register of bank ``j`` 73 each  write to bank ``j``                                       6.1 to 6.4%
+   ``u_coef_read0_gate``               coefficient read port 0 output       64       read on port 0 two cycles earlier                         25.4%
+   ``u_coef_read1_gate``               coefficient read port 1 output       64       read on port 1 two cycles earlier                         23.3%
+   ``u_count_hold_gate``               count-table write holding registers  144      count write in a cycle of a table read                    0.3%
+   ``u_count_fan_gate``                first stage of the lane fan-out      90       lane beat out of the beat selection                       19.2%
+   ``u_count_skid_gate``               packer skid ring                     328      packer beat into the ring                                 12.8%
+   ``u_config_gate``                   pending configuration set            224      capture of a transfer                                     0.0%
+   ``u_config_status_gate``            status word                          65       status snapshot                                           6.3%
+   =================================== ==================================== ======== ========================================================= ===========
+
+Flop counts of whole units are from synthesis, the others are register bits
+of the RTL. The duties are those of the gated RTL on the workload run, which
+are the same as the load terms' duties before gating. Two groups stay on the
+free clock although they would pay: the capture registers of the coefficient
+banks (512 flops, 25.4%) and of the count tables (128 flops, 16.1%), because
+every SRAM clock pin and every register that captures a read word must keep
+the ungated clock. The capture takes the word on the edge after the read, and
+the bank clock is drawn from tree nets above the capture registers. The
+second stage of the lane fan-out (90 flops) loads on every cycle and has no
+load term, so it is not gated either. The write holding registers of all
+eight coefficient banks together take a write in 50.6% of the cycles, which
+is why each bank has a gate of its own. In the configuration synchronizer
+the synchronizer stages, the handshake flops and the status snapshot loop
+are never gated, and both gates there take their enables from ``clk`` flops.
+
+A gate's enable must be low while its registers are idle, and the bench
+checks each gate with an assertion in ``xs_coder``:
+
+- The lanes are idle outside a search.
+- The input unit is idle while ``coef_valid`` is low, ``coef_ready`` is
+  high and it holds no transfer, bank or count write, precinct-done event
+  or error event.
+- The packer is idle from the cycle after it has finished a precinct until
+  its next start.
+- The search controller is idle from the cycle after it starts the packer
+  until its next search starts. It takes ``prc_done``, ``pk_done`` and the
+  error pulses in IDLE, and ``pk_start`` falls there, so these open its gate
+  as well.
+- A coefficient bank's holding register is idle in a cycle without a write
+  to that bank, and a read port's output register in every cycle but the
+  second after a read on that port.
+- The count store's holding registers are idle without a count write, the
+  lane fan-out while ``lanes_active`` is low, and the skid ring while the
+  packer is idle.
+- The pending set loads once for each transfer, in the cycle before
+  ``cfg_ack`` rises, and the status word once for each snapshot, in the
+  cycle before ``sts_req`` rises.
 
 Memories
 --------
@@ -432,7 +496,7 @@ Clocks, resets and modes
    ====== ========== ========= ================================================
    clock  source     period    use
    ====== ========== ========= ================================================
-   clk    port clk   8.333 ns  core, gated per lane, packer and input unit
+   clk    port clk   8.333 ns  core, with the gated branches of Clock gating
    pclk   port pclk  20 ns     APB register file
    shift  clk, pclk  40 ns     both clocks during scan shift
    ====== ========== ========= ================================================
@@ -544,6 +608,19 @@ without a fit. The packer gained 1 cell net (header field against
 resynthesis elsewhere) and lane 6 lost 6, so the whole RTL went from
 57,271 to 56,839 cells (synthesis of release 1.1's commit 0e941d4 against
 d56da34, same settings).
+
+The clock gates of the change after release 1.2 took the RTL from 56,839 to
+54,269 cells (release 1.2's commit 39457ab against the gated RTL, same
+settings). A register group gated on its own load term no longer needs a
+hold gate in front of each flop, so the coefficient store went from 6,770 to
+5,008 cells and the configuration synchronizer from 1,263 to 319. The search
+controller went from 5,764 to 5,837 cells and from 779 to 776 flops, because
+its state register, which the gate's enable now reads, stays three binary
+flops where synthesis had recoded it into seven one-hot ones. The count
+store went from 4,156 to 4,420 cells. The lanes (20,161 to 19,859) and the
+packer (15,387 to 15,472) are unchanged in the RTL and moved only with
+resynthesis. ``scripts/unit_cells.py`` counts the 16 new gate cells under
+other, not with the units they clock.
 
 The estimate was low because of the lanes and the packer, which together
 hold 35,548 cells at seven lanes, more than the whole estimate. The packer

@@ -373,7 +373,7 @@ module xs_coder
   logic                   config_status_load;
   logic                   config_status_clk;
 
-  // both enables come from clk flops; synchronizers, handshake and snapshot loop stay on the free clock
+  // synchronizers, handshake and snapshot loop stay on the free clock, and both enables come from clk flops
   xs_clock_gate u_config_gate (
     .clk(clk),
     .enable(config_pend_load),

@@ -402,7 +402,7 @@ module xs_search
 
   assign pk_trunc_prev = prev_trunc;
 
-  // the clock gate's own terms; pk_start must still fall in IDLE
+  // gate terms of the controller itself, with pk_start, which must still fall in IDLE
   assign active = search_begin || state != IDLE || pk_start;
 
   // sequence
