@@ -154,17 +154,24 @@ SPARES_DB ?= $(BUILD)/place.odb
 check-spares:
 	CHECK_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
 
-# the check must fail on a copy without the spare clusters of a 150 um window in the east region, and on one whose
-# first clk spare flop is clocked from the pclk port net
+# the check must fail on a copy without the spare clusters of a 150 um window in the east region, on one whose
+# first clk spare flop is clocked from the pclk port net, and on one whose first tied clk spare flop stands over
+# 100 um from any clocked flop; SPARES_SOURCE may be any stage's database, with or without the clock tree
+SPARES_SOURCE ?= $(BUILD)/place.odb
 check-spares-fails:
-	CHECK_SOURCE=$(BUILD)/place.odb CHECK_DB=$(BUILD)/removed_spares.odb $(OPENROAD) scripts/remove_spares.tcl
+	@mkdir -p $(LOGS)
+	CHECK_SOURCE=$(SPARES_SOURCE) CHECK_DB=$(BUILD)/removed_spares.odb $(OPENROAD) scripts/remove_spares.tcl
 	! CHECK_DB=$(BUILD)/removed_spares.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/removed_spares.log 2>&1
 	grep -q "^FAIL square" $(LOGS)/removed_spares.log
 	@echo "check_spares fails without the spares of one window, as it must"
-	CHECK_SOURCE=$(BUILD)/place.odb CHECK_DB=$(BUILD)/misclocked_spare.odb $(OPENROAD) scripts/misclock_spare.tcl
+	CHECK_SOURCE=$(SPARES_SOURCE) CHECK_DB=$(BUILD)/misclocked_spare.odb $(OPENROAD) scripts/misclock_spare.tcl
 	! CHECK_DB=$(BUILD)/misclocked_spare.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/misclocked_spare.log 2>&1
 	grep -q "^FAIL spare_clk_1_flop/CLK is on" $(LOGS)/misclocked_spare.log
 	@echo "check_spares fails with a clk spare flop on the pclk port net, as it must"
+	CHECK_SOURCE=$(SPARES_SOURCE) CHECK_DB=$(BUILD)/stranded_spare.odb $(OPENROAD) scripts/strand_spare.tcl
+	! CHECK_DB=$(BUILD)/stranded_spare.odb $(OPENROAD) scripts/check_spares.tcl > $(LOGS)/stranded_spare.log 2>&1
+	grep -q "^FAIL leaf: spare_clk_[0-9]*_flop, tied, has no clk" $(LOGS)/stranded_spare.log
+	@echo "check_spares fails with a tied spare flop far from any clock leaf, as it must"
 
 # the check must fail on a copy whose pins coef_data[0] and coef_data[63] trade places
 check-pins-fails:

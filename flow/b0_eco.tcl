@@ -117,7 +117,15 @@ proc nearest_member {root point} {
   return $best
 }
 
-# clock port behind a net through buffers and inverters; empty behind a clock gate
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# clock port behind a net, through buffers, inverters and clock gates
 proc clock_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -128,10 +136,13 @@ proc clock_port {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+    if {[is_clock_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[is_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
       return ""
     }
-    set net [[$inst findITerm A] getNet]
   }
   return ""
 }
@@ -140,6 +151,7 @@ proc clock_port {net} {
 set cuts {}
 set flop_outputs {}
 set new_flops {}
+set flop_branch {}
 set sinks {}
 set gates {}
 set file [open $out/patch.txt]
@@ -147,7 +159,10 @@ foreach line [split [read $file] "\n"] {
   switch -- [lindex $line 0] {
     cut { dict set cuts [lindex $line 1] [lindex $line 2] }
     flop_output { dict set flop_outputs [lindex $line 1] [lindex $line 2] }
-    flop { dict set new_flops [lindex $line 1] [lindex $line 2] }
+    flop {
+      dict set new_flops [lindex $line 1] [lindex $line 2]
+      dict set flop_branch [lindex $line 1] [lindex $line end]
+    }
     sink { lappend sinks [lrange $line 1 end] }
     gate { lappend gates [lrange $line 1 end] }
     "" {}
@@ -211,10 +226,59 @@ proc centroid {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# new flops beside the registers of their own module
+# clock leaves of A0
+# a leaf is a net that a clock buffer, inverter or clock gate drives and that clocks flops; its branch is the clock
+# gate above it, or the port where no gate stands between
+set leaves {}
+foreach port {clk pclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "no $port port net"
+  }
+  set pending [list [list [$bterm getNet] $port]]
+  set seen {}
+  while {$pending ne {}} {
+    set pending [lassign $pending entry]
+    lassign $entry net branch
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set flops_here 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_clock_buffer $inst] || [is_gate $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {[is_gate $inst] ? [plain_name $inst] : $branch}]]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops_here
+      }
+    }
+    set driver [driver_of $net]
+    if {$flops_here > 0 && $driver ne "NULL" && ([is_clock_buffer [$driver getInst]] || [is_gate [$driver getInst]])} {
+      dict set leaves [$net getName] [list $net $port $branch [center [$driver getInst]]]
+    }
+  }
+}
+puts "clock leaves: [dict size $leaves], branches [lsort -unique [lmap {key leaf} $leaves {lindex $leaf 2}]]"
+
+# new flops with their clock leaves
+# each takes the free spare flop of its domain nearest the registers of its own module among those with a leaf of
+# the register's branch (the same clock gate, or none) within 100 um that drives at most 7 sinks, so at most 8 after
+# it joins; the leaf is the nearest such, measured to its driver. A spare flop clocked since placement keeps its leaf
+# when that is of the branch
 set used {}
 set flop_inst {}
+set flop_leaf {}
+set joined {}
+set leaf_reach [expr {100 * $dbu}]
 foreach {name clock} $new_flops {
+  set branch [dict get $flop_branch $name]
   set module [lindex [split $name /] 0]
   set points {}
   foreach inst [$block getInsts] {
@@ -222,8 +286,49 @@ foreach {name clock} $new_flops {
       lappend points [center $inst]
     }
   }
-  set spare [take_spare flop_$clock [centroid $points]]
+  set target [centroid $points]
+  set candidates [lmap {key leaf} $leaves {expr {[lindex $leaf 1] eq $clock && [lindex $leaf 2] eq $branch ? $leaf : [continue]}}]
+  if {$candidates eq {}} {
+    fail "no clock leaf of $clock behind $branch for $name"
+  }
+  set best {}
+  foreach spare [expr {[dict exists $free flop_$clock] ? [dict get $free flop_$clock] : {}}] {
+    set point [center $spare]
+    set own [[$spare findITerm CLK] getNet]
+    set choice {}
+    if {$own ne "NULL" && [dict exists $leaves [$own getName]]} {
+      lassign [dict get $leaves [$own getName]] net port own_branch place
+      set gap [distance $place $point]
+      if {$own_branch eq $branch && $gap <= $leaf_reach} {
+        set choice [list $net [expr {[loads $net] - 1}] $gap 1]
+      }
+    }
+    if {$choice eq {}} {
+      foreach leaf $candidates {
+        lassign $leaf net port leaf_branch place
+        set gap [distance $place $point]
+        set sinks_before [expr {[loads $net] + ([dict exists $joined [$net getName]] ? [dict get $joined [$net getName]] : 0)}]
+        if {$gap <= $leaf_reach && $sinks_before <= 7 && ($choice eq {} || $gap < [lindex $choice 2])} {
+          set choice [list $net $sinks_before $gap 0]
+        }
+      }
+    }
+    if {$choice eq {}} {
+      continue
+    }
+    set gap [distance $point $target]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap $spare $choice]
+    }
+  }
+  if {$best eq {}} {
+    fail "no free $clock spare flop has a leaf behind $branch with at most 7 sinks within 100 um, for $name"
+  }
+  lassign $best gap spare choice
+  dict set free flop_$clock [lsearch -all -inline -not -exact [dict get $free flop_$clock] $spare]
   dict set flop_inst $name $spare
+  dict set flop_leaf $name $choice
+  dict incr joined [[lindex $choice 0] getName]
   lappend used [list [$spare getName] $name]
 }
 
@@ -546,25 +651,6 @@ foreach sink $later_sinks {
   attach_sink $sink
 }
 
-# clock leaves
-# a leaf is a net of buffered clock with flop sinks, ungated; a spare flop moves to another only with room there
-set leaves {}
-foreach net [$block getNets] {
-  set sinks_here 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
-      incr sinks_here
-    }
-  }
-  if {$sinks_here == 0 || [driver_of $net] eq "NULL"} {
-    continue
-  }
-  set port [clock_port $net]
-  if {$port ne ""} {
-    dict lappend leaves $port $net
-  }
-}
-
 # scan chains, from each scan_in through buffers to SCD pins
 proc chain_from {net} {
   set order {}
@@ -607,35 +693,14 @@ foreach {name clock} $new_flops {
   set spare [dict get $flop_inst $name]
   set point [center $spare]
 
-  # the leaf that clocks it since placement, if of its clock; else the nearest leaf of its clock with room
-  set best NULL
-  set best_distance 1e18
-  set own_net [[$spare findITerm CLK] getNet]
-  set own_leaf [expr {$own_net ne "NULL" && [dict exists $leaves $clock] && [lsearch -exact [dict get $leaves $clock] $own_net] >= 0}]
-  foreach net [expr {$own_leaf ? [list $own_net] : [dict exists $leaves $clock] ? [dict get $leaves $clock] : {}}] {
-    if {!$own_leaf && [loads $net] >= 8} {
-      continue
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend points [center [$iterm getInst]]
-      }
-    }
-    set gap [distance [centroid $points] $point]
-    if {$gap < $best_distance} {
-      set best $net
-      set best_distance $gap
-    }
-  }
-  if {$best eq "NULL"} {
-    fail "no $clock leaf with room for $name"
-  }
+  # clock pin off its tie net onto the chosen leaf
+  lassign [dict get $flop_leaf $name] leaf sinks_before leaf_distance own_leaf
   if {!$own_leaf} {
-    attach [$spare findITerm CLK] $best
+    attach [$spare findITerm CLK] $leaf
   }
-  puts [format "%s: %s at (%.2f, %.2f), clock leaf %s (%d sinks, %.0f um off)" $name [$spare getName] \
-    {*}[lmap value $point {expr {$value / double($dbu)}}] [$best getName] [loads $best] [expr {$best_distance / double($dbu)}]]
+  puts [format "%s: %s at (%.2f, %.2f), clock leaf %s behind %s (%d sinks before, %d after, driver %.1f um off)" \
+    $name [$spare getName] {*}[lmap value $point {expr {$value / double($dbu)}}] [$leaf getName] \
+    [dict get $flop_branch $name] $sinks_before [loads $leaf] [expr {$leaf_distance / double($dbu)}]]
 
   # spliced ahead of the nearest flop of a chain of its clock that stays within 5% of that clock's shortest
   set target NULL
@@ -742,6 +807,13 @@ foreach change {reserve no_fit} {
   puts $report "$change gates [tcl::mathop::+ 0 {*}[dict values $kinds]]: $kinds"
 }
 puts $report "new flops [dict size $new_flops]"
+puts $report "spare flop clocks"
+puts $report [format "  %-20s %-40s %-28s %-6s %s" spare leaf branch before distance]
+dict for {name spare} $flop_inst {
+  lassign [dict get $flop_leaf $name] leaf sinks_before leaf_distance own_leaf
+  puts $report [format "  %-20s %-40s %-28s %-6d %.1f um%s" [$spare getName] [string map {\\ ""} [$leaf getName]] \
+    [dict get $flop_branch $name] $sinks_before [expr {$leaf_distance / double($dbu)}] [expr {$own_leaf ? ", on it since placement" : ""}]]
+}
 puts $report "spares used"
 foreach entry $used {
   lassign $entry name role

@@ -56,6 +56,15 @@ foreach port {clk pclk} {
 source [file join [file dirname [info script]] spare_leaves.tcl]
 lappend tree_cells {*}[far_leaf_buffers]
 
+# spare flops on the tree, those where no logic stands
+set spares_on_tree 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop [$inst getName]] && ![string match spare_*_low [[[$inst findITerm CLK] getNet] getName]]} {
+    incr spares_on_tree
+  }
+}
+puts "spare flops on the tree: $spares_on_tree"
+
 join_regions $before
 legalize
 

@@ -13,6 +13,8 @@ export COUNT_STORE_OUT ?= 0
 export SPARE_PITCH_X = 73
 export SPARE_PITCH_Y = 96
 export SPARES_IN_REGIONS ?= 0
+# a spare flop keeps its clock pin tied where a logic flop of its domain lies this near after global placement (um)
+export SPARE_LOGIC_REACH = 50
 export THREADS ?= 4
 
 # clock tree

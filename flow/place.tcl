@@ -506,10 +506,14 @@ set pclk_y0 [expr {[tcl::mathfunc::min {*}[lmap box $register_boxes {$box yMin}]
 set pclk_x1 [expr {[tcl::mathfunc::max {*}[lmap box $register_boxes {$box xMax}]] + $margin}]
 set pclk_y1 [expr {[tcl::mathfunc::max {*}[lmap box $register_boxes {$box yMax}]] + $margin}]
 
-# each spare flop is clocked from its domain's port net, so that the tree builder hangs it on a leaf beside it and
-# B0 needs no clock wiring to use it; with their clock pins tied low, R8 to R11 left 18 spare flops with no leaf of
-# their domain within 100 um (9 in the strip east of the bank row, 5 beside the count tables, 4 at the foot of the
-# register strip), where no logic stands. Their data, scan and reset inputs stay tied low, so each holds 0 in reset
+# spare flop clocks
+# a spare flop's clock pin is tied low with its other inputs, so that the tree is built without it, wherever a logic
+# flop of its domain stands within SPARE_LOGIC_REACH after global placement. The tree is built later, so the rule
+# stands in for the leaf distance: in R25's final database 99% of the logic flops lay within 51 um of their leaf's
+# driver, and every spare flop with a logic flop of its domain within 50 um had a leaf within 67 um.
+# scripts/check_spares.tcl judges the 100 um on the final database. Where no logic flop is that near (east of the bank
+# row, beside the count tables, at the foot of the register strip), the flop stays on its domain's port net, because
+# the tree builder then hangs it on a leaf beside it (R8 to R11 tied all of them and left 18 with no leaf within 100 um)
 foreach domain {clk pclk} {
   set bterm [$block findBTerm $domain]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -517,6 +521,47 @@ foreach domain {clk pclk} {
   }
   set clock_net($domain) [$bterm getNet]
 }
+set logic_reach [expr {round($::env(SPARE_LOGIC_REACH) * $dbu)}]
+set logic_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  set fx [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+  set fy [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+  dict lappend logic_flops [list $domain [expr {$fx / $logic_reach}] [expr {$fy / $logic_reach}]] [list $fx $fy]
+}
+
+proc logic_flop_near {domain x y} {
+  set reach $::logic_reach
+  for {set bx [expr {$x / $reach - 1}]} {$bx <= $x / $reach + 1} {incr bx} {
+    for {set by [expr {$y / $reach - 1}]} {$by <= $y / $reach + 1} {incr by} {
+      if {![dict exists $::logic_flops [list $domain $bx $by]]} {
+        continue
+      }
+      foreach point [dict get $::logic_flops [list $domain $bx $by]] {
+        if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc region_at {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return none
+}
+
+set clocked_spares {}
 set count(clk) 0
 set count(pclk) 0
 set untouchable {}
@@ -566,6 +611,12 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
     set domain [expr {$x >= $pclk_x0 && $x <= $pclk_x1 && $y >= $pclk_y0 && $y <= $pclk_y1 ? "pclk" : "clk"}]
     set name spare_${domain}_[incr count($domain)]
     set tie_net [odb::dbNet_create $block ${name}_low]
+    set flop_x [expr {$x + [$master(flop) getWidth] / 2}]
+    set flop_y [expr {$y + $row_height / 2}]
+    set near_logic [logic_flop_near $domain $flop_x $flop_y]
+    if {!$near_logic} {
+      lappend clocked_spares [list ${name}_flop [region_at $flop_x $flop_y] $flop_x $flop_y]
+    }
     set left $x
     dict for {role cell} $cluster {
       set inst [odb::dbInst_create $block $master($role) ${name}_$role]
@@ -575,7 +626,7 @@ for {set y [$core yMin]} {$y + $row_height <= [$core yMax]} {incr y $pitch_y} {
       incr left [$master($role) getWidth]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {$role eq "flop" && [$mterm getName] eq "CLK"} {
+        if {$role eq "flop" && [$mterm getName] eq "CLK" && !$near_logic} {
           $iterm connect $clock_net($domain)
         } elseif {[$mterm getSigType] ni {POWER GROUND} && ([$mterm getIoType] eq "INPUT" || $role eq "tie")} {
           $iterm connect $tie_net
@@ -596,6 +647,11 @@ set_dont_touch [get_cells $untouchable]
 set_dont_touch [get_nets $tie_nets]
 check_supplies
 puts "spare clusters: $count(clk) clk, $count(pclk) pclk"
+puts "spare flops clocked, no logic flop of their domain within $::env(SPARE_LOGIC_REACH) um: [llength $clocked_spares]"
+foreach entry $clocked_spares {
+  lassign $entry name region x y
+  puts [format "  %-20s region %-7s (%.1f, %.1f) um" $name $region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # detailed placement
 # seeded cells that ended inside a fence can lie far from free rows
@@ -638,6 +694,11 @@ set report [open $reports/place.txt w]
 puts $report [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
 puts $report [format "utilization %.1f%% (cells over core less macros)" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 puts $report "spare clusters $count(clk) clk, $count(pclk) pclk"
+puts $report "spare flops clocked [llength $clocked_spares], tied [expr {$count(clk) + $count(pclk) - [llength $clocked_spares]}]"
+foreach entry $clocked_spares {
+  lassign $entry name region x y
+  puts $report [format "  %-20s region %-7s (%.1f, %.1f) um" $name $region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # region density counts the region less any macro and its halo
 foreach region [$block getRegions] {

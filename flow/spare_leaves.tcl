@@ -1,13 +1,11 @@
 # leaf buffers beside flops that the tree builder clocked from afar
-# the spare clusters cover all free core, also where no logic stands (east of the bank row, beside the count tables,
-# at the foot of the register strip); with the spare flops clocked from their domain's port net, run R15's tree
-# builder hung 43 of them on tree buffers 106 to 833 um away, and scripts/check_spares.tcl wants a leaf of the flop's
-# domain within 100 um. The tree builder also hangs lone logic flops on the nets of its upper levels: in run R21,
-# 37 flops were clocked from 80 to 785 um away, and one of them, u_coef_store/g_bank[4].hold_data[4] on a level-7
-# net 652 um from its buffer, read a clock slew of 167 ps at the typical corner, over sign-off's 150 ps. Each flop
-# clocked from over 80 um away gets a buffer of its own beside it, driven from the net that clocked it, so that it
-# hangs on a leaf next to it (a leaf buffer's delay, as its neighbours on their leaves); a B0 that uses a spare
-# flop needs no clock wiring. Clock gates keep the branches the tree builder balanced for them.
+# the tree builder hangs lone flops on the nets of its upper levels: in run R21, 37 flops were clocked from 80 to
+# 785 um away, and one of them, u_coef_store/g_bank[4].hold_data[4] on a level-7 net 652 um from its buffer, read a
+# clock slew of 167 ps at the typical corner, over sign-off's 150 ps. The spare flops that stay clocked stand where no
+# logic does (east of the bank row, beside the count tables, at the foot of the register strip), and in run R15 the
+# tree builder hung such flops on tree buffers 106 to 833 um away. Each flop clocked from over 80 um away gets a
+# buffer of its own beside it, driven from the net that clocked it, so that it hangs on a leaf next to it. Spare
+# flops with their clock pin tied are not on the tree. Clock gates keep the branches the tree builder balanced for them.
 set spare_leaf_reach 80
 set spare_leaf_buffer sg13g2_buf_4
 
@@ -19,7 +17,8 @@ proc far_leaf_buffers {} {
   set added {}
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"} {
+    if {$clock eq "NULL" || [string match *lgcp* [[$inst getMaster] getName]] || [$clock getNet] eq "NULL"
+        || [string match spare_*_low [[$clock getNet] getName]]} {
       continue
     }
     if {[regexp {^spare_(clk|pclk)_(\d+)_flop$} [$inst getName] -> domain index]} {

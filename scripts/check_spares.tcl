@@ -103,8 +103,7 @@ dict for {cluster cells} $clusters {
           dict set tie_nets [$net getName] $net
         }
       } elseif {$role eq "flop" && [$mterm getName] eq "CLK"} {
-        # clocked from its domain: the port net before the clock tree, a leaf of that domain's tree after it (the
-        # leaf check below)
+        # tied low, or clocked from its domain where no logic stands (the leaf check below)
         if {$net eq "NULL"} {
           failed "$pin is open"
         } else {
@@ -360,127 +359,193 @@ foreach name [concat $region_names none] {
 }
 
 # clock leaves near spare flops
+# a leaf is a net that a clock buffer, inverter or clock gate drives and that clocks a flop; clocks are traced from
+# each port through buffers, inverters and clock gates, and a leaf's branch is the gate above it, or the port
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
 }
 
 proc loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-set clock_bterm [$block findBTerm clk]
-set tree 0
-if {$clock_bterm ne "NULL" && [$clock_bterm getNet] ne "NULL"} {
-  foreach iterm [loads [$clock_bterm getNet]] {
-    if {[is_buffer [$iterm getInst]]} {
-      set tree 1
-    }
-  }
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set leaf_of_net {}
-if {!$tree} {
-  puts "clock leaves: not run, the clk net drives no clock buffers (no clock tree in this database)"
-  # before the tree, a clocked spare flop hangs on its domain's port net
-  dict for {flop clock_net} $spare_clock_nets {
-    if {[dict exists $tie_nets $clock_net]} {
-      continue
-    }
-    regexp {^spare_(clk|pclk)_} $flop -> domain
-    set bterm [$block findBTerm $domain]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $clock_net} {
-      failed "$flop/CLK is on [string map {\\ ""} $clock_net], not on the $domain port net"
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc place_name {point} {
+  lassign $point x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+        return "region [$region getName], ([micron $x], [micron $y]) um"
+      }
     }
   }
-  puts "  [dict size $spare_clock_nets] spare flop clock pins checked against their domain's port net"
-} else {
-  puts "clock leaves: clock tree found on clk, leaf check run"
-  foreach domain {clk pclk} {
-    set leaves($domain) {}
-    set bterm [$block findBTerm $domain]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      failed "no $domain port net"
+  return "no region, ([micron $x], [micron $y]) um"
+}
+
+set tree 0
+set leaf_of_net {}
+set net_domain {}
+foreach domain {clk pclk} {
+  set leaves($domain) {}
+  set flops($domain) {}
+  set bterm [$block findBTerm $domain]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    failed "no $domain port net"
+    continue
+  }
+  set pending [list [list [$bterm getNet] $domain]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net branch
+    if {[dict exists $net_domain [$net getName]]} {
       continue
     }
-    # down through buffers and clock gates; a leaf is a buffer that drives anything but buffers
-    set nets [list [$bterm getNet]]
-    set seen {}
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [loads $net] {
-        set inst [$iterm getInst]
-        if {[is_buffer $inst] || [string match *lgcp* [[$inst getMaster] getName]]} {
-          set output [$inst getFirstOutput]
-          if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-          }
-          set below [loads [$output getNet]]
-          lappend nets [$output getNet]
-          if {[is_buffer $inst] && [llength [lmap load $below {expr {[is_buffer [$load getInst]] ? [continue] : $load}}]] > 0} {
-            set box [$inst getBBox]
-            lappend leaves($domain) [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-              [expr {([$box yMin] + [$box yMax]) / 2}] [llength $below]]
-            dict set leaf_of_net [[$output getNet] getName] [list $domain $inst [llength $below]]
-          }
+    dict set net_domain [$net getName] $domain
+    set flop_loads 0
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [is_gate $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {[is_gate $inst] ? [plain_name $inst] : $branch}]]
+        }
+        if {[is_buffer $inst] && [$net getBTerms] ne {}} {
+          set tree 1
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr flop_loads
+        if {![string match spare_* [$inst getName]]} {
+          lappend flops($domain) [center $inst]
         }
       }
     }
-    puts "  $domain: [llength $leaves($domain)] leaf buffers"
-  }
-  set checked 0
-  set on_leaf 0
-  set farthest 0
-  dict for {cluster cells} $clusters {
-    if {![dict exists $cells flop] || ![regexp {^spare_(clk|pclk)_} $cluster -> domain]} {
-      continue
-    }
-    set flop [dict get $cells flop]
-    set box [$flop getBBox]
-    set fx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr checked
-    # a spare flop clocked from a leaf: the leaf must be of its domain, within 100 um and within the fanout limit
-    # of 8; one whose clock pin is tied needs a leaf of its domain within 100 um with room for it (at most 7 sinks)
-    set clock_net [expr {[dict exists $spare_clock_nets [$flop getName]] ? [dict get $spare_clock_nets [$flop getName]] : ""}]
-    if {$clock_net ne "" && ![dict exists $tie_nets $clock_net]} {
-      if {![dict exists $leaf_of_net $clock_net]} {
-        failed "leaf: [$flop getName] is clocked from [string map {\\ ""} $clock_net], no leaf of a clock tree"
-        continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
-      lassign [dict get $leaf_of_net $clock_net] leaf_domain inst sinks
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $fx) + abs(([$box yMin] + [$box yMax]) / 2 - $fy)}]
-      if {$leaf_domain ne $domain} {
-        failed "leaf: [$flop getName] is clocked from a $leaf_domain leaf, [plain_name $inst], not from $domain"
-      } elseif {$distance > $side} {
-        failed [format "leaf: %s is clocked from %s, %s um away, over 100 um" [$flop getName] [plain_name $inst] [micron $distance]]
-      } elseif {$sinks > 8} {
-        failed [format "leaf: %s is clocked from %s, which has %d sinks, above 8" [$flop getName] [plain_name $inst] $sinks]
+    }
+    if {$flop_loads > 0 && $driver ne "NULL" && ([is_buffer $driver] || [is_gate $driver])} {
+      set leaf [list $domain $driver [center $driver] [llength [loads $net]] $branch]
+      lappend leaves($domain) $leaf
+      dict set leaf_of_net [$net getName] $leaf
+    }
+  }
+}
+
+set side_name [micron $side]
+set tied_count 0
+set clocked_count 0
+set farthest_tied 0
+set farthest_clocked 0
+set clocked_places {}
+if {$tree} {
+  puts "clock leaves: clock tree found, [llength $leaves(clk)] clk and [llength $leaves(pclk)] pclk leaves"
+} else {
+  puts "clock leaves: no clock tree in this database, tied spare flops measured against logic flops of their domain"
+}
+dict for {cluster cells} $clusters {
+  if {![dict exists $cells flop] || ![regexp {^spare_(clk|pclk)_} $cluster -> domain]} {
+    continue
+  }
+  set flop [dict get $cells flop]
+  set point [center $flop]
+  set clock_net [expr {[dict exists $spare_clock_nets [$flop getName]] ? [dict get $spare_clock_nets [$flop getName]] : ""}]
+  if {$clock_net eq ""} {
+    continue
+  }
+
+  # tied: a leaf of its domain within 100 um with room for the flop (at most 7 sinks), or before the tree a logic
+  # flop of its domain within 100 um
+  if {[dict exists $tie_nets $clock_net]} {
+    incr tied_count
+    if {!$tree} {
+      set nearest {}
+      foreach other $flops($domain) {
+        set gap [distance $other $point]
+        if {$nearest eq {} || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+      if {$nearest eq {} || $nearest > $side} {
+        failed "leaf: [$flop getName], tied, has no $domain flop within $side_name um"
       } else {
-        incr on_leaf
-        set farthest [expr {max($farthest, $distance)}]
+        set farthest_tied [expr {max($farthest_tied, $nearest)}]
       }
       continue
     }
     set nearest {}
+    set roomy {}
     foreach leaf $leaves($domain) {
-      lassign $leaf inst lx ly sinks
-      set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
-      if {$distance <= $side && ($nearest eq {} || $distance < [lindex $nearest 0])} {
-        set nearest [list $distance $inst $sinks]
+      lassign $leaf leaf_domain driver place sinks
+      set gap [distance $place $point]
+      if {$nearest eq {} || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $driver $sinks]
+      }
+      if {$sinks <= 7 && ($roomy eq {} || $gap < [lindex $roomy 0])} {
+        set roomy [list $gap $driver $sinks]
       }
     }
-    if {$nearest eq {}} {
-      failed "leaf: [$flop getName] has no $domain leaf buffer within 100 um"
-    } elseif {[lindex $nearest 2] > 7} {
-      failed [format "leaf: nearest %s leaf of %s, %s at %s um, has %d sinks, above 7" $domain [$flop getName] \
-        [plain_name [lindex $nearest 1]] [micron [lindex $nearest 0]] [lindex $nearest 2]]
+    if {$nearest eq {} || [lindex $nearest 0] > $side} {
+      failed "leaf: [$flop getName], tied, has no $domain leaf within $side_name um ([place_name $point])"
+    } elseif {$roomy eq {} || [lindex $roomy 0] > $side} {
+      failed [format "leaf: %s, tied, has no %s leaf with room within %s um, the nearest %s at %s um has %d sinks" \
+        [$flop getName] $domain $side_name [plain_name [lindex $nearest 1]] [micron [lindex $nearest 0]] [lindex $nearest 2]]
+    } else {
+      set farthest_tied [expr {max($farthest_tied, [lindex $roomy 0])}]
     }
+    continue
   }
-  puts "  $checked spare flops checked, $on_leaf of them clocked from a leaf of their domain, the farthest [micron $farthest] um away"
+
+  # clocked: on its domain's port net before the tree, on a leaf of its domain within 100 um and within the
+  # fanout limit of 8 after it
+  incr clocked_count
+  lappend clocked_places "[$flop getName] [place_name $point]"
+  set plain_net [string map {\\ ""} $clock_net]
+  if {!$tree} {
+    set bterm [$block findBTerm $domain]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getName] ne $clock_net} {
+      failed "[$flop getName]/CLK is on $plain_net, not on the $domain port net"
+    }
+    continue
+  }
+  if {![dict exists $leaf_of_net $clock_net]} {
+    failed "[$flop getName]/CLK is on $plain_net, no leaf of a clock tree"
+    continue
+  }
+  lassign [dict get $leaf_of_net $clock_net] leaf_domain driver place sinks
+  set gap [distance $place $point]
+  if {$leaf_domain ne $domain} {
+    failed "[$flop getName]/CLK is on $plain_net, a $leaf_domain leaf, not a $domain leaf"
+  } elseif {$gap > $side} {
+    failed [format "leaf: %s is clocked from %s, %s um away, over %s um" [$flop getName] [plain_name $driver] [micron $gap] $side_name]
+  } elseif {$sinks > 8} {
+    failed [format "leaf: %s is clocked from %s, which has %d sinks, above 8" [$flop getName] [plain_name $driver] $sinks]
+  } else {
+    set farthest_clocked [expr {max($farthest_clocked, $gap)}]
+  }
+}
+if {$tree} {
+  puts [format "  %d spare flops tied, the farthest %s um from its nearest leaf with room" $tied_count [micron $farthest_tied]]
+  puts [format "  %d spare flops clocked, the farthest %s um from its leaf's driver" $clocked_count [micron $farthest_clocked]]
+} else {
+  puts [format "  %d spare flops tied, the farthest %s um from its nearest logic flop" $tied_count [micron $farthest_tied]]
+  puts "  $clocked_count spare flops clocked from their domain's port net"
+}
+foreach entry $clocked_places {
+  puts "    $entry"
 }
 
 if {[llength $failures] > 0} {
