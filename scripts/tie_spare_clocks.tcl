@@ -1,7 +1,11 @@
 # a copy of a database built while every spare flop was clocked, with the clock pin of each spare flop that
 # flow/place.tcl would now tie moved to its cluster's tie net: those with a logic flop of their domain within
-# SPARE_LOGIC_REACH, measured here on the source's own placement; the leaves they leave keep their wiring
+# SPARE_LOGIC_REACH, measured here on the source's own placement; the leaves and tie nets they change are routed
+# again, because the detailed router refuses a routed net that has lost a pin (DRT-0222)
+source [file join [file dirname [info script]] .. flow common.tcl]
 read_db $::env(CHECK_SOURCE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(SPARE_LOGIC_REACH) * $dbu)}]
@@ -49,6 +53,7 @@ foreach inst [$block getInsts] {
 
 set tied 0
 set clocked 0
+set changed {}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_(clk|pclk)_\d+)_flop$} [$inst getName] -> cluster domain]} {
     continue
@@ -77,6 +82,8 @@ foreach inst [$block getInsts] {
   }
   # a tie net is dont_touch, and takes no new pin until that is cleared
   set clock [$inst findITerm CLK]
+  dict set changed [[$clock getNet] getName] [$clock getNet]
+  dict set changed [$tie getName] $tie
   $clock disconnect
   $tie setDoNotTouch 0
   $clock connect $tie
@@ -84,5 +91,14 @@ foreach inst [$block getInsts] {
   incr tied
 }
 puts "spare flops tied $tied, left clocked $clocked"
+
+# routing of the changed nets
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter 64
 write_db $::env(CHECK_DB)
 exit 0
