@@ -258,7 +258,8 @@ function:
 bench-wait-fails:
 	WORK=$(BUILD)/bench_wait THREADS=$(THREADS) scripts/bench_wait_fails.sh
 
-# the clock-gate assertions must fail on copies of the RTL whose input unit or packer keeps its enable high while idle
+# each clock gate's idle assertion must fail on a copy of the RTL that keeps that gate's enable high while its unit
+# is idle
 gate-enables-fail:
 	WORK=$(BUILD)/broken_gates THREADS=$(THREADS) scripts/gate_enables_fail.sh
 

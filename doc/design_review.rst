@@ -240,3 +240,59 @@ of commit d56da34 and its programs.
      - cases built on a no-fit precinct change meaning: core_reset needs a long no-fit precinct to reset during packing, modes needs row 0 to fit at Q = 15 (T' = 6) for the only test of prediction from T' alone, and rates and B0's runs assert no fit on precincts 5, 6 and 13
      - cases rebuilt: a dense precinct that fits at 8.0 bpp in 1,432 words with rst_n 900 cycles after its last group, a row 0 that fits first at s = 399, the Y raw margin at a fitting setting, and no-fit precincts that check the blank precinct and, in B0, NO_FIT. The program generator stops when a case has lost its property
      - coverage (99.7% of lines, 99.0% of branches) and mutants (28 of 30, 18 of 20 in control logic) on the changed RTL, with the four survivors listed in the README
+
+Review of the change after release 1.2
+--------------------------------------
+
+The change recovers power in the clock without changing the function. It
+was reviewed from the requirements, the plan's power recovery and the
+project's spare, clock-tree and B0 scripts. The spare flops go back off
+the clock tree, and the search controller, the count store and the
+configuration synchronizer get clock gates where the workload leaves
+their registers idle. The testbench, its programs and B0's bench files are
+locked, so the workload's activity is the same before and after.
+
+.. list-table:: Findings of the review of the change after release 1.2
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - high
+     - with the search controller gated, B0's no-fit flop is clocked from the new gate. B0's scripts found a flop's clock only through buffers, so the ECO stops; joined instead to any nearby leaf, a lane leaf would clock it only while the lanes run, so all_fit never changes and NO_FIT never sets, while the patch's own check (D and reset only) still passes
+     - a spare flop that B0 uses joins a leaf of the branch that B0's netlist gives its register, behind the same gate, within 100 um, on a leaf with at most seven sinks. ``eco/b0_patch.py`` gives each new register's branch, and ``flow/b0_eco.tcl`` and ``scripts/check_spares.tcl`` trace clocks through buffers, inverters and clock gates
+     - B0's bench runs on the patched RTL (``make b0-function``, the ``no_fit`` run: NO_FIT set after each blank precinct); B0's ECO report in the release run names the leaf and branch of every used spare flop; B0's sign-off (``gatesim``, ``clocks``, hold at every corner) on the joined flops
+   * - P2
+     - high
+     - a search-controller gate on a busy term closes in IDLE, where the controller takes prc_done, pk_done and the order and overrun errors as one-cycle events: the first precinct never starts a search, or a lost pk_done blocks every later search
+     - the gate's enable is search_begin, state not IDLE, pk_start (set in FINISH, so it falls in IDLE), prc_done, pk_done and both error pulses
+     - the locked bench on the gated RTL (16 of 16 items); the assertion ``search_idle`` and its broken copy in ``make gate-enables-fail``
+   * - P3
+     - high
+     - gating a bank's wrapper puts its SRAM clock and capture registers behind the gate, so the bank clock's lead is taken from nets below the gate and the 512x64 read loses its margin; a capture register gated on a read term misses the edge after the read
+     - SRAM clock pins and read-capture registers stay on the free clock. In the count store only the holding registers, the first lane stage and the skid ring are gated, on their load terms. The coefficient store is not gated at all (see below)
+     - the locked bench; the bank clocks' lead over their capture registers and setup and hold in the run record of the release run
+   * - P4
+     - high
+     - gating the configuration synchronizer stops its synchronizer stages and status loop, so a commit is never sampled and after rst_n alone the request for the set is not answered; an enable from the pclk side would drive the gate's latch from another clock
+     - synchronizers, handshake flops and the snapshot loop stay on the free clock, and only the pending set (on capture) and the status word (on snapshot) are gated, each from a clk flop
+     - the locked bench's config, core_reset, apb_reset and reset_sweep runs; the assertions ``config_pend_idle`` and ``config_status_idle`` with their broken copies; sign-off's ``crossings``
+
+The coefficient store was gated as well in the first form of the change
+(each bank's write holding register on its own write at a duty of 6.1 to
+6.4%, each read port's output register on its load at 25.4% and 23.3%).
+Synthesis of that RTL split each write-address bit into two nets of
+eight sinks, one to the holding registers and one to the bank address
+logic, where release 1.2 had one net of sixteen that repair divided
+between the east and west banks. Global routing then took the new nets
+across the bank row at the height of the bank pins, over the banks, where
+their supply vias leave no Metal5: trial R26a read 5,521 overflow, 3,487
+of it where the capacity is zero, against 444 in R25. Buffers at the top
+of each channel (trial R26b) moved the congestion into the channel mouths
+(7,504 overflow, setup -3.048 ns at global route). The coefficient store
+therefore keeps release 1.2's RTL, and its gates are left for a later
+change that fixes the structure of the broadcast nets.

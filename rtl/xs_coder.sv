@@ -139,50 +139,10 @@ module xs_coder
   logic [2:0]  rd1_bank;
   logic [8:0]  rd1_addr;
   logic [63:0] rd1_data;
-  logic [7:0]  coef_hold_load;
-  logic [7:0]  coef_hold_clk;
-  logic [1:0]  coef_port_load;
-  logic [1:0]  coef_port_clk;
-
-  // the banks, their read capture and the selection stay on the free clock
-  for (genvar bank = 0; bank < 8; bank++) begin : g_coef_hold
-    xs_clock_gate u_coef_hold_gate (
-      .clk(clk),
-      .enable(coef_hold_load[bank]),
-      .test_enable(scan_en),
-      .gclk(coef_hold_clk[bank])
-    );
-
-    // a bank's holding register loads only on a write to that bank
-    coef_hold_idle: assert property (@(posedge clk) !core_rst_n || !coef_hold_load[bank]
-                                     || (grp_wr_valid && grp_wr_bank == 3'(bank)));
-  end
-
-  xs_clock_gate u_coef_read0_gate (
-    .clk(clk),
-    .enable(coef_port_load[0]),
-    .test_enable(scan_en),
-    .gclk(coef_port_clk[0])
-  );
-
-  xs_clock_gate u_coef_read1_gate (
-    .clk(clk),
-    .enable(coef_port_load[1]),
-    .test_enable(scan_en),
-    .gclk(coef_port_clk[1])
-  );
-
-  // a read port's output register loads only two cycles after a read on that port
-  coef_read0_idle: assert property (@(posedge clk) !core_rst_n || !coef_port_load[0] || $past(rd0_valid, 2));
-  coef_read1_idle: assert property (@(posedge clk) !core_rst_n || !coef_port_load[1] || $past(rd1_valid, 2));
 
   xs_coef_store u_coef_store (
     .clk(clk),
     .rst_n(core_rst_n),
-    .hold_load(coef_hold_load),
-    .hold_clk(coef_hold_clk),
-    .port_load(coef_port_load),
-    .port_clk(coef_port_clk),
     .wr_valid(grp_wr_valid),
     .wr_bank(grp_wr_bank),
     .wr_addr(grp_wr_addr),

@@ -2,12 +2,6 @@ module xs_coef_store (
   input  logic        clk,
   input  logic        rst_n,
 
-  // gated branches, on the load terms below
-  output logic [7:0]  hold_load,
-  input  logic [7:0]  hold_clk,
-  output logic [1:0]  port_load,
-  input  logic [1:0]  port_clk,
-
   input  logic        wr_valid,
   input  logic [2:0]  wr_bank,
   input  logic [8:0]  wr_addr,
@@ -73,11 +67,11 @@ module xs_coef_store (
       end
     end
 
-    assign hold_load[j] = write_new;
-
-    always_ff @(posedge hold_clk[j]) begin
-      hold_addr <= wr_addr;
-      hold_data <= wr_data;
+    always_ff @(posedge clk) begin
+      if (write_new) begin
+        hold_addr <= wr_addr;
+        hold_data <= wr_data;
+      end
     end
 
     // capture every edge with no gate in front, since the macro holds its last read word
@@ -127,16 +121,12 @@ module xs_coef_store (
     bank0_captured <= bank0_sampled;
     bank1_sampled <= 8'(1) << rd1_bank;
     bank1_captured <= bank1_sampled;
-  end
-
-  assign port_load = {valid1[1], valid0[1]};
-
-  always_ff @(posedge port_clk[0]) begin
-    rd0_data <= selected0;
-  end
-
-  always_ff @(posedge port_clk[1]) begin
-    rd1_data <= selected1;
+    if (valid0[1]) begin
+      rd0_data <= selected0;
+    end
+    if (valid1[1]) begin
+      rd1_data <= selected1;
+    end
   end
 
 endmodule

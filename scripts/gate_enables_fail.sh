@@ -13,8 +13,6 @@ faults=(
           busy <= 1'b0;#          phase <= IDLE;
           busy <= 1'b1;"
   "search#xs_search.sv#search_idle#  assign active = search_begin || state != IDLE || pk_start;#  assign active = search_begin || state != IDLE || pk_start || packer_busy;"
-  "coef_hold#xs_coef_store.sv#coef_hold_idle#    assign hold_load[j] = write_new;#    assign hold_load[j] = wr_valid;"
-  "coef_read#xs_coef_store.sv#coef_read0_idle#  assign port_load = {valid1[1], valid0[1]};#  assign port_load = {valid1[1], valid0[1] | valid0[0]};"
   "count_hold#xs_count_store.sv#count_hold_idle#  assign hold_load = wr_valid && read_issue;#  assign hold_load = read_issue;"
   "count_fan#xs_count_store.sv#count_fan_idle#  assign fan_load = emit && stream_lanes;#  assign fan_load = emit;"
   "count_skid#xs_count_store.sv#count_skid_idle#  assign skid_load = push;#  assign skid_load = emit;"

@@ -6,11 +6,11 @@ from collections import defaultdict
 UNITS = (
     ("lanes", ("xs_lane", "xs_clock_gate$xs_coder.g_lane")),
     ("packer", ("xs_packer", "xs_clock_gate$xs_coder.u_packer_gate")),
-    ("coefficient store", ("xs_coef_store",)),
-    ("search controller", ("xs_search",)),
-    ("count store", ("xs_count_store", "xs_band_table")),
+    ("coefficient store", ("xs_coef_store", "xs_clock_gate$xs_coder.g_coef_hold", "xs_clock_gate$xs_coder.u_coef_read")),
+    ("search controller", ("xs_search", "xs_clock_gate$xs_coder.u_search_gate")),
+    ("count store", ("xs_count_store", "xs_band_table", "xs_clock_gate$xs_coder.u_count_")),
     ("register file", ("xs_regs",)),
-    ("configuration sync", ("xs_config_sync",)),
+    ("configuration sync", ("xs_config_sync", "xs_clock_gate$xs_coder.u_config_")),
     ("input unit", ("xs_input", "xs_clock_gate$xs_coder.u_input_gate")),
 )
 
