@@ -327,9 +327,6 @@ their own.
    ``g_lane[k].u_gate``                lane ``k``                           429 each ``lanes_active``                                          20.5%
    ``u_search_gate``                   search controller                    779      search start, state not IDLE, ``pk_start``,               20.7%
                                                                                      ``prc_done``, ``pk_done``, ``err_order``, ``err_overrun``
-   ``g_coef_hold[j].u_coef_hold_gate`` write holding register of bank ``j`` 73 each  write to bank ``j``                                       6.1 to 6.4%
-   ``u_coef_read0_gate``               coefficient read port 0 output       64       read on port 0 two cycles earlier                         25.4%
-   ``u_coef_read1_gate``               coefficient read port 1 output       64       read on port 1 two cycles earlier                         23.3%
    ``u_count_hold_gate``               count-table write holding registers  144      count write in a cycle of a table read                    0.3%
    ``u_count_fan_gate``                first stage of the lane fan-out      90       lane beat out of the beat selection                       19.2%
    ``u_count_skid_gate``               packer skid ring                     328      packer beat into the ring                                 12.8%
@@ -346,9 +343,13 @@ every SRAM clock pin and every register that captures a read word must keep
 the ungated clock. The capture takes the word on the edge after the read, and
 the bank clock is drawn from tree nets above the capture registers. The
 second stage of the lane fan-out (90 flops) loads on every cycle and has no
-load term, so it is not gated either. The write holding registers of all
-eight coefficient banks together take a write in 50.6% of the cycles, which
-is why each bank has a gate of its own. In the configuration synchronizer
+load term, so it is not gated either. The coefficient store is not gated,
+although each bank's write holding register (73 flops) loads in 6.1 to 6.4%
+of the cycles and each read port's output register (64 flops) in 25.4% and
+23.3%. Its gated form made synthesis split every write-address bit into two
+nets of eight sinks that global routing took across the bank row over the
+banks (design review, Review of the change after release 1.2). In the
+configuration synchronizer
 the synchronizer stages, the handshake flops and the status snapshot loop
 are never gated, and both gates there take their enables from ``clk`` flops.
 
@@ -365,9 +366,6 @@ checks each gate with an assertion in ``xs_coder``:
   until its next search starts. It takes ``prc_done``, ``pk_done`` and the
   error pulses in IDLE, and ``pk_start`` falls there, so these open its gate
   as well.
-- A coefficient bank's holding register is idle in a cycle without a write
-  to that bank, and a read port's output register in every cycle but the
-  second after a read on that port.
 - The count store's holding registers are idle without a count write, the
   lane fan-out while ``lanes_active`` is low, and the skid ring while the
   packer is idle.
@@ -610,17 +608,18 @@ resynthesis elsewhere) and lane 6 lost 6, so the whole RTL went from
 d56da34, same settings).
 
 The clock gates of the change after release 1.2 took the RTL from 56,839 to
-54,269 cells (release 1.2's commit 39457ab against the gated RTL, same
+55,814 cells (release 1.2's commit 39457ab against the gated RTL, same
 settings). A register group gated on its own load term no longer needs a
-hold gate in front of each flop, so the coefficient store went from 6,770 to
-5,008 cells and the configuration synchronizer from 1,263 to 319. The search
-controller went from 5,764 to 5,837 cells and from 779 to 776 flops, because
-its state register, which the gate's enable now reads, stays three binary
-flops where synthesis had recoded it into seven one-hot ones. The count
-store went from 4,156 to 4,420 cells. The lanes (20,161 to 19,859) and the
-packer (15,387 to 15,472) are unchanged in the RTL and moved only with
-resynthesis. ``scripts/unit_cells.py`` counts the 16 new gate cells under
-other, not with the units they clock.
+hold gate in front of each flop, so the configuration synchronizer went from
+1,263 to 321 cells. The search controller went from 5,764 to 5,839 cells.
+Its state register, which the gate's enable reads, carries an
+``fsm_encoding`` attribute, since synthesis otherwise keeps it as three
+binary flops; it stays seven one-hot flops as in release 1.2, from which
+B0's patch takes the credit and no-fit conditions. The count store went
+from 4,156 to 4,427 cells. The lanes
+(20,161 to 19,642) and the packer (15,387 to 15,477) are unchanged in the RTL
+and moved only with resynthesis, and the coefficient store keeps its 6,770.
+``scripts/unit_cells.py`` counts each gate cell with the unit it clocks.
 
 The estimate was low because of the lanes and the packer, which together
 hold 35,548 cells at seven lanes, more than the whole estimate. The packer

@@ -84,7 +84,9 @@ module xs_search
     FINISH
   } state_t;
 
-  state_t state;
+  // one-hot as before the gate: reading state for the gate's enable stops synthesis recoding it by itself, and
+  // B0's patch takes the credit and no-fit conditions from single state flops
+  (* fsm_encoding = "auto" *) state_t state;
   logic   packer_busy;
   logic   packing_done;
   logic   search_begin;
