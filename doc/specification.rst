@@ -544,9 +544,9 @@ Clock tree
 
 Each clock has its own tree, built after timing repair at placement. Leaves
 drive at most seven sinks, so that any leaf can take one spare flop within
-Liberty's fanout limit of eight. The gated branches (one gate per lane, the
-input unit and the packer) get trees of their own below their gates and are
-balanced against the free branch. Repeaters stand every 200 um on the
+Liberty's fanout limit of eight. The gated branches (the gates of Clock
+gating) get trees of their own below their gates, so that a closed gate
+stops its whole branch, and are balanced against the free branch. Repeaters stand every 200 um on the
 trunk, and each root buffer is moved next to its port, so the chip's driver
 sees one buffer input.
 
@@ -748,14 +748,15 @@ a whole cluster. Channels narrower than 100 um between their halos hold no
 such square. On the core of run R1 the grid gave 279 clusters, 2.8% of the
 cell area, more than the 2% that the plan expected for a smaller core. Spares are placed after
 global placement with inputs tied, outputs open and ``dont_touch``, and
-stay fixed in place. Each spare flop's clock pin is joined to its domain's
-port net at placement, so that the tree builder hangs it on a leaf beside
-it; its data, scan and reset inputs are tied low, so it holds 0 in reset,
-and it stays out of the chains until B0 uses it. The first plan left the
-spare flops off the tree, and runs R8 to R11 then had 18 of them with no
-leaf of their domain within 100 um (in the strip east of the bank row,
-beside the count tables and at the foot of the register strip, where no
-logic stands). Every clock leaf has at most seven sinks. Clusters within
+stay fixed in place. A spare flop's clock pin is tied low like its data,
+scan and reset inputs, so it holds 0 in reset, draws no clock power and
+stays out of the chains until B0 uses it, and the clock tree is built
+without it. Each such flop must lie within 100 um of a leaf of its domain,
+measured to the leaf's driver. Where no logic flop of its domain stands
+within 50 um after global placement (the strip east of the bank row, beside
+the count tables, the foot of the register strip), the flop is clocked from
+its domain's port net instead, so that the tree builder hangs it on a leaf
+beside it. Every clock leaf has at most seven sinks. Clusters within
 50 um of the register file's region are of the pclk domain and the rest of
 the clk domain.
 
@@ -764,8 +765,10 @@ Late changes
 
 B0 is a metal-only respin of A0 with two changes, each within 30 gates of
 the spare cells. Every added flop is a spare flop on a nearby clock leaf of
-its own domain (the leaf that has clocked it since A0's placement) and joins
-an existing scan chain of that domain.
+its register's own branch: its clock pin is taken off the tie and wired in
+metal to a leaf of the branch that B0's netlist gives the register (behind
+the same clock gate, or on the free tree), within 100 um, that drove at most
+seven sinks. The flop joins an existing scan chain of its domain.
 
 Packet alignment reserve
    The packetizer's next stepping adds up to 16 bytes of alignment to every
