@@ -64,7 +64,7 @@ proc lift_guides {net layer} {
   }
   set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
   if {$high eq "" || [$high getRoutingLevel] > [$top getRoutingLevel]} {
-    fail "antenna on $layer of [$net getName]: no routing layer two above it within $::env(MAX_ROUTING_LAYER)"
+    return [lower_guides $net $number]
   }
   set lifted 0
   foreach guide [$net getGuides] {
@@ -94,6 +94,41 @@ proc lift_guides {net layer} {
     incr lifted
   }
   return $lifted
+}
+
+# with no layer two above the failing one, the driver reaches the gate over the layer above it (R27's B0:
+# cfg_data[45] on Metal4 at a ratio of 205.7, joined over Metal5), so the net's guides from the failing layer up
+# go two layers down, same direction, for the whole net to join its driver below that layer
+proc lower_guides {net number} {
+  set tech [ord::get_db_tech]
+  set by_level {}
+  foreach candidate [$tech getLayers] {
+    if {[$candidate getType] eq "ROUTING"} {
+      dict set by_level [$candidate getRoutingLevel] $candidate
+    }
+  }
+  set lowered 0
+  set top_level 0
+  foreach guide [$net getGuides] {
+    set top_level [expr {max($top_level, [[$guide getLayer] getRoutingLevel])}]
+  }
+  # guides that end on the failing layer while the router reached the layer above it anyway (R27: cfg_data[45],
+  # guides on Metal1 to Metal4, ripped up and routed again beside B0's nets) come down themselves
+  set from [expr {$top_level > $number ? $number + 1 : $number}]
+  foreach guide [$net getGuides] {
+    set level [[$guide getLayer] getRoutingLevel]
+    if {$level < $from || ![dict exists $by_level [expr {$level - 2}]]} {
+      continue
+    }
+    set box [$guide getBox]
+    set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set below [dict get $by_level [expr {$level - 2}]]
+    set via [dict get $by_level [expr {$level - 1}]]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $below $via $rect 0
+    incr lowered
+  }
+  return $lowered
 }
 
 # rounds of check, lift and route; returns the nets still over the ratio, each with its layers;
@@ -126,7 +161,7 @@ proc antenna_lift_rounds {rounds report_prefix route_args lifted_var} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "  $name: $lifted guides lifted from $layers"
+      puts "  $name: $lifted guides moved off $layers"
       lappend lifted_nets [$net getName]
     }
     detailed_route {*}$route_args

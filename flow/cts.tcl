@@ -65,6 +65,49 @@ foreach inst [$block getInsts] {
 }
 puts "spare flops on the tree: $spares_on_tree"
 
+# tree nets over the fanout limit
+# on config_status_clk (65 sinks behind its gate) the tree builder gave the root buffer sixteen leaf buffers
+# (run R27), over Liberty's limit of eight; the loads of such a net are shared out, nearest first along x, onto
+# buffers of the driver's cell beside them
+set split 0
+foreach inst $tree_cells {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set before_split [inst_names]
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_cell [[$inst getMaster] getName] -buffer_name clksplit_$split -net_name clknet_split_$split \
+      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+    foreach new [$block getInsts] {
+      if {![dict exists $before_split [$new getName]]} {
+        lappend tree_cells $new
+        [[$new findITerm X] getNet] setSigType CLOCK
+      }
+    }
+    incr split
+  }
+  puts "fanout split: [$net getName], [llength $loads] loads onto $groups buffers"
+}
+
 join_regions $before
 legalize
 
