@@ -200,3 +200,14 @@ um, y 956 to 1,240 um), left each of its five flops on the leaf that has
 clocked it since placement, routed 103 nets again to no router violation,
 and the base-layer XOR again found no difference on the five base layers.
 R15's views scale the capacitance per corner as described above.
+
+After release 1.2 the spare flops are tied off the clock tree again, save
+those where no logic of their domain stands, and a flop that B0 uses is
+joined in metal to a leaf of its register's branch (specification, Late
+changes). In run R27 B0's netlist edit took 25 gates for the reservation
+as before and 20 gates (5 inverters, 13 nand2, 2 nor2) and 5 flops for the
+no-fit bit, and joined its clk flop ``u_search/all_fit`` to a leaf behind
+``u_search_gate`` and its four pclk flops to pclk leaves, each leaf at
+seven sinks before and within 48.2 um. Its route then stopped on an
+antenna that the repair of that commit could not mend, so R27 has no B0
+database; see the Twelfth pass record.

@@ -531,6 +531,15 @@ propagated clocks. Overflow and DRC are not measured before routing.
      - 466
      - not run
      - 1,182,570 (global route)
+   * - R27
+     - as R26d (4b1d0d5)
+     - make signoff at 8 threads on 4b1d0d5 from a clean checkout, every stage run; A0 SIGNOFF FAIL on one clock buffer's fanout (16 against 8); B0's ECO stopped on an antenna of cfg_data[45] on Metal4; 43.35 mW
+     - +0.170 (sign-off)
+     - 0.000
+     - +0.046 (sign-off)
+     - 466
+     - 0 (router), 0 antenna nets
+     - 1,187,029
 
 P1 to P4 were run on copies of the placed database while the flow
 scripts were written; P5 is the committed flow (``make repair``). The

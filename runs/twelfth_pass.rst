@@ -178,3 +178,152 @@ leaf buffers beside flops clocked from over 80 um away, against 91 in R25.
 B0's routing of a joined clock pin was tried on a copy of R25's final
 database with the tied flops' clock pins moved to their tie nets: its ECO
 routed to 0 violations and 0 antenna nets.
+
+Run R27: the release run
+------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` on 4b1d0d5 from a clean
+checkout with ``build/`` empty, started at 17:33 with nothing else running.
+Stage times: synthesis 49 s, placement 149 s, repair 114 s, clock tree 130
++ 348 s, global route 104 s, detailed route 1,304 s, ECO 2,329 s. Its
+stages through global route gave R26d's reports line for line (-0.254 ns,
+466 overflow). Detailed routing ended with 0 violations. The ECO closed in
+three rounds (extracted -1.658, -0.036 and +0.208 ns before each round's
+repair; 51, 5 and 1 electrical misses; 16, 1 and 1 antenna nets, 0 after).
+``make signoff`` exited 2 after 138 minutes, and R27 is not a release:
+
+- A0's sign-off: **SIGNOFF FAIL**, 28 passed, failed ``electrical``. The
+  only miss is fanout: ``clkbuf_0_config_status_clk/X`` drives 16 loads
+  against Liberty's 8, in both modes at every corner. The tree builder
+  built the 65-sink branch behind ``u_config_status_gate`` as one root
+  buffer over sixteen leaf buffers. The tree stage did not check fanout,
+  and repair leaves clock nets alone.
+- B0's ECO stopped in its antenna repair. The router, rerouting beside
+  B0's nets, had taken ``cfg_data[45]`` (the register file's set into the
+  configuration synchronizer, also a scan path that B0's chain splice
+  touched) up to Metal5, and the gate of ``u_config_sync/pend_set[45]``
+  saw a Metal4 ratio of 205.7 against 200. The repair lifts a long guide
+  two layers, and Metal4 has no layer two above it within Metal5, so the
+  stage stopped (``no routing layer two above it within Metal5``). B0's
+  sign-off, its base-layer XOR and its scan shift then had no database and
+  failed. B0's netlist edit before that was as in R26d: reservation 25
+  gates (8 inv, 9 mux2, 4 nand2, 4 nor2), no-fit bit 20 gates (5 inv, 13
+  nand2, 2 nor2) and 5 spare flops, each joined by metal to a leaf of its
+  register's branch:
+
+.. code-block:: text
+
+   u_regs/all_fit_seen            spare_pclk_17_flop  clknet_leaf_41_pclk         pclk            7 sinks before, 18.0 um
+   u_regs/no_fit                  spare_pclk_16_flop  clknet_leaf_19_pclk         pclk            7 sinks before, 26.6 um
+   u_regs/u_all_fit_sync/q        spare_pclk_20_flop  clknet_leaf_40_pclk         pclk            7 sinks before, 11.8 um
+   u_regs/u_all_fit_sync/stage1   spare_pclk_18_flop  clknet_leaf_59_pclk         pclk            7 sinks before, 48.2 um
+   u_search/all_fit               spare_clk_148_flop  clknet_leaf_76_search_clk   u_search_gate   7 sinks before, 19.6 um
+
+The project's own checks on A0's final database passed: floorplan
+(utilization 52.3%, logic regions 55.3 to 64.7%, mean 62.1%, channels 35.8
+to 38.6%), spares (286 tied, the farthest 71.5 um from a leaf with room;
+24 clocked, the farthest 54.4 um from its leaf's driver), scan shift
+through all 8 chains and the four-state reset simulation.
+
+A0's figures, against R25:
+
+.. code-block:: text
+
+                                         R25                 R27
+   power, workload, typical (mW)         58.33               43.35
+   setup func slow clk / pclk (ns)       +0.190 / +2.787     +0.170 / +2.529
+   setup func typ / fast clk (ns)        +1.762 / +2.540     +1.623 / +2.462
+   path delay / recovery, slow (ns)      +5.832 / +2.569     +6.049 / +3.494
+   setup shift slow clk (ns)             +25.201             +25.166
+   hold fast / typ / slow (ns)           +0.050/+0.118/+0.231 +0.046/+0.083/+0.191
+   worst slew, slow (ns)                 0.5913 (0.5952)     0.5907 (0.5952)
+   worst capacitance, slow (fF)          295.8 (300)         299.4 (300)
+   fanout                                8 (8)               16 (8), one pin
+   clock-pin slew, typical (ps)          68.2                121.6 (150)
+   port skew clk / pclk, slow (ns)       0.236 / 0.145       0.216 / 0.151
+   global route overflow                 444                 466
+   detailed route violations             0                   0
+   antenna nets, DRC, LVS                0, pass, pass       0, pass (862 rules), pass (340,880 instances)
+   IR drop VDD / VSS                     0.072% / 0.051%     0.080% / 0.086%
+   utilization, cell area (um2)          52.9%, 1,200,728    52.3%, 1,187,029
+   synthesis cells                       56,829              55,804
+
+Setup lost 20 ps at the slow corner and hold 4 ps at the fast one; each
+stays within its limit. The worst capacitance (``u_count_store/capture[51]``,
+299.4 fF) now lies 0.6 fF under the limit, against 4.2 in R25, and the
+worst slew is unchanged in margin. The clock-pin slew rose from 68.2 to
+121.6 ps, at ``u_coef_store/g_bank[1].hold_data[19]``: with the search
+controller, most of the count store and the configuration synchronizer
+behind gates, the free tree keeps 1,552 flops against 3,182 and spreads
+fewer leaves over the same area, so its leaves are longer. The bank
+clocks keep their lead over their capture registers by the same
+construction as in R25. By ``reports/sram_clocks.txt`` at the tree stage,
+the capture registers are clocked at 2.71 to 2.91 ns (R25: 2.80 to 3.05),
+each bank's branch leaves the tree at 1.13 to 1.33 ns, and the worst
+estimated read slack is 1.408 ns (R25: 1.473).
+
+Power by class and by unit, R25 against R27 (sign-off's per-instance power,
+whose sums equal each run's figure):
+
+.. code-block:: text
+
+   class                              R25 mW   cells     R27 mW   cells
+   SRAM macros                         3.340      10      3.338      10
+   clock tree and gates               22.533    2090     15.636    1999
+   leaf buffers beside far flops       0.366      91      0.310     185
+   flops and latches                  26.199    8971     19.538    8971
+   spare cells                         1.493    1860      0.110    1860
+   other logic                         4.403   61140      4.421   59996
+   total                              58.334  338352     43.354  340880
+
+   unit (tree cells with their branch)      R25 mW    R27 mW
+   u_search (flops, own gated tree)          3.776     1.352
+   u_count_store                             4.808     2.997
+   u_config_sync                             1.575     0.114
+   u_coef_store                             10.347    10.338
+   lanes (seven)                             6.453     6.323
+   u_packer                                  9.885     9.928
+   u_input                                   1.468     1.466
+   u_regs                                    1.218     1.218
+   spare clusters                            1.493     0.110
+   clk free tree                            16.085     8.326
+   pclk tree                                 0.847     0.792
+
+The enables' duties at gate level on the workload (sign-off's activity)
+equal the RTL probe's: search 20.7%, count holding 0.3%, lane fan-out
+19.2%, skid ring 12.8%, pending set 0.0%, status word 6.3%; every test
+enable 0. The new gates' branches have 150 (search), 88, 84 and 80 (count
+store) and 45 and 17 (configuration synchronizer) tree cells, and the free
+clk tree went from 914 to 473 cells.
+
+.. image:: twelfth_r27_final.png
+
+.. image:: twelfth_r27_congestion.png
+
+Fixes after R27
+---------------
+
+Both misses have fixes on main, neither of which has been through a whole
+run yet:
+
+- ``flow/cts.tcl`` shares out the loads of any tree net over eight onto
+  buffers of the driver's cell beside them. On the working build's tree
+  database no clock net drives more than eight loads after it (the script
+  that counted them found ``clknet_0_config_status_clk`` at 16 and
+  ``clknet_6_46_0_clk_regs`` at 9 on R27's final database, of which
+  sign-off's fanout check counts only the first). Global route then read
+  -0.510 ns and 465 overflow, on a coefficient read-select path that the
+  ECO has mended in every run so far.
+- ``flow/b0_antenna.tcl`` moves a net's guides two layers down when no
+  layer two above the failing one exists. B0's ECO on R27's A0 database
+  then repaired ``cfg_data[45]`` in its second antenna round (0 nets over
+  the ratio) and went on to GDS. That B0 was signed off alone, on R27's A0,
+  in a folder of its own; its result is in the README.
+
+Not run, said plainly: a whole ``make signoff`` with the two fixes, the
+release bars (``--release``), B0's base-layer XOR and scan shift on the
+fixed B0, and the rebuilt B0's own checks. The release script's
+``--release`` runs were stopped once ``make signoff`` had failed.
+
+R27's ``--record`` wrote A0's rows of ``runs/signoff.csv`` in its own
+checkout. The file on main stays R25's, since R27 was not signed off.

@@ -19,10 +19,28 @@ packer in the middle, the register file in a strip along the west edge
 (magenta), and the eight banks upright along the south edge with the
 coefficient store in their channels (red). Spare clusters are green.
 
-**Status: A0 and B0 signed off (SIGNOFF PASS), release 1.2.** Every
-locked limit is met, the worst precinct of every testbench run included
-(3,424 cycles against 3,500). Open: the items at the end of this file,
-none of which is a sign-off check.
+**Status: main is not signed off; release 1.2 (tag `release-1.2`) is
+the last signed-off release.** Main carries the power recovery after
+release 1.2 (Twelfth pass record): the spare flops off the clock tree and
+clock gates on the search controller, the count store and the
+configuration synchronizer. On the workload it draws **43.35 mW** at the
+typical corner in run R27, against 58.33 mW in release 1.2 and the target
+of at most 52.5 mW. R27, the release run from a clean checkout of
+4b1d0d5, did not sign off:
+
+- A0: **SIGNOFF FAIL**, 28 checks passed, `electrical` failed on one pin:
+  the clock buffer `clkbuf_0_config_status_clk` drives 16 leaf buffers
+  against Liberty's fanout limit of 8. Setup +0.170 ns and hold +0.046
+  ns at their worst corners, 0 antenna nets, DRC and LVS pass.
+- B0: not judged. Its ECO stopped in the antenna repair on
+  `cfg_data[45]` (Metal4 ratio 205.7 against 200), which the repair
+  could not lift, so B0's sign-off, XOR and scan shift had no database.
+- Both have fixes on main (4cef98f) that have not been through a whole
+  run; the misses stand in `signoff/pending`. Release 1.3 is not made.
+
+Release 1.2 signed off A0 and B0 (SIGNOFF PASS) with every locked limit
+met, the worst precinct of every testbench run included (3,424 cycles
+against 3,500).
 
 Release 1.2 is run R25 (Eleventh pass record): `make signoff THREADS=8
 SIGNOFF_RECORD=--record` on 4bdba05 from a clean checkout with `build/`
@@ -150,6 +168,10 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 ## Targets
 
+The figures are those of release 1.2 (R25), the last signed-off run.
+R27's, on main's RTL and flow, are in the Twelfth pass record; the rows
+for power and spare cells give both.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner | 8.333 ns | setup +0.190 ns (TNS 0) after four ECO rounds; -0.739 ns on the routed database before them (the flow's extraction scaled as sign-off's); -0.392 ns at global route, +0.036 ns after the clock tree | R25, commit 4bdba05 |
@@ -170,8 +192,8 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 | scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R25 |
 | signal layers | Metal1 to Metal5 | global route 444 overflow (374 of it where the capacity is zero, over the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R25 |
 | static IR drop | 3% per rail | 0.072% VDD, 0.051% VSS | R25 |
-| power | none given | 58.33 mW on the workload (R11: 53.29 mW, before the spare flops took the clock) | R25 |
-| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.81% of the cell area; every square holds one; every spare flop on a leaf of its domain within 76.0 um | R25 |
+| power | none in the limits; at most 52.5 mW on the workload for the power recovery | 58.33 mW on the workload in R25; 43.35 mW in R27 (clock tree and gates 15.64 mW, flops 19.54, spare cells 0.11) | R25, R27 |
+| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.81% of the cell area; every square holds one. R25: every spare flop on a leaf of its domain within 76.0 um. R27: 286 spare flops tied off the tree, the farthest 71.5 um from a leaf of its domain with room, and 24 clocked where no logic stands (east of the bank row, the north edge, the foot of the register strip) | R25, R27 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -264,18 +286,33 @@ the content of its inputs is unchanged.
 
 ## Open items
 
-- Power: 58.33 mW on the workload in R25 (58.21 mW in R23) against 53.29
-  mW in R11. By
-  `scripts/power_split.py` on sign-off's per-instance power, the 4.56 mW
-  from R11 to R15 is the spare flops taking the clock (1.49 mW in the
-  spare flops' clock pins, 3.07 mW in 112 more tree cells that reach
-  them); R21's 47 leaf buffers beside spare flops add 0.22 mW (Tenth pass
-  record). The spare flops are clocked so that a metal-only respin can
-  use them with no clock wiring; no power limit is given, but it costs
-  about 8% of the block's power on the workload.
+- Release 1.3 is not made. R27's A0 failed sign-off on one clock buffer's
+  fanout (16 against 8) and its B0 ECO stopped on an antenna it could not
+  repair (see Status). Both fixes (4cef98f) were checked at the clock tree
+  stage and on R27's A0 database only; a whole `make signoff` from a clean
+  checkout, then `signoff run --release` for A0 and B0, is the next work.
+- Power: 43.35 mW on the workload in R27, against 58.33 mW in R25 (clock
+  tree and gates 22.53 to 15.64 mW, flops 26.20 to 19.54 mW, spare cells
+  1.49 to 0.11 mW). Tying the spare flops off the tree saved about 2.7 mW
+  directly; the gates did the rest. The figure is from a run that did not
+  sign off, and the fanout fix adds two buffers to one branch.
+- The coefficient store is not gated although its write holding registers
+  (73 flops a bank, 6.1 to 6.4% duty) and read-port output registers (64
+  each, 25.4% and 23.3%) qualify by the plan's rule: the gated RTL's
+  synthesis put its address broadcasts across the bank row and global
+  routing over the banks (trial R26a, 5,521 overflow against 444; design
+  review, Review of the change after release 1.2).
+- The free clk tree now serves fewer, sparser flops: 185 leaf buffers
+  beside flops clocked from over 80 um away (91 in R25), and the worst
+  clock-pin slew rose from 68.2 to 121.6 ps (limit 150) in R27.
+- 24 spare flops stay on the clock tree in R27, where no logic flop of
+  their domain stands within 50 um (20 clk: 9 in the strip east of the
+  bank row, 6 at the north edge beside the count tables, 3 in the packer's
+  region, 1 each in the east and table regions; 4 pclk at the foot of the
+  register strip).
 - Electrical margins are thin: in R25 the worst slew is 0.5913 ns against
   0.5952 (count table 1's `A_DIN[28]`), and the worst capacitance 295.8 fF
-  against 300.
+  against 300; in R27 0.5907 ns and 299.4 fF (`u_count_store/capture[51]`).
 - R25's `make signoff` exited 1: the kernel killed B0's sign-off for lack
   of memory while trial R24's sign-off ran beside it. B0's sign-off was run
   again in the same work folder, on the same databases and with the
@@ -300,20 +337,24 @@ the content of its inputs is unchanged.
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. Synthesis gives 56,829 cells at seven lanes; the
+  is 62,000. Synthesis gives 55,804 cells at seven lanes (R27); the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
-- Mutants pass. Four survivors of the draw stand. Two hold a clock gate's
-  enable high: lane 0's gate test enable, and the packer's busy after its
-  last word; each keeps a gated clock running while its unit is idle. The
-  bench asserts each clock gate's enable low while the input unit or the
-  packer is idle (assertions in `rtl/xs_coder.sv`, seen to fail by `make
-  gate-enables-fail`), but the sign-off's mutants are simulated without the
-  RTL's assertions, so those survivors stay. The third forces on a packer
-  request field that is read only when valid. The fourth holds lane 0's
-  result valid high: every lane starts and ends each pass in the same cycle
-  and the search waits for all of them, so no port sees it. The four change
-  no port behaviour and are taken as equivalent, not proved.
+- Mutants pass (28 of 30, 17 of 20 in control logic on the gated RTL).
+  Five survivors stand. Three hold a clock gate's enable high: the input
+  unit's busy stuck at 1 (2) or with `decided_done` inverted (109), and the
+  packer's busy after its last word (108); each keeps a gated clock running
+  while its unit is idle. The bench asserts every gate's enable low while
+  its unit is idle (assertions in `rtl/xs_coder.sv`, seen to fail by `make
+  gate-enables-fail`), but sign-off's mutants are simulated without the
+  RTL's assertions, so those survivors stay. The fourth forces on a packer
+  request field that is read only when valid (97). The fifth holds lane 0's
+  result valid high (20): every lane starts and ends each pass in the same
+  cycle and the search waits for all of them, so no port sees it. The five
+  change no port behaviour and are taken as equivalent, not proved. Survivor
+  109 is new in the draw on the gated RTL; its better test, for a change
+  that may touch the locked bench, is a count of each gated clock's edges
+  while its unit is idle, compared with zero.
 - Yosys's reading of one register assigned as a whole word in one branch and
   by an indexed part in another gave other values than the simulator; that
   register (the count word of the input unit) is now written slot by slot.
