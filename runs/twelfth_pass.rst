@@ -317,8 +317,24 @@ run yet:
 - ``flow/b0_antenna.tcl`` moves a net's guides two layers down when no
   layer two above the failing one exists. B0's ECO on R27's A0 database
   then repaired ``cfg_data[45]`` in its second antenna round (0 nets over
-  the ratio) and went on to GDS. That B0 was signed off alone, on R27's A0,
-  in a folder of its own; its result is in the README.
+  the ratio) and went on to GDS.
+
+That B0 (trial R27b: R27's A0 database, B0's ECO of 4cef98f, sign-off of
+``signoff/xs_coder_b0.toml`` in R27's checkout) was judged by sign-off up
+to its long checks. ``frozen``, ``equiv``, ``gatesim``, ``clocks``,
+``crossings``, ``antenna``, ``routing``, ``power``, ``ir``, LVS and the rest passed, and
+two checks failed besides A0's fanout miss:
+
+.. code-block:: text
+
+   electrical  fanout 2 pins over; clkbuf_0_config_status_clk/X 16, u_search/_08022_/Y 9 (at most 8)
+   slack       setup/func/slow: -0.01692 ns, u_search/act_rate[0]/Q to u_search/credit[12]/D, 1 of 18723 endpoints
+
+The first is B0's own: its patch took a load onto a net that already
+drove eight. The second is the reservation's borrow chain, which R25's B0
+met with +0.188 ns. Neither is mended yet. Its ``mutants``, ``rtl`` and
+DRC were still running when they were stopped, so they are not judged,
+nor are B0's base-layer XOR and scan shift, which were not run.
 
 Not run, said plainly: a whole ``make signoff`` with the two fixes, the
 release bars (``--release``), B0's base-layer XOR and scan shift on the

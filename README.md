@@ -36,7 +36,10 @@ of at most 52.5 mW. R27, the release run from a clean checkout of
   `cfg_data[45]` (Metal4 ratio 205.7 against 200), which the repair
   could not lift, so B0's sign-off, XOR and scan shift had no database.
 - Both have fixes on main (4cef98f) that have not been through a whole
-  run; the misses stand in `signoff/pending`. Release 1.3 is not made.
+  run. B0's ECO with the antenna fix, on R27's A0 database, routed clean
+  and then missed sign-off on a fanout of its own (9 against 8) and on
+  setup by 0.017 ns in the reservation's borrow chain (trial R27b). The
+  misses stand in `signoff/pending`. Release 1.3 is not made.
 
 Release 1.2 signed off A0 and B0 (SIGNOFF PASS) with every locked limit
 met, the worst precinct of every testbench run included (3,424 cycles
