@@ -770,6 +770,16 @@ metal to a leaf of the branch that B0's netlist gives the register (behind
 the same clock gate, or on the free tree), within 100 um, that drove at most
 seven sinks. The flop joins an existing scan chain of its domain.
 
+B0's ECO (``flow/b0_eco.tcl``) maps each gate of the patch onto the free
+spare of its kind nearest the logic it joins, and then improves the choice by
+moves to free spares and swaps between used ones. A choice is judged first by
+the patch's longest path, counted as the wire along it plus 80 um for each
+stage, and then by the patch's total wire length. A gate reads an A0 net at the
+nearest member of the net's buffer tree that drives fewer than eight loads.
+Where no member has room and the net is an inverter's output, the gate reads
+an inverter of the patch that inverts the same tree, or else a spare inverter
+that copies the driver; any other such net is listed as over the fanout limit.
+
 Packet alignment reserve
    The packetizer's next stepping adds up to 16 bytes of alignment to every
    precinct, so B0 reserves them. The reserve is taken off the rate credit at

@@ -91,12 +91,15 @@ proc tree {net} {
 # the member of a tree nearest to a point with room for one more load; with none, the nearest, and the net is
 # listed in the report as over the fanout limit, because no buffer can be added
 set over_fanout {}
-proc nearest_member {root point} {
+proc nearest_member {root point {strict 0}} {
   set best NULL
   set best_distance 1e18
   set members [tree $root]
   set roomy [lmap net $members {expr {[loads $net] < 8 ? $net : [continue]}}]
   if {$roomy eq {}} {
+    if {$strict} {
+      return NULL
+    }
     set roomy $members
     dict set ::over_fanout [$root getName] 1
   }
@@ -396,8 +399,8 @@ while {$pending ne {}} {
 
 # the greedy choice spreads a chain over the clusters it reaches first (B0 on R8: the reservation's spares stood
 # up to 430 um apart and their wires gave 30 to 80 fF a gate), so the assignment is then improved by moves to free
-# spares of the same kind and swaps between used ones, while the patch's wire length falls: the sum over its nets of
-# the half perimeter of their known points (A0's drivers and sinks, the new flops, and the gates' spares)
+# spares of the same kind and swaps between used ones; a net's length is the half perimeter of its known points
+# (A0's drivers and sinks, the new flops, and the gates' spares)
 set net_gates {}
 set gate_keys {}
 foreach gate $gates {
@@ -439,18 +442,113 @@ proc net_length {key} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
     - [tcl::mathfunc::min {*}$ys]}]
 }
-proc keys_length {keys} {
-  set total 0
-  foreach key [lsort -unique $keys] {
-    incr total [net_length $key]
-  }
-  return $total
-}
-proc patch_length {} {
-  return [keys_length [dict keys $::net_gates]]
-}
 set kind_of {sg13g2_inv_1 inv sg13g2_nand2_1 nand sg13g2_nor2_1 nor sg13g2_mux2_1 mux}
-set length_before [patch_length]
+# wire length alone let the reservation's borrow chain hop between far clusters (B0 on R27's A0: nine spares in
+# series with hops of 95, 70, 95, 73, 239 and 147 um, nets of 49 to 68 fF, and setup -0.017 ns at credit[12]), so a
+# choice is judged first by the patch's longest path, in um of wire along it plus a stage's own delay counted as
+# 80 um of wire (about 0.2 ns a stage against 2.5 ps a um for a spare of drive 1 on that path), and then by the
+# total wire length
+set stage_um [expr {80 * $dbu}]
+set gate_inputs {}
+set key_driver {}
+foreach gate $gates {
+  lassign $gate id master
+  set db_master [[ord::get_db] findMaster $master]
+  dict set gate_inputs $id {}
+  foreach pair [lrange $gate 2 end] {
+    lassign [split $pair =] pin key
+    if {[[$db_master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set key_driver $key $id
+    } else {
+      dict lappend gate_inputs $id $key
+    }
+  }
+}
+# keys in an order where each gate's inputs come before its output
+set key_order {}
+set placed_keys {}
+set open_keys [dict keys $net_gates]
+while {$open_keys ne {}} {
+  set rest {}
+  foreach key $open_keys {
+    set ready 1
+    if {[dict exists $key_driver $key]} {
+      foreach input [dict get $gate_inputs [dict get $key_driver $key]] {
+        if {![dict exists $placed_keys $input]} {
+          set ready 0
+        }
+      }
+    }
+    if {$ready} {
+      lappend key_order $key
+      dict set placed_keys $key 1
+    } else {
+      lappend rest $key
+    }
+  }
+  if {[llength $rest] == [llength $open_keys]} {
+    fail "the patch's gates form a loop through [lsort $rest]"
+  }
+  set open_keys $rest
+}
+set length_of {}
+foreach key $key_order {
+  dict set length_of $key [net_length $key]
+}
+proc cost {} {
+  set total 0
+  set longest 0
+  set arrival {}
+  foreach key $::key_order {
+    set length [dict get $::length_of $key]
+    incr total $length
+    set at $length
+    if {[dict exists $::key_driver $key]} {
+      set before 0
+      foreach input [dict get $::gate_inputs [dict get $::key_driver $key]] {
+        set before [expr {max($before, [dict get $arrival $input])}]
+      }
+      set at [expr {$at + $::stage_um + $before}]
+    }
+    dict set arrival $key $at
+    set longest [expr {max($longest, $at)}]
+  }
+  return [list $longest $total]
+}
+proc better {a b} {
+  return [expr {[lindex $a 0] < [lindex $b 0] || ([lindex $a 0] == [lindex $b 0] && [lindex $a 1] < [lindex $b 1])}]
+}
+# trial placement of gates at points, its cost, and the lengths restored
+proc trial {moves} {
+  set saved {}
+  foreach {id point} $moves {
+    lappend saved $id [dict get $::gate_pos $id]
+    dict set ::gate_pos $id $point
+  }
+  set keys [lsort -unique [concat {*}[lmap {id point} $moves {dict get $::gate_keys $id}]]]
+  set old_lengths {}
+  foreach key $keys {
+    lappend old_lengths $key [dict get $::length_of $key]
+    dict set ::length_of $key [net_length $key]
+  }
+  set result [cost]
+  foreach {id point} $saved {
+    dict set ::gate_pos $id $point
+  }
+  foreach {key length} $old_lengths {
+    dict set ::length_of $key $length
+  }
+  return $result
+}
+proc settle {moves} {
+  foreach {id point} $moves {
+    dict set ::gate_pos $id $point
+    foreach key [dict get $::gate_keys $id] {
+      dict set ::length_of $key [net_length $key]
+    }
+  }
+}
+set cost_before [cost]
 set reach [expr {400 * $dbu}]
 set passes 0
 for {set pass 0} {$pass < 20} {incr pass} {
@@ -459,25 +557,21 @@ for {set pass 0} {$pass < 20} {incr pass} {
   foreach gate $gates {
     lassign $gate id master
     set kind [dict get $kind_of $master]
-    set keys [dict get $gate_keys $id]
     set here [dict get $gate_pos $id]
-    set current [keys_length $keys]
+    set best_cost [cost]
     set best_move {}
-    set best_gain 0
     # moves to a free spare of the kind within reach
     foreach candidate [dict get $free $kind] {
       set place [center $candidate]
       if {[distance $place $here] > $reach} {
         continue
       }
-      dict set gate_pos $id $place
-      set gain [expr {$current - [keys_length $keys]}]
-      if {$gain > $best_gain} {
-        set best_gain $gain
+      set result [trial [list $id $place]]
+      if {[better $result $best_cost]} {
+        set best_cost $result
         set best_move [list move $candidate]
       }
     }
-    dict set gate_pos $id $here
     # swaps with another gate of the kind
     foreach other $gates {
       lassign $other other_id other_master
@@ -485,15 +579,9 @@ for {set pass 0} {$pass < 20} {incr pass} {
         continue
       }
       set there [dict get $gate_pos $other_id]
-      set both [concat $keys [dict get $gate_keys $other_id]]
-      set before_swap [keys_length $both]
-      dict set gate_pos $id $there
-      dict set gate_pos $other_id $here
-      set gain [expr {$before_swap - [keys_length $both]}]
-      dict set gate_pos $id $here
-      dict set gate_pos $other_id $there
-      if {$gain > $best_gain} {
-        set best_gain $gain
+      set result [trial [list $id $there $other_id $here]]
+      if {[better $result $best_cost]} {
+        set best_cost $result
         set best_move [list swap $other_id]
       }
     }
@@ -505,12 +593,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
     if {$how eq "move"} {
       dict set free $kind [concat [lsearch -all -inline -not -exact [dict get $free $kind] $target] [list $spare]]
       dict set gate_inst $id $target
-      dict set gate_pos $id [center $target]
+      settle [list $id [center $target]]
     } else {
       dict set gate_inst $id [dict get $gate_inst $target]
       dict set gate_inst $target $spare
-      dict set gate_pos $id [center [dict get $gate_inst $id]]
-      dict set gate_pos $target [center $spare]
+      settle [list $id [center [dict get $gate_inst $id]] $target [center $spare]]
     }
     incr changed
   }
@@ -518,12 +605,15 @@ for {set pass 0} {$pass < 20} {incr pass} {
     break
   }
 }
+set cost_after [cost]
 set used [lmap entry $used {expr {[dict exists $gate_inst [lindex $entry 1]] ? [continue] : $entry}}]
 dict for {id spare} $gate_inst {
   lappend used [list [$spare getName] $id]
 }
-puts [format "spare choice: patch wire length %.0f um after the nearest choice, %.0f um after %d passes of moves and swaps" \
-  [expr {$length_before / double($dbu)}] [expr {[patch_length] / double($dbu)}] $passes]
+set spare_choice [format "spare choice: longest path %.0f um and wire length %.0f um after the nearest choice, %.0f um and %.0f um after %d passes of moves and swaps (a stage counted as %.0f um)" \
+  {*}[lmap value [concat $cost_before $cost_after] {expr {$value / double($dbu)}}] $passes [expr {$stage_um / double($dbu)}]]
+puts $spare_choice
+
 
 # global routing of what stays, before any net changes
 if {$route} {
@@ -614,9 +704,85 @@ proc net_for {key point} {
       puts "cut $key: $name read from the reset tree of [$root getName]"
       return [nearest_member $root $point]
     }
-    return [nearest_member $::net_by_name($name) $point]
+    set net [nearest_member $::net_by_name($name) $point 1]
+    if {$net ne "NULL"} {
+      return $net
+    }
+    return [driver_copy $key $::net_by_name($name) $point]
   }
   fail "patch net $key has no driver"
+}
+
+# a cut whose net and buffer tree have no room for another load (B0 on R27's A0 hung a ninth load on u_search/_03530_,
+# the output of an inverter) reads a copy of its driver, an inverter, in a spare inverter beside the patch, whose
+# input joins the nearest member with room of the buffer tree that feeds the driver, unless an inverter of the patch
+# already reads that tree; later reads of the cut take the copy while it has room. Any other driver keeps the old
+# way, and the net is listed as over the fanout limit
+set copy_net {}
+set copies {}
+proc driver_copy {key net point} {
+  if {[dict exists $::copy_net $key] && [loads [dict get $::copy_net $key]] < 8} {
+    return [dict get $::copy_net $key]
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_inv_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    return [nearest_member $net $point]
+  }
+  set root [[[$driver getInst] findITerm A] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set above [driver_of $root]
+    if {$above eq "NULL" || ![regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[[$above getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$above getInst] findITerm A] getNet]
+  }
+  # an inverter of the patch itself that reads the same tree gives the same value, and takes no slot on the tree
+  # (B0 on R27's A0: the reservation read u_search/_03530_, the inverse of state[4], whose tree had four slots for
+  # five new loads, and the no-fit change inverts state[4] in a spare of its own)
+  set best NULL
+  set best_distance 1e18
+  foreach gate $::gates {
+    lassign $gate id master
+    if {![regexp {^sg13g2_inv_\d+$} $master]} {
+      continue
+    }
+    set input {}
+    set output {}
+    foreach pair [lrange $gate 2 end] {
+      lassign [split $pair =] pin gate_key
+      if {$pin eq "A"} {
+        set input $gate_key
+      } elseif {$pin eq "Y"} {
+        set output $gate_key
+      }
+    }
+    if {![dict exists $::cuts $input] || $::net_by_name([dict get $::cuts $input]) ne $root
+        || ![dict exists $::patch_net $output] || [loads [dict get $::patch_net $output]] >= 8} {
+      continue
+    }
+    set gap [distance [center [dict get $::gate_inst $id]] $point]
+    if {$gap < $best_distance} {
+      set best $id
+      set best_distance $gap
+      set best_net [dict get $::patch_net $output]
+    }
+  }
+  if {$best ne "NULL"} {
+    dict set ::copy_net $key $best_net
+    lappend ::copies [list $key [plain_name [$driver getInst]] [[dict get $::gate_inst $best] getName] "the patch's own $best"]
+    puts "cut $key: [string map {\\ ""} [$net getName]] has no room; read from [[dict get $::gate_inst $best] getName] ($best of the patch), which inverts the input of its driver [plain_name [$driver getInst]] as well"
+    return $best_net
+  }
+  set spare [take_spare inv $point]
+  set source [nearest_member $root [center $spare]]
+  attach [$spare findITerm A] $source
+  set copy [odb::dbNet_create [ord::get_db_block] b0_eco_copy_$key]
+  attach [$spare findITerm Y] $copy
+  dict set ::copy_net $key $copy
+  lappend ::copies [list $key [plain_name [$driver getInst]] [$spare getName] [string map {\\ ""} [$source getName]]]
+  lappend ::used [list [$spare getName] "copy_of_[plain_name [$driver getInst]]"]
+  puts "cut $key: [string map {\\ ""} [$net getName]] has no room; read from [$spare getName], a copy of its driver [plain_name [$driver getInst]] on [string map {\\ ""} [$source getName]]"
+  return $copy
 }
 
 # sinks that are buffers move first, with their subtrees, so that the other loads of the net they join can take a
@@ -797,6 +963,7 @@ if {$route} {
 check_supplies
 
 set report [open $out/reports/b0_eco.txt w]
+puts $report $spare_choice
 foreach change {reserve no_fit} {
   set kinds {}
   foreach gate $gates {
@@ -805,6 +972,22 @@ foreach change {reserve no_fit} {
     }
   }
   puts $report "$change gates [tcl::mathop::+ 0 {*}[dict values $kinds]]: $kinds"
+}
+puts $report "driver copies [llength $copies][expr {[llength $copies] ? ":" : ""}]"
+foreach entry $copies {
+  lassign $entry key driver spare source
+  if {[string match "the patch*" $source]} {
+    puts $report "  $key: read from $spare, $source, in place of a copy of $driver"
+  } else {
+    puts $report "  $key: $spare copies $driver, input on $source"
+  }
+}
+foreach change {reserve no_fit} {
+  set count [llength [lsearch -all -index 0 -glob $copies "${change}_*"]]
+  set total [expr {$count + [llength [lsearch -all -index 0 -glob $gates "${change}_*"]]}]
+  if {$total > $max_gates} {
+    fail "$change takes $total spare gates with its driver copies, over $max_gates"
+  }
 }
 puts $report "new flops [dict size $new_flops]"
 puts $report "spare flop clocks"
