@@ -343,3 +343,63 @@ fixed B0, and the rebuilt B0's own checks. The release script's
 
 R27's ``--record`` wrote A0's rows of ``runs/signoff.csv`` in its own
 checkout. The file on main stays R25's, since R27 was not signed off.
+
+B0's patch mended: trials R28a and R28b
+---------------------------------------
+
+Both B0 misses of R27b come from ``flow/b0_eco.tcl``, and 789d617 mends
+them. Each trial ran B0's ECO (``make b0_eco``, 8 threads) on R27's A0
+database and then sign-off of ``signoff/xs_coder_b0.toml`` in R27's
+checkout with every group but ``mutants``, ``rtl`` and ``drc``.
+
+The reservation's borrow chain. R27b's worst path left ``_08058_`` at
+5.24 ns and went through nine spares in series, with hops of 95, 70, 95,
+73, 239 and 147 um between their clusters, so that four of them drove 49
+to 68 fF (a NOR2 of drive 1 took 0.87 ns into 68 fF). The ECO's moves and
+swaps had cut only the patch's total wire length. They now judge a choice
+first by the patch's longest path, counted as the wire along it plus 80 um
+for each stage, and then by the total. From the ECO's log (R28a and R28b
+alike, as the choice comes before any wiring):
+
+.. code-block:: text
+
+   spare choice: longest path 2507 um and wire length 10110 um after the nearest choice,
+                 1652 um and 7576 um after 4 passes of moves and swaps (a stage counted as 80 um)
+
+R27b's choice had reached 7,872 um of wire; its longest path was not
+logged.
+
+The fanout of nine. The reservation reads ``reserve_enable_n``, A0's
+``u_search/_03530_``, the output of an inverter of ``state[4]`` that
+already drove eight loads, and that net has no buffer tree to share
+them. In R28a the ECO copied the driver into a spare inverter whose input
+joined the tree of ``state[4]``; that tree had four free slots for five
+new loads, and ``u_search/fanout12754`` then drove nine. In R28b the cut
+reads the no-fit change's own inverter of ``state[4]`` (``no_fit_g30`` on
+``spare_clk_120_inv``), which takes no slot at all. The ECO's report:
+
+.. code-block:: text
+
+   driver copies 1:
+     reserve_enable_n: read from spare_clk_120_inv, the patch's own no_fit_g30, in place of a copy of u_search/_08022_
+   antenna: 1 nets routed again with lifted guides: {cfg_data\[45\]}
+   antenna: 0 nets over the ratio at the end (at most 3 rounds)
+   nets over the fanout limit of 8: none
+
+R28b's sign-off (per-group worst slack from its timing reports, ns):
+
+.. code-block:: text
+
+   func slow setup: asynchronous 3.4931; path delay 5.6252; clk 0.1704; pclk 2.5207
+   func slow hold:  asynchronous 0.6676; clk 0.1907; pclk 0.3305
+   func typ  hold:  asynchronous 0.3783; clk 0.0827; pclk 0.1885
+   func fast hold:  asynchronous 0.2253; clk 0.0460; pclk 0.1006
+   electrical  fanout: clkbuf_0_config_status_clk/X 16 (A0's, mended at the tree stage by 4cef98f)
+
+B0's worst setup at the slow corner is now A0's own (+0.170 ns), and the
+only electrical miss is A0's. The other 24 groups that ran passed, among
+them ``frozen``, ``equiv``, ``gatesim``, ``clocks``, ``crossings``,
+``antenna``, ``routing``, ``power`` (43.368 mW), ``ir`` and LVS; the
+command's verdict was SIGNOFF FAIL on ``electrical``, with ``coverage``,
+``mutants``, ``rtl``, DRC and the release groups not run. B0's base-layer
+XOR and scan shift were not run either; the release run makes all of them.
