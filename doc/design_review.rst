@@ -282,6 +282,15 @@ locked, so the workload's activity is the same before and after.
      - synchronizers, handshake flops and the snapshot loop stay on the free clock, and only the pending set (on capture) and the status word (on snapshot) are gated, each from a clk flop
      - the locked bench's config, core_reset, apb_reset and reset_sweep runs; the assertions ``config_pend_idle`` and ``config_status_idle`` with their broken copies; sign-off's ``crossings``
 
+The release run of these tests is run R29 (release 1.3, Twelfth pass
+record): B0's ECO report names the leaf and branch of each of its five
+flops (``u_search/all_fit`` on ``clknet_leaf_76_search_clk`` behind
+``u_search_gate``, 19.6 um, seven sinks before), the locked bench, sign-off's
+``gatesim``, ``clocks``, ``crossings``, ``equiv`` and ``rtl`` passed on A0
+and B0, hold is met at every corner (+0.048 ns at the fast one), and the
+bank clocks' capture registers are clocked at 2.71 to 2.91 ns against
+branches leaving the tree at 1.13 to 1.33 ns.
+
 The coefficient store was gated as well in the first form of the change
 (each bank's write holding register on its own write at a duty of 6.1 to
 6.4%, each read port's output register on its load at 25.4% and 23.3%).

@@ -210,4 +210,8 @@ no-fit bit, and joined its clk flop ``u_search/all_fit`` to a leaf behind
 ``u_search_gate`` and its four pclk flops to pclk leaves, each leaf at
 seven sinks before and within 48.2 um. Its route then stopped on an
 antenna that the repair of that commit could not mend, so R27 has no B0
-database; see the Twelfth pass record.
+database. In run R29 (release 1.3) B0's ECO took the same cells and leaves,
+read one value of the reservation from the no-fit bit's inverter of the
+search's ``state[4]``, routed 115 nets again to no router violation and no
+antenna net, and the base-layer XOR found no difference on the five base
+layers; see the Twelfth pass record.

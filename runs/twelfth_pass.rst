@@ -1,4 +1,4 @@
-Twelfth pass (R26 and R27)
+Twelfth pass (R26 to R29)
 ==========================
 
 Release 1.2 (run R25) draws 58.33 mW on the workload at the typical
@@ -403,3 +403,131 @@ them ``frozen``, ``equiv``, ``gatesim``, ``clocks``, ``crossings``,
 command's verdict was SIGNOFF FAIL on ``electrical``, with ``coverage``,
 ``mutants``, ``rtl``, DRC and the release groups not run. B0's base-layer
 XOR and scan shift were not run either; the release run makes all of them.
+
+Run R29: release 1.3
+--------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` on 8dded14 (main with
+789d617's B0 patch fixes and 4cef98f's tree and antenna fixes) from a
+clean checkout with ``build/`` empty, started at 21:42 with nothing else
+running, every stage run. Stage times: synthesis 60 s, placement 186 s,
+repair 110 s, clock tree 200 + 376 s, global route 117 s, detailed route
+1,484 s, ECO 1,967 s. The tree stage shared out the one net over the
+fanout limit (``fanout split: clknet_0_config_status_clk, 16 loads onto 2
+buffers``). Global route read -0.510 ns and 465 overflow, as on the
+working build. Detailed routing ended with 0 violations. The ECO closed in
+three rounds (extracted -1.307, -0.486 and +0.135 ns before each round's
+repair; 36, 8 and 0 electrical misses; 21 and 2 antenna nets, 0 after
+each). ``make signoff`` exited 0 after 2 h 50 min:
+
+- A0's sign-off: **SIGNOFF PASS**, 29 passed; frozen, rebuilt, levels,
+  faults and record not applicable.
+- B0's ECO: the spare choice as in trials R28a and R28b (longest path
+  2,507 to 1,652 um, wire 10,106 to 7,580 um), ``reserve_enable_n`` read
+  from the no-fit change's inverter of ``state[4]``, 115 nets routed
+  again, one net (``u_coef_store/_2113_``) routed again with lifted guides,
+  0 antenna nets and no net over the fanout limit at the end. Its flops
+  joined the same leaves as in R27 (table above).
+- B0's base-layer XOR: 0 differences on each of Activ, GatPoly, Cont, pSD
+  and NWell. B0's scan shift: 8 of 8 chains (1,201 to 1,203 flops on clk,
+  565 on pclk).
+- B0's sign-off: **SIGNOFF PASS**, 30 passed, ``frozen`` and ``equiv``
+  among them; rebuilt, levels, faults and record not applicable.
+
+The project's own checks on A0's final database passed: floorplan
+(utilization 52.2%, logic regions 55.2 to 64.7%, mean 62.1%, channels 35.8
+to 38.4%), spares (286 tied, the farthest 71.5 um from a leaf with room;
+24 clocked, the farthest 54.4 um from its leaf's driver), scan shift
+through all 8 chains (1,201 to 1,202 flops on clk, 561 on pclk) and the
+four-state reset simulation.
+
+A0's figures against R25 (release 1.2) and R27, from each run's sign-off:
+
+.. code-block:: text
+
+                                         R25                 R27                 R29
+   power, workload, typical (mW)         58.33               43.35               43.33
+   setup func slow clk / pclk (ns)       +0.190 / +2.787     +0.170 / +2.529     +0.135 / +2.620
+   setup func typ / fast clk (ns)        +1.762 / +2.540     +1.623 / +2.462     +1.617 / +2.456
+   path delay / recovery, slow (ns)      +5.832 / +2.569     +6.049 / +3.494     +6.065 / +3.711
+   setup shift slow clk (ns)             +25.201             +25.166             +25.080
+   hold fast / typ / slow (ns)           +0.050/+0.118/+0.231 +0.046/+0.083/+0.191 +0.048/+0.114/+0.198
+   worst slew, slow (ns)                 0.5913 (0.5952)     0.5907 (0.5952)     0.5815 (0.5952)
+   worst capacitance, slow (fF)          295.8 (300)         299.4 (300)         297.4 (300)
+   fanout                                8 (8)               16 (8), one pin     5 (8)
+   clock-pin slew, typical (ps)          68.2                121.6 (150)         113.8 (150)
+   port skew clk / pclk, slow (ns)       0.236 / 0.145       0.216 / 0.151       0.209 / 0.154
+   global route overflow                 444                 466                 465
+   detailed route violations             0                   0                   0
+   antenna nets, DRC, LVS                0, pass, pass       0, pass, pass       0, pass (862 rules), pass (340,905 instances)
+   IR drop VDD / VSS                     0.072% / 0.051%     0.080% / 0.086%     0.083% / 0.086%
+   utilization, cell area (um2)          52.9%, 1,200,728    52.3%, 1,187,029    52.2%, 1,186,933
+   synthesis cells                       56,829              55,804              55,804
+
+B0's figures equal A0's to the digits above except path delay at the
+slow corner (+5.852 ns), recovery (+3.710 ns), shift setup (+25.071 ns),
+pclk port skew (0.153 ns), power (43.34 mW) and the count of clock pins
+(9,000 against 8,995).
+
+Margins against R25. Setup at the slow corner fell from +0.190 to +0.135
+ns. R29's worst path is not R25's or R27's: it runs in the packer from
+``u_packer/u_data/u_beats/read_index`` to ``request_count_second[2]``,
+behind ``u_packer_gate`` at both ends, and 1.49 ns of it is one NAND4 of
+drive 1 (``u_packer/u_data/_6329_``) into 97 fF (slew 1.75 ns), which the
+ECO's last repair, timing the nets it changed without wires, left as it
+was. The next paths (from ``cs_ready``) are at +0.166 ns. Hold at the fast
+corner fell 2 ps, to +0.048 ns. The worst slew (0.5815 ns) and capacitance
+(297.4 fF) are within their limits by more than in R27, the capacitance by
+less than in R25 (2.6 fF against 4.2). The clock-pin slew rose from 68.2 to
+113.8 ps, for the reason given under R27 (a sparser free tree). The bank
+clocks keep their lead: by ``reports/sram_clocks.txt`` at the tree stage,
+the capture registers are clocked at 2.71 to 2.91 ns, each bank's branch
+leaves the tree at 1.13 to 1.33 ns, and the worst estimated read slack is
+1.408 ns, as in R27.
+
+Power by class, R25 against R29 (sign-off's per-instance power, whose sums
+equal each run's figure; R25's column is the one measured at the start of
+this pass), and R29's B0:
+
+.. code-block:: text
+
+   class                              R25 mW   cells     R29 mW   cells   R29 B0 mW   cells
+   SRAM macros                         3.340      10      3.339      10       3.338      10
+   clock tree and gates               22.533    2090     15.649    1999      15.651    1999
+   leaf buffers beside far flops       0.366      91      0.310     185       0.310     185
+   flops and latches                  26.199    8971     19.541    8971      19.545    8971
+   spare cells                         1.493    1860      0.110    1860       0.120    1860
+   other logic                         4.403   61140      4.382   59992       4.381   59992
+   total                              58.334  338352     43.330  340905      43.344  340905
+
+   unit (tree cells with their branch)      R25 mW    R29 mW
+   u_search (flops, own gated tree)          3.776     1.351
+   u_count_store                             4.808     2.998
+   u_config_sync                             1.575     0.117
+   u_coef_store                             10.347    10.312
+   lanes (seven)                             6.453     6.322
+   u_packer                                  9.885     9.926
+   u_input                                   1.468     1.467
+   u_regs                                    1.218     1.218
+   spare clusters                            1.493     0.110
+   clk free tree                            16.085     8.345
+   pclk tree                                 0.847     0.790
+
+The gates' enable duties at gate level on the workload equal R27's and the
+RTL probe's (search 20.7%, count holding 0.3%, lane fan-out 19.2%, skid
+ring 12.8%, pending set 0.0%, status word 6.3%), every test enable 0.
+Global route's 465 overflow lies in 380 bins, 370 of it where the capacity
+is zero, over the bank row, as in R25 and R27.
+
+.. image:: twelfth_r29_final.png
+
+.. image:: twelfth_r29_congestion.png
+
+The release bars, ``signoff run --release`` on R29's databases in their
+own output folders, the two side by side at seven cores each once ``make
+signoff`` had ended: **SIGNOFF PASS** for A0 (30 passed, ``record``
+among them; frozen, rebuilt, levels and faults not applicable) and for B0
+(31 passed). Their DRC left out the kit's extra rules (the tool's note:
+a release of over 10,000 cells); R29's own sign-off ran all 862 rules on
+both. R29's ``--record`` wrote A0's and B0's rows of ``runs/signoff.csv``,
+copied from its checkout.

@@ -8,9 +8,9 @@ budget with seven candidate lanes, and emits the precinct's codestream on a
 32-bit stream. It runs at 120 MHz (`clk`) with an APB4 register file on a
 50 MHz asynchronous `pclk`, and holds eight 512x64 and two 256x64 SRAM macros.
 
-![routed layout of run R25](runs/eleventh_r25_final.png)
+![routed layout of run R29](runs/twelfth_r29_final.png)
 
-The picture is R25's final database (`scripts/layout_boxes.tcl` and
+The picture is R29's final database (`scripts/layout_boxes.tcl` and
 `scripts/layout_picture.py` on `build/xs_coder/final.odb`): the two count
 tables side by side under the north edge with the north pins between
 them, the count store in a band below them (olive), lanes 0 to 3 west
@@ -19,107 +19,92 @@ packer in the middle, the register file in a strip along the west edge
 (magenta), and the eight banks upright along the south edge with the
 coefficient store in their channels (red). Spare clusters are green.
 
-**Status: main is not signed off; release 1.2 (tag `release-1.2`) is
-the last signed-off release.** Main carries the power recovery after
-release 1.2 (Twelfth pass record): the spare flops off the clock tree and
-clock gates on the search controller, the count store and the
-configuration synchronizer. On the workload it draws **43.35 mW** at the
-typical corner in run R27, against 58.33 mW in release 1.2 and the target
-of at most 52.5 mW. R27, the release run from a clean checkout of
-4b1d0d5, did not sign off:
+**Status: A0 and B0 signed off (SIGNOFF PASS), release 1.3.** Every
+locked limit is met, and the workload draws **43.33 mW** at the typical
+corner (B0 43.34 mW), against 58.33 mW in release 1.2 and the power
+recovery's target of at most 52.5 mW. Open: the items at the end of this
+file, none of which is a sign-off check.
 
-- A0: **SIGNOFF FAIL**, 28 checks passed, `electrical` failed on one pin:
-  the clock buffer `clkbuf_0_config_status_clk` drives 16 leaf buffers
-  against Liberty's fanout limit of 8. Setup +0.170 ns and hold +0.046
-  ns at their worst corners, 0 antenna nets, DRC and LVS pass.
-- B0: not judged. Its ECO stopped in the antenna repair on
-  `cfg_data[45]` (Metal4 ratio 205.7 against 200), which the repair
-  could not lift, so B0's sign-off, XOR and scan shift had no database.
-- Both have fixes on main (4cef98f) that have not been through a whole
-  run. B0's ECO with the antenna fix, on R27's A0 database, routed clean
-  and then missed sign-off on a fanout of its own (9 against 8) and on
-  setup by 0.017 ns in the reservation's borrow chain (trial R27b). The
-  misses stand in `signoff/pending`. Release 1.3 is not made.
-
-Release 1.2 signed off A0 and B0 (SIGNOFF PASS) with every locked limit
-met, the worst precinct of every testbench run included (3,424 cycles
-against 3,500).
-
-Release 1.2 is run R25 (Eleventh pass record): `make signoff THREADS=8
-SIGNOFF_RECORD=--record` on 4bdba05 from a clean checkout with `build/`
-empty, every stage run. Release 1.2 adds the blank precinct: a precinct
-that fits no setting is sent in 52 bytes with header Q = 31, so every
-precinct is within the turnaround target. Its verdicts:
+Release 1.3 is run R29 (Twelfth pass record): `make signoff THREADS=8
+SIGNOFF_RECORD=--record` on 8dded14 from a clean checkout with `build/`
+empty and nothing else running, every stage run; it exited 0 after 2 h
+50 min. Release 1.3 adds the power recovery: the spare flops off the clock
+tree and clock gates on the search controller, the count store and the
+configuration synchronizer, with the function unchanged. Its verdicts:
 
 - A0 (`signoff run signoff/xs_coder.toml`): **SIGNOFF PASS**, 29 checks
   passed; frozen, rebuilt, levels, faults and record not applicable (the
   run wrote A0's rows of `runs/signoff.csv`).
 - B0 (`signoff run signoff/xs_coder_b0.toml`): **SIGNOFF PASS**, 30
   checks passed, `frozen` and `equiv` among them; rebuilt, levels, faults
-  and record not applicable (B0's rows of `runs/signoff.csv`). B0's first
-  sign-off in R25 was killed by the kernel's out-of-memory handler while
-  trial R24's sign-off ran beside it, and was run again, in the same
-  work folder on the same databases, with the command that `make signoff`
-  gives it. `make signoff` therefore exited 1; every other step of it
-  passed.
+  and record not applicable (B0's rows of `runs/signoff.csv`).
 - The project's own checks passed on A0's final database (floorplan and
   pins, spares, scan shift through every chain, reset-x) and on B0's
   (base-layer XOR, scan shift).
 - The release bars, `signoff run --release` on the same databases in
-  their own output folders: **SIGNOFF PASS** for A0 (30 passed,
-  `record` among them) and for B0 (31 passed). Their DRC leaves out the
-  kit's extra rules (the tool's note: a release of over 10,000 cells);
-  R25's own sign-off ran all 862 rules.
+  their own output folders, side by side at seven cores each once `make
+  signoff` had ended: **SIGNOFF PASS** for A0 (30 passed, `record` among
+  them) and for B0 (31 passed). Their DRC leaves out the kit's extra rules
+  (the tool's note: a release of over 10,000 cells); R29's own sign-off
+  ran all 862 rules.
 
-Release 1.1 (tag `release-1.1`, run R23, Tenth pass record) signed off A0
-and B0 under the earlier limits, which read only the workload's turnaround.
-Its full-scale no-fit precinct turned round in 4,459 cycles. Release 1.0
-(commit c8b5ddd, run R11) was SIGNOFF OPEN.
+Release 1.2 (tag `release-1.2`, run R25, Eleventh pass record) signed off
+A0 and B0 at 58.33 mW and added the blank precinct, so that every precinct
+is within the turnaround target. Release 1.1 (tag `release-1.1`, run R23,
+Tenth pass record) signed off A0 and B0 under the earlier limits, which
+read only the workload's turnaround. Release 1.0 (commit c8b5ddd, run R11)
+was SIGNOFF OPEN.
 
-| check | A0 (R25) | B0 on R25 |
+| check | A0 (R29) | B0 on R29 |
 |---|---|---|
-| slack | met: setup +0.190 ns at the slow corner (TNS 0), +1.762 typical, +2.540 fast; hold +0.050 ns fast, +0.118 typical, +0.231 slow | met: setup +0.188 ns slow (TNS 0), +1.763 typical, +2.541 fast; hold +0.050 ns fast, +0.118 typical, +0.231 slow |
-| electrical | met at every corner (worst slew 0.5913 ns against 0.5952 at count table 1's `A_DIN[28]`; capacitance 295.8 fF against 300; fanout 8 against 8) | met, the same worst pins as A0 |
-| antenna | 0 nets | 0 nets (one net of B0's reroute lifted from Metal3 to Metal5) |
-| clocks | clock-pin slew 68.2 ps at the worst of 9,281 pins (at most 150 ps at the typical corner); port skew 0.236 ns clk, 0.145 ns pclk (slow corner) | clock-pin slew 68.2 ps; port skew 0.236 ns clk, 0.147 ns pclk |
-| DRC, LVS | pass (862 rules of the kit's deck); LVS 338,352 instances | pass; LVS 338,352 instances |
+| slack | met: setup +0.135 ns at the slow corner (TNS 0), +1.617 typical, +2.456 fast; hold +0.048 ns fast, +0.114 typical, +0.198 slow | met: setup +0.135 ns slow (TNS 0), +1.617 typical, +2.456 fast; hold +0.048 ns fast, +0.114 typical, +0.198 slow |
+| electrical | met at every corner (worst slew 0.5815 ns against 0.5952 at bank 6's `A_ADDR[6]`; capacitance 297.4 fF against 300 at `u_count_store/capture[46]`; fanout 5 against 8, antenna diodes not counted) | met, the same worst pins as A0 |
+| antenna | 0 nets | 0 nets (one net of B0's reroute, `u_coef_store/_2113_`, routed again with lifted guides) |
+| clocks | clock-pin slew 113.8 ps at the worst of 8,995 pins (at most 150 ps at the typical corner); port skew 0.209 ns clk, 0.154 ns pclk (slow corner) | clock-pin slew 113.8 ps (9,000 pins); port skew 0.209 ns clk, 0.153 ns pclk |
+| DRC, LVS | pass (862 rules of the kit's deck); LVS 340,905 instances | pass (862 rules); LVS 340,905 instances |
+| power | 43.33 mW on the workload (typical corner) | 43.34 mW |
 | goals | worst turnaround 3,424 cycles (at most 3,500), search 793 (1,440), input stall 0; die 3,742,744 um2 (3,705,000 to 3,742,800), aspect 1.294 | as A0 |
-| own check of spares | pass: 310 spare flops on leaves of their domain, the farthest 76.0 um away | as A0 |
+| own check of spares | pass: 286 spare flops tied off the tree, the farthest 71.5 um from a leaf of its domain with room; 24 clocked, the farthest 54.4 um from its leaf's driver | as A0 |
 
-Passed in R25 on A0: lock, design, bench, size, coverage, structure,
+Passed in R29 on A0: lock, design, bench, size, coverage, structure,
 placement, equiv, crossings, grid, macros, parasitics, electrical, slack,
-corners, gatesim, constrained, clocks, exceptions, sdc, power (58.33 mW),
-mutants, routing (0 violations, 0 shorts, 0 opens), rtl, ir (VDD 0.072%,
-VSS 0.051%), antenna, lvs, drc (862 rules of the kit's deck; density is
-not checked by sign-off, and the SRAMs are black boxes) and goals. The
-project's own checks on A0's final database:
+corners, gatesim, constrained, clocks, exceptions, sdc, power (43.33 mW),
+mutants (28 of 30, 17 of 20 in control logic), routing (0 violations, 0
+shorts, 0 opens), rtl, ir (VDD 0.083%, VSS 0.086%), antenna, lvs, drc
+(862 rules of the kit's deck; density is not checked by sign-off, and the
+SRAMs are black boxes) and goals. The project's own checks on A0's final
+database:
 
-- floorplan: utilization 52.9%; logic regions 55.2 to 65.2%, mean 62.6%;
-  channels 36.9 to 40.3%
+- floorplan: utilization 52.2%, cell area 1,186,933 um2
 - pins and outline: pass
-- spares: pass (284 clk and 26 pclk clusters, 2.81% of the cell area)
+- spares: pass (284 clk and 26 pclk clusters, 2.84% of the cell area)
 - scan shift through every chain: pass (1,201 to 1,202 flops on clk, 561
   on pclk)
 - reset simulation: pass
 
 On B0, the base-layer XOR finds no difference on any of the five base
-layers present (Activ, GatPoly, Cont, pSD, NWell), and the scan shift
-passes through every chain: 1,201 to 1,203 flops on clk, 565 on pclk.
+layers present (Activ, GatPoly, Cont, pSD, NWell: 0 differences each), and
+the scan shift passes through every chain: 1,201 to 1,203 flops on clk,
+565 on pclk.
 
-B0's ECO on R25 takes these cells, the same kinds and counts as on R23:
+B0's ECO on R29 takes these cells:
 
 - Reservation: 25 spare gates (8 inverters, 9 muxes, 4 nand2, 4 nor2).
-- No-fit bit: 19 gates (7 inverters, 10 nand2, 2 nor2) and 5 spare flops.
-  Four flops are pclk ones by the register file and one is a clk one by
-  the search controller. Each stays on the leaf that has clocked it since
-  A0's clock tree.
+- No-fit bit: 20 gates (5 inverters, 13 nand2, 2 nor2) and 5 spare flops.
+  One inverter of it (`no_fit_g30`, the inverse of the search's `state[4]`)
+  also serves the reservation, whose own A0 source of that value already
+  drove eight loads.
+- Flops: four pclk ones by the register file join pclk leaves that drove
+  seven sinks, 11.8 to 48.2 um from their drivers; the clk one,
+  `u_search/all_fit`, joins `clknet_leaf_76_search_clk` behind
+  `u_search_gate`, the branch of its register, 19.6 um away. Each clock is
+  wired in metal only.
 
-No cell is added, removed or moved. 103 nets are routed again, to 0
-violations, and no net is over the fanout limit. One of them,
-`b0_eco_no_fit_t3`, came out over the antenna ratio on Metal3; B0's
-antenna repair (`flow/b0_antenna.tcl`) routed it again with its long run
-lifted to Metal5, after which no net is over the ratio. A metal-only
-respin adds no diode; the repair changes layers only.
+No cell is added, removed or moved. 115 nets are routed again, to 0
+violations, and no net is over the fanout limit. One of them came out
+over the antenna ratio and was routed again with its guides lifted
+(`flow/b0_antenna.tcl`), after which no net is over the ratio. A
+metal-only respin adds no diode; the repair changes layers only.
 
 ## RTL freeze
 
@@ -171,32 +156,32 @@ The block is flat, so no timing across levels of a hierarchy is needed.
 
 ## Targets
 
-The figures are those of release 1.2 (R25), the last signed-off run.
-R27's, on main's RTL and flow, are in the Twelfth pass record; the rows
-for power and spare cells give both.
+The figures are those of release 1.3 (R29, commit 8dded14), the last
+signed-off run; release 1.2's (R25) are in the Eleventh pass record, and
+the Twelfth pass record sets the two side by side.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.333 ns | setup +0.190 ns (TNS 0) after four ECO rounds; -0.739 ns on the routed database before them (the flow's extraction scaled as sign-off's); -0.392 ns at global route, +0.036 ns after the clock tree | R25, commit 4bdba05 |
-| APB clock | 20 ns | +2.787 ns (func, slow corner), +6.155 ns typical, +7.992 ns fast | R25 |
-| clock crossings | max delay 8.0 ns from register clock pins | +5.832 ns (path-delay group, func, slow corner), +2.682 ns in shift; `crossings` passes | R25 |
-| hold, fast corner | met | +0.050 ns (func and shift); +0.118 ns typical, +0.231 ns slow | R25 |
-| shift mode | met | clk +25.201 ns and pclk +22.787 ns at the slow corner (shift period), path delay +2.682 ns; hold as in func | R25 |
-| recovery | met | +2.569 ns (func, slow corner) | R25 |
-| clocks | port skew at most 0.5 ns (clk) and 0.6 ns (pclk); clock-pin slew at most 150 ps at typical | port skew 0.236 ns (clk, func, slow corner), 0.145 ns (pclk); clock-pin slew 68.2 ps at the worst pin | R25 |
-| precinct turnaround | at most 3,500 cycles for every precinct of every run | 3,424 at worst (rates, the slowest fitting arrangement found); 2,832 in the workload; 918 for a blank precinct | R25 (sign-off `bench` and `goals`), every run below |
-| search | at most 1,440 cycles | 793 in every run | R25 |
-| input stall | 0 | 0 in every run | R25 |
-| planned size | 62,000 cells (locked) | 56,829 cells at synthesis (seven lanes), 52,575 without buffers and ties; 60,140 at eight lanes | R25 (sign-off `size`); eight lanes from `make synth` of d56da34 with LANES at 8 |
-| utilization | 53% of core less macros | 52.9% on the final database (`scripts/check_floorplan.tcl`), cell area 1,200,728 um2 | R25 |
+| core clock, slow corner | 8.333 ns | setup +0.135 ns (TNS 0) after three ECO rounds; -1.307 ns on the routed database before them (the flow's extraction scaled as sign-off's); -0.510 ns at global route, +0.053 ns after the clock tree | R29, commit 8dded14 |
+| APB clock | 20 ns | +2.620 ns (func, slow corner), +6.031 ns typical, +7.885 ns fast | R29 |
+| clock crossings | max delay 8.0 ns from register clock pins | +6.065 ns (path-delay group, func, slow corner), +3.954 ns in shift; `crossings` passes | R29 |
+| hold, fast corner | met | +0.048 ns (func and shift); +0.114 ns typical, +0.198 ns slow | R29 |
+| shift mode | met | clk +25.080 ns and pclk +22.620 ns at the slow corner (shift period), path delay +3.954 ns; hold as in func | R29 |
+| recovery | met | +3.711 ns (func, slow corner) | R29 |
+| clocks | port skew at most 0.5 ns (clk) and 0.6 ns (pclk); clock-pin slew at most 150 ps at typical | port skew 0.209 ns (clk, func, slow corner), 0.154 ns (pclk); clock-pin slew 113.8 ps at the worst pin | R29 |
+| precinct turnaround | at most 3,500 cycles for every precinct of every run | 3,424 at worst (rates, the slowest fitting arrangement found); 2,832 in the workload; 918 for a blank precinct | R29 (sign-off `bench` and `goals`), every run below |
+| search | at most 1,440 cycles | 793 in every run | R29 |
+| input stall | 0 | 0 in every run | R29 |
+| planned size | 62,000 cells (locked) | 55,804 cells at synthesis (seven lanes), 51,684 without buffers and ties; 60,140 at eight lanes | R29 (sign-off `size`); eight lanes from `make synth` of d56da34 with LANES at 8 |
+| utilization | 53% of core less macros | 52.2% on the final database (`scripts/check_floorplan.tcl`), cell area 1,186,933 um2 | R29 |
 | outline | rectangle 1.3 to 1, long edge north, die 3,705,000 to 3,742,800 um2 | die 2,200.32 x 1,701.00 um, 3,742,744 um2, 1.294 | freeze from T4 |
-| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.2 to 65.2% (mean 62.6%), channels 36.9 to 40.3% on the final database | R25 |
-| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R25 |
-| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R25 |
-| signal layers | Metal1 to Metal5 | global route 444 overflow (374 of it where the capacity is zero, over the bank row); detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R25 |
-| static IR drop | 3% per rail | 0.072% VDD, 0.051% VSS | R25 |
-| power | none in the limits; at most 52.5 mW on the workload for the power recovery | 58.33 mW on the workload in R25; 43.35 mW in R27 (clock tree and gates 15.64 mW, flops 19.54, spare cells 0.11) | R25, R27 |
-| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.81% of the cell area; every square holds one. R25: every spare flop on a leaf of its domain within 76.0 um. R27: 286 spare flops tied off the tree, the farthest 71.5 um from a leaf of its domain with room, and 24 clocked where no logic stands (east of the bank row, the north edge, the foot of the register strip) | R25, R27 |
+| region densities | logic regions within 10 points of their mean, mean within 10 of 53%; channels at most 63% | 55.2 to 64.7% (mean 62.1%), channels 35.8 to 38.4% on the final database | R29 |
+| pins | streams north in spine order, APB and scan west | as specified, the north pins between the count tables (`scripts/check_floorplan.tcl` on the final database) | R29 |
+| scan | 8 chains, 0 to 6 on clk within 5%, 7 on pclk | 1,201 to 1,202 flops (clk), 561 (pclk); shift simulation passes through every chain of the final netlist | R29 |
+| signal layers | Metal1 to Metal5 | global route 465 overflow; detailed route 0 violations; sign-off: 0 rule violations, 0 shorts, 0 opens; 0 antenna nets | R29 |
+| static IR drop | 3% per rail | 0.083% VDD, 0.086% VSS | R29 |
+| power | none in the limits; at most 52.5 mW on the workload for the power recovery | 43.33 mW on the workload (clock tree and gates 15.65 mW, flops 19.54, spare cells 0.11); 58.33 mW in release 1.2 | R29, R25 |
+| spare cells | about 2%, one cluster in every 100 um square | 284 clk and 26 pclk clusters, 2.84% of the cell area; every square holds one. 286 spare flops tied off the tree, the farthest 71.5 um from a leaf of its domain with room; 24 clocked where no logic flop of their domain stands within 50 um (east of the bank row, the north edge, the packer region, the foot of the register strip) | R29 |
 
 Figures of every run are in [runs/runs.rst](runs/runs.rst).
 
@@ -289,16 +274,16 @@ the content of its inputs is unchanged.
 
 ## Open items
 
-- Release 1.3 is not made. R27's A0 failed sign-off on one clock buffer's
-  fanout (16 against 8) and its B0 ECO stopped on an antenna it could not
-  repair (see Status). Both fixes (4cef98f) were checked at the clock tree
-  stage and on R27's A0 database only; a whole `make signoff` from a clean
-  checkout, then `signoff run --release` for A0 and B0, is the next work.
-- Power: 43.35 mW on the workload in R27, against 58.33 mW in R25 (clock
-  tree and gates 22.53 to 15.64 mW, flops 26.20 to 19.54 mW, spare cells
-  1.49 to 0.11 mW). Tying the spare flops off the tree saved about 2.7 mW
-  directly; the gates did the rest. The figure is from a run that did not
-  sign off, and the fanout fix adds two buffers to one branch.
+- Power: 43.33 mW on the workload in R29 (release 1.3), against 58.33 mW in
+  R25 (clock tree and gates 22.53 to 15.65 mW, flops 26.20 to 19.54 mW,
+  spare cells 1.49 to 0.11 mW). Tying the spare flops off the tree saved
+  about 2.7 mW directly; the gates did the rest.
+- Setup margin at the slow corner is +0.135 ns in R29, against +0.190 ns
+  in R25 and +0.170 ns in R27. The worst path, in the packer
+  (`u_packer/u_data/u_beats/read_index` to `request_count_second[2]`),
+  ends in a NAND4 of drive 1 (`u_packer/u_data/_6329_`) that the ECO left
+  driving 97 fF, 1.49 ns of the path; the ECO's repair reads the changed
+  nets without wires (see `EST-0027` below) and did not resize it.
 - The coefficient store is not gated although its write holding registers
   (73 flops a bank, 6.1 to 6.4% duty) and read-port output registers (64
   each, 25.4% and 23.3%) qualify by the plan's rule: the gated RTL's
@@ -307,28 +292,25 @@ the content of its inputs is unchanged.
   review, Review of the change after release 1.2).
 - The free clk tree now serves fewer, sparser flops: 185 leaf buffers
   beside flops clocked from over 80 um away (91 in R25), and the worst
-  clock-pin slew rose from 68.2 to 121.6 ps (limit 150) in R27.
-- 24 spare flops stay on the clock tree in R27, where no logic flop of
+  clock-pin slew rose from 68.2 ps in R25 to 113.8 ps (limit 150) in R29.
+- 24 spare flops stay on the clock tree in R29, as in R27, where no logic flop of
   their domain stands within 50 um (20 clk: 9 in the strip east of the
   bank row, 6 at the north edge beside the count tables, 3 in the packer's
   region, 1 each in the east and table regions; 4 pclk at the foot of the
   register strip).
 - Electrical margins are thin: in R25 the worst slew is 0.5913 ns against
   0.5952 (count table 1's `A_DIN[28]`), and the worst capacitance 295.8 fF
-  against 300; in R27 0.5907 ns and 299.4 fF (`u_count_store/capture[51]`).
-- R25's `make signoff` exited 1: the kernel killed B0's sign-off for lack
-  of memory while trial R24's sign-off ran beside it. B0's sign-off was run
-  again in the same work folder, on the same databases and with the
-  same command, and passed; the flow, B0's ECO and every own check ran
-  once, in the clean checkout.
+  against 300; in R29 0.5815 ns (bank 6's `A_ADDR[6]`) and 297.4 fF
+  (`u_count_store/capture[46]`).
 - The ECO's repair times the nets it changes without wires (`EST-0027`). It
   read +0.05 to +0.2 ns after its first rounds, which extraction then read
   0.88 ns worse (0.06 ns in R15's second round). Four rounds closed setup in
   R15, R21, R23 and R25 (R25: -0.739, -1.969, -0.526, then +0.186 ns
-  extracted before each round's repair), and the stage now allows six. Placement estimates
+  extracted before each round's repair), three in R29 (-1.307, -0.486,
+  then +0.135 ns), and the stage allows six. Placement estimates
   under the SPEF stopped the repair (`EST-0104`, trial R16).
-- Sign-off's `rtl` and `equiv` rest 126 of 29,966 compare points (29,978
-  in B0) on 20,000 random cycles (the status snapshot
+- Sign-off's `rtl` rests the next states of 126 registers (9,017 of 9,143
+  proved in R29; 9,021 of 9,147 in B0) on 64 random runs of 20,000 cycles (the status snapshot
   `u_config_sync.sts_data`), not on a proof.
 - In the overrun run, which holds cs_ready low for 9,000 cycles on purpose,
   turnaround counts from the latest of a precinct's last group, its
@@ -340,7 +322,7 @@ the content of its inputs is unchanged.
   arrangement follows JPEG XS with signs in the data subpacket, but no JPEG XS
   decoder was run (design review S1).
 - The requirements speak of about 31,000 cells while the locked planned size
-  is 62,000. Synthesis gives 55,804 cells at seven lanes (R27); the
+  is 62,000. Synthesis gives 55,804 cells at seven lanes (R29); the
   specification's Sizing section gives the breakdown by unit and why the
   estimate was low.
 - Mutants pass (28 of 30, 17 of 20 in control logic on the gated RTL).
