@@ -58,17 +58,22 @@ pdn: floorplan
 place: pdn
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place.odb,$(OPENROAD) flow/place.tcl)
 
+# each stage ends with the worst setup and hold of both modes (reports/modes.txt)
+MODE_REPORTS = for mode in func shift; do REPORT_STAGE=$(1) REPORT_MODE=$$mode $(OPENROAD) flow/mode_report.tcl || exit 1; done
+SHIFT_INPUTS := flow/shift_hold.tcl flow/mode_report.tcl $(SHIFT_SDC_FILE)
+
 repair: place
-	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/placed.odb,$(OPENROAD) flow/repair.tcl)
+	$(call stage,repair,$(BUILD)/place.odb flow/repair.tcl flow/electrical.tcl flow/mode_report.tcl $(COMMON) $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD)/placed.odb,( $(OPENROAD) flow/repair.tcl && $(call MODE_REPORTS,repair) ))
 
 cts_tree: repair
 	$(call stage,cts_tree,$(BUILD)/placed.odb flow/cts.tcl flow/spare_leaves.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts_tree.odb,$(OPENROAD) flow/cts.tcl)
 
+# hold in shift is repaired in a session of its own after each optimizing stage, and func is timed again after it
 cts: cts_tree
-	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl flow/electrical.tcl $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,$(OPENROAD) flow/cts_repair.tcl)
+	$(call stage,cts,$(BUILD)/cts_tree.odb flow/cts_repair.tcl flow/rebuffer_chains.tcl flow/electrical.tcl $(SHIFT_INPUTS) $(COMMON) $(SDC_FILE),$(BUILD)/cts.odb,( $(OPENROAD) flow/cts_repair.tcl && SHIFT_STAGE=cts $(OPENROAD) flow/shift_hold.tcl && REPORT_STAGE=cts REPORT_MODE=func $(OPENROAD) flow/mode_report.tcl ))
 
 global_route: cts
-	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl flow/electrical.tcl $(SHIFT_INPUTS) $(COMMON) flow/route.mk $(SDC_FILE),$(BUILD)/global_route.odb,( $(OPENROAD) flow/global_route.tcl && SHIFT_STAGE=global_route $(OPENROAD) flow/shift_hold.tcl && REPORT_STAGE=global_route REPORT_MODE=func $(OPENROAD) flow/mode_report.tcl ))
 
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) flow/route.mk,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
@@ -76,14 +81,24 @@ detail_route: global_route
 # the last timing repairs on the routed database, with extracted parasitics, in rounds: each extracts the last
 # round's result, repairs and routes again, and the rounds stop once one finds nothing to repair or after
 # ECO_ROUNDS (flow/eco.mk)
-ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; \
+ECO_COMMAND = ( $(OPENROAD) flow/guides.tcl || exit 1; rm -f $(REPORTS)/eco.txt; \
   for round in $$(seq 1 $(ECO_ROUNDS)); do \
-    ECO_ROUND=$$round $(OPENROAD) flow/extract.tcl || exit 1; \
-    ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl || exit 1; \
-    if grep -q "^repaired 0" $(REPORTS)/eco_round.txt; then break; fi; \
+    ECO_ROUND=$$round ECO_MODE=func $(OPENROAD) flow/extract.tcl || exit 1; \
+    ECO_ROUND=$$round ECO_MODE=func $(OPENROAD) flow/eco.tcl || exit 1; \
+    if ! grep -q "^repaired 0" $(REPORTS)/eco_round_func.txt; then \
+      ECO_ROUND=$$round ECO_MODE=shift $(OPENROAD) flow/extract.tcl || exit 1; \
+    fi; \
+    ECO_ROUND=$$round ECO_MODE=shift $(OPENROAD) flow/eco.tcl || exit 1; \
+    if grep -q "^repaired 0" $(REPORTS)/eco_round_func.txt && grep -q "^repaired 0" $(REPORTS)/eco_round_shift.txt; then \
+      break; \
+    fi; \
+  done; \
+  ECO_ROUND=$(ECO_ROUNDS) ECO_MODE=shift $(OPENROAD) flow/extract.tcl || exit 1; \
+  for mode in func shift; do \
+    REPORT_STAGE=eco REPORT_MODE=$$mode $(OPENROAD) flow/mode_report.tcl || exit 1; \
   done )
 eco: detail_route
-	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl $(COMMON) flow/route.mk flow/eco.mk $(SDC_FILE),$(BUILD)/eco.odb,$(ECO_COMMAND))
+	$(call stage,eco,$(BUILD)/route.odb $(BUILD)/global_route.odb flow/extract.tcl flow/guides.tcl flow/eco.tcl flow/rebuffer_chains.tcl flow/mode_report.tcl $(COMMON) flow/route.mk flow/eco.mk $(SDC_FILE) $(SHIFT_SDC_FILE),$(BUILD)/eco.odb,$(ECO_COMMAND))
 
 final: eco
 	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(COMMON) flow/route.mk,$(BUILD)/final.odb,ORFS_RESULTS=$(ORFS_RESULTS) $(OPENROAD) flow/final.tcl)
@@ -126,6 +141,13 @@ signoff: gds
 	$(MAKE) --no-print-directory b0_eco || status=1; \
 	$(MAKE) --no-print-directory b0-xor || status=1; \
 	SIM_DIR=$(abspath $(B0_BUILD))/sim scripts/scan_shift.sh $(abspath $(B0_BUILD))/final.odb || status=1; \
+	for variant in a0 b0; do \
+	  dir=$$([ $$variant = a0 ] && echo $(BUILD) || echo $(abspath $(B0_BUILD))); \
+	  CHECK_DB=$$dir/final.odb CHECK_SPEF_SLOW=$$dir/route_slow.spef CHECK_SPEF_FAST=$$dir/route_fast.spef \
+	    CHECK_SDC=$(abspath $(SDC_FILE)) $(OPENROAD) scripts/electrical_margins.tcl > $(BUILD)/logs/margins_$$variant.log 2>&1; \
+	  rc=$$?; tail -1 $(BUILD)/logs/margins_$$variant.log; \
+	  if [ $$rc -ne 0 ] && ! { [ $$rc -eq 1 ] && grep -q "^FAIL .* nets over" $(BUILD)/logs/margins_$$variant.log; }; then status=1; fi; \
+	done; \
 	signoff run signoff/xs_coder_b0.toml -j $(THREADS) $(SIGNOFF_RECORD) > $(BUILD)/logs/signoff_b0.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
 	wait $$a0 || status=1; \

@@ -20,6 +20,10 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.050 [get_ports {cs_data* cs_last cs_valid}]
 
+# design transition
+# a tenth or so of the core period; Liberty's own limit for the standard cells is 2.5 ns
+set_max_transition 1.0 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # coefficient input from the transform block

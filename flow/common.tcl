@@ -184,26 +184,178 @@ proc join_regions {before {keep_out {}}} {
   }
 }
 
-# the flow leaves scan_en free, unlike function mode, so that repair also covers the shift paths
-proc time_scan_paths {} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -max 3.3 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
-  # the pclk registers take scan_en against pclk in shift mode, and the crossing bounds start at registers, so
-  # its clk arrival there would be timed across clocks without a common period
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+# wire and layer RC for the estimates
+# extraction is scaled per corner for sign-off (flow/extract.tcl), so the estimates take the platform's values with
+# the same capacitance factors; with nominal values R11's global route read -0.314 ns and its scaled extraction
+# -0.787 ns
+proc set_corner_rc {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set count 0
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*\S)\s*$} $line -> command arguments]} {
+        continue
+      }
+      if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $arguments -> head value tail]} {
+        set arguments "$head[expr {$value * $scale}]$tail"
+      }
+      $command {*}$arguments -corner $corner
+      incr count
+    }
+  }
+  if {$count < 20} {
+    fail "set_corner_rc: $count RC settings read from the platform"
+  }
+}
+
+# routing layers
+# global route blocks the top routing layer over any macro that obstructs the layer below it, which left Metal5
+# without capacity over the banks (R29: 370 of 465 overflow); with TopMetal1 in the range and given no capacity,
+# Metal5 keeps the tracks between the banks' via stacks
+proc set_route_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_CEILING_LAYER)
+  set_global_routing_layer_adjustment $::env(ROUTE_CEILING_LAYER) 1.0
+}
+
+# global route
+# Metal2 carries the cells' pin access and is kept the least crowded, which shortens detailed routing most;
+# overflow left after the extra iterations stays in the congestion report, so that a pass with overflow still
+# reaches detailed routing and sign-off
+proc route_globally {report} {
+  set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
+  set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $report -verbose
+}
+
+# the detailed router takes its layers from set_routing_layers as well, so it is given the signal layers alone
+proc set_detailed_route_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
 # views, constraints and wire models of the stages after the clock tree, whose port budgets follow the tree
-proc read_timing_with_tree {} {
+proc read_timing_with_tree {{sdc ""}} {
   read_timing_views
   set ::clock_tree_built 1
-  read_constraints $::env(SDC_FILE)
-  time_scan_paths
+  read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   set_propagated_clock [all_clocks]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_corner_rc
   set_dont_use $::env(DONT_USE_CELLS)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_route_layers
+}
+
+# worst setup and hold of each corner, to the log and to the stage table in reports/modes.txt
+proc report_mode {stage mode} {
+  set line [format "%-12s %-5s" $stage $mode]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::worst_slack_scene $scene max]
+    set tns [sta::total_negative_slack_scene_cmd $scene max]
+    set hold [sta::worst_slack_scene $scene min]
+    append line [format "  %s setup %7.3f tns %8.3f hold %7.3f" $corner [expr {$setup * 1e9}] [expr {$tns * 1e9}] \
+      [expr {$hold * 1e9}]]
+  }
+  puts "mode report: $line"
+  set file [open $::reports/modes.txt a]
+  puts $file $line
+  close $file
+}
+
+proc iterm_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    fail "no timing pin for $name"
+  }
+  return $pin
+}
+
+# hold repair in shift
+# only the scan inputs are mended, each by a delay cell of its own in front of the pin, since func's repair covers
+# every other endpoint; repair_timing put its cells in front of func hold buffers that feed data pins as well
+# (u_count_store/hold17677 and hold17669 at global route), which delays func paths
+proc repair_shift_hold {prefix estimate} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SHIFT_HOLD_CELL)]
+  set count 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] in {SCD SCE}} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      break
+    }
+    # the cells are made in the database, since insert_buffer stopped in the legalizer here (SIGFPE in
+    # Opendp::pointOffMacro)
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set cell [odb::dbInst_create $block $master ${prefix}_$count]
+      set branch [odb::dbNet_create $block ${prefix}_net_$count]
+      $iterm disconnect
+      $iterm connect $branch
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $branch
+      lassign [[$iterm getInst] getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr count
+    }
+    {*}$estimate
+  }
+  global_connect
+  puts "shift hold: $count delay cells in front of scan inputs"
+}
+
+# a hold cell for shift may only delay a scan input: each pin that a new cell drives is a scan input, or the input
+# of a buffer or delay cell that leads only to scan inputs
+proc scan_branch {iterm depth} {
+  if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {$depth > 4 || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![scan_branch $load [expr {$depth + 1}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc check_scan_branch {before} {
+  set stray {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && ![scan_branch $load 0]} {
+        lappend stray "[plain_name [$load getInst]]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $stray]} {
+    fail "[llength $stray] pins outside the scan inputs behind shift hold cells: [lrange $stray 0 9]"
+  }
 }
 
 # latest arrival of a rising clock edge at a pin, in ns

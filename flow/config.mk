@@ -63,4 +63,6 @@ export TABLE_CORRIDOR ?= 30
 export SCAN_CHAINS = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# global route's range ends one layer higher, with no capacity there (flow/common.tcl)
+export ROUTE_CEILING_LAYER = TopMetal1
 export PIN_LAYERS = Metal2 Metal3

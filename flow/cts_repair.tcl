@@ -277,6 +277,45 @@ foreach entry $macro_clocks {
 close $report
 estimate_parasitics -placement
 
+# drivers beside the SRAM inputs
+# an SRAM input at the end of a long wire gets a buffer of its own beside the pin, so that the macro's 0.595 ns
+# limit is met on a short wire and the long one is left to repair against the design's 1.0 ns (R29's sign-off read
+# bank 6's A_ADDR[6] at 0.5815 ns)
+set sram_drivers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) < $::env(SRAM_DRIVER_DISTANCE) * $dbu} {
+      continue
+    }
+    set pin [sta::find_pin [$macro getName]/[[$iterm getMTerm] getName]]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(SRAM_DRIVER_CELL) \
+      -buffer_name sram_driver_$sram_drivers -net_name sram_driver_net_$sram_drivers \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
+    place_beside_pin [sta::sta_to_db_inst $buffer] $macro $pin_x $pin_y
+    incr sram_drivers
+  }
+}
+puts "sram input drivers: $sram_drivers"
+estimate_parasitics -placement
+
 # timing repair with the tree built
 # hold is repaired at the fast corner and setup at the slow one, both in one session
 set before [inst_names]

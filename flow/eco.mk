@@ -10,3 +10,7 @@ export ECO_ROUNDS ?= 6
 # setup margin of the ECO's timing repair: the repair times the nets it changes without wires (EST-0027) and read
 # +0.052 ns after R14's first round, which extraction then read as -0.833 ns
 export ECO_SETUP_MARGIN ?= 0.2
+# electrical limits: a round repairs until every slew and capacitance is this share inside its limit, and its
+# repair aims further in, since it times the nets it changes without wires
+export ECO_ELECTRICAL_MARGIN ?= 0.10
+export ECO_REPAIR_MARGIN ?= 15

@@ -3,11 +3,13 @@ source [file join [file dirname [info script]] rebuffer_chains.tcl]
 
 # rounds: the first starts from the routed database, each later one from the last round's result
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-read_db [expr {$round > 1 ? "$build/eco.odb" : "$build/route.odb"}]
+read_db [expr {$round > 1 || $::env(ECO_MODE) eq "shift" ? "$build/eco.odb" : "$build/route.odb"}]
 # the guides of the global route, written by flow/guides.tcl from its database: the detailed router's updated
 # guides leave pins uncovered (GRT-0304), and on them the setup repair stopped (RSZ-0074, see below)
 read_guides $build/global_route.guide
-read_timing_with_tree
+# func repairs setup, hold and the electrical limits; shift, in a session of its own, repairs hold only
+set mode $::env(ECO_MODE)
+read_timing_with_tree [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC_FILE)}]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
@@ -27,7 +29,7 @@ proc report_slack {title} {
   return "$title\n$text"
 }
 
-set summary [report_slack "routed, extracted"]
+set summary [report_slack "$mode, routed, extracted"]
 
 # every net with its pins and their cells' masters and places, to find the nets that the repair touches
 proc net_signatures {} {
@@ -96,15 +98,6 @@ proc electrical_misses {} {
     }
   }
   return $misses
-}
-
-proc iterm_pin {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    fail "no timing pin for $name"
-  }
-  return $pin
 }
 
 proc iterm_point {iterm} {
@@ -193,11 +186,24 @@ proc buffer_electrical {} {
   return $count
 }
 
-set electrical_miss [llength [electrical_misses]]
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
+# the worst slack of any slew and capacitance limit, as a share of the limit; the round repairs until every one is
+# MARGIN inside, so the SRAM inputs end at 0.536 ns or less and every other slew at 0.9 ns (the SDC's 1.0 ns less
+# the margin)
+set slew_share [sta::max_slew_check_slack_limit]
+set cap_share [sta::max_capacitance_check_slack_limit]
+append summary [format "\nlimit shares left: slew %.3f, capacitance %.3f" $slew_share $cap_share]
+if {$mode eq "func"} {
+  set electrical_miss [llength [electrical_misses]]
+  set margin_miss [expr {$slew_share < $::env(ECO_ELECTRICAL_MARGIN) || $cap_share < $::env(ECO_ELECTRICAL_MARGIN)}]
+  set setup_miss [expr {[sta::worst_slack_cmd max] < 0.0}]
+} else {
+  set electrical_miss 0
+  set margin_miss 0
+  set setup_miss 0
+}
 set hold_miss [expr {[sta::worst_slack_cmd min] * 1e9 < $::env(HOLD_SLACK_MARGIN)}]
 
-set repair [expr {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss || $electrical_miss)}]
+set repair [expr {$::env(ECO_REPAIR) && ($setup_miss || $hold_miss || $electrical_miss || $margin_miss)}]
 append summary "\nelectrical misses on the extracted wires: $electrical_miss pins"
 if {$repair} {
   remove_fillers
@@ -211,12 +217,19 @@ if {$repair} {
   # that the repair changes are estimated without wires (EST-0027) and every other net keeps its extracted ones
   # (trial E2 on R8's routed database: setup from -1.462 to +0.054 ns in the repair's own reckoning)
   global_route -start_incremental
-  append summary "\nbuffers placed for electrical misses: [buffer_electrical]"
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin $::env(ECO_SETUP_MARGIN)
-  set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  if {$mode eq "func"} {
+    append summary "\nbuffers placed for electrical misses: [buffer_electrical]"
+    repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  if {$mode eq "func"} {
+    set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    unset_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  } else {
+    repair_shift_hold shift_hold_eco$round {}
+    check_scan_branch $names
+  }
   append summary "\n[report_slack {after the repair, changed nets without wires}]"
   join_regions $names
   legalize
@@ -244,6 +257,7 @@ if {$repair} {
   # place (it keeps a net's route while its guides cover the pins), so R12's third round and trial R13 left the
   # input net15623 of a buffer made in R12's first round without a wire
   write_guides $build/global_route.guide
+  set_detailed_route_layers
   set end_iteration {}
   if {$::env(DETAIL_ROUTE_END_ITER) > 0} {
     set end_iteration [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)]
@@ -280,16 +294,16 @@ if {$repair} {
   check_wires
   append summary "\n[dict size [inst_names]] cells after the eco; its nets are timed again by sign-off"
 } else {
-  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, electrical misses $electrical_miss, ECO_REPAIR $::env(ECO_REPAIR)"
+  append summary "\nno repair: setup miss $setup_miss, hold miss $hold_miss, electrical misses $electrical_miss, margin miss $margin_miss, ECO_REPAIR $::env(ECO_REPAIR)"
 }
 
 write_db $build/eco.odb
-set marker [open $reports/eco_round.txt w]
+set marker [open $reports/eco_round_$mode.txt w]
 puts $marker "repaired $repair"
 close $marker
 
-set report [open $reports/eco.txt [expr {$round > 1 ? "a" : "w"}]]
-puts $report "round $round\n$summary"
+set report [open $reports/eco.txt a]
+puts $report "round $round, $mode\n$summary"
 sta::redirect_string_begin
 report_checks -path_delay max -group_path_count 1 -digits 3 -fields {fanout}
 report_checks -path_delay min -group_path_count 1 -digits 3

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 # extraction drops the router's patches from the database, so it runs in a session that writes only the SPEF
 # an ECO round after the first extracts the last round's result (ECO_ROUND, see flow/eco.tcl)
-read_db [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1 ? "$build/eco.odb" : "$build/route.odb"}]
+# and the shift session of a round extracts that round's func result
+set eco_input [expr {[info exists ::env(ECO_ROUND)] && ($::env(ECO_ROUND) > 1 || $::env(ECO_MODE) eq "shift")}]
+read_db [expr {$eco_input ? "$build/eco.odb" : "$build/route.odb"}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/route.spef

@@ -3,16 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_db $build/cts.odb
 read_timing_with_tree
 
-# capacity
-# Metal2 carries the cells' pin access and is kept the least crowded, which shortens detailed routing most
-set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
-
-# overflow left after the extra iterations stays in the congestion report, so that a pass with overflow still
-# reaches detailed routing and sign-off
-global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
-  -congestion_report_file $reports/congestion.rpt -verbose
+route_globally $reports/congestion.rpt
 write_db $build/global_route_raw.odb
 
 # timing at global route
@@ -33,22 +24,26 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# repair with global-route parasitics; the legalizer's moves are routed again incrementally
+# repair with global-route parasitics
 # with overflow left, detoured wires make the global-route timing meaningless, so repair can be switched off
+# the margins keep the electrical limits as far inside as the ECO wants them at the end (flow/route.mk)
 if {$::env(GLOBAL_ROUTE_REPAIR)} {
   set before [inst_names]
-  repair_design
-  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin 0.0
+  repair_design -slew_margin $::env(GLOBAL_ROUTE_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_MARGIN)
+  repair_timing -setup -skip_pin_swap -repair_tns 100 -max_passes 10 -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN)
   repair_hold
 
   # timing repair can take buffers out, so the fanout and slew limits are repaired once more
-  repair_design
+  repair_design -slew_margin $::env(GLOBAL_ROUTE_MARGIN) -cap_margin $::env(GLOBAL_ROUTE_MARGIN)
   global_connect
   join_regions $before
-  global_route -start_incremental
   legalize
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   check_placement
+
+  # the whole design is routed again on the legal placement; an incremental route opened around the legalizer
+  # legalized 282 cells again inside their regions and stopped on 97 of them (DPL-0036), and one opened ahead of
+  # the repair had not ended the first repair_design after 8 minutes
+  route_globally $reports/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 

@@ -29,3 +29,7 @@ export SRAM_HOLD_MARGIN = 0.1
 export SRAM_BRANCH_BUFFER = sg13g2_buf_8
 export SRAM_BRANCH_DELAY = 0.2
 export HOLD_SLACK_MARGIN = 0.05
+export SHIFT_HOLD_CELL = sg13g2_dlygate4sd1_1
+# SRAM inputs at least this far from their drivers (um) get a buffer beside the pin
+export SRAM_DRIVER_DISTANCE = 150
+export SRAM_DRIVER_CELL = sg13g2_buf_2

@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] electrical.tcl]
 read_db $build/place.odb
 read_timing_views
 read_constraints $::env(SDC_FILE)
-time_scan_paths
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -7,10 +7,15 @@ export ADJUST_METAL2 = 0.65
 export ADJUST_METAL3 = 0.5
 export ADJUST_UPPER = 0.15
 export CONGESTION_ITERATIONS = 10
-# repair at global route leaves the incremental route to mend its moves; with overflow left that did not end in
-# over an hour in trials T2 to T4 and in 28 minutes in R3, and in R9 (414 overflow) it ended after 27 minutes in the
-# legalizer (DPL-0036); timing is repaired after the clock tree and on the routed database instead
-export GLOBAL_ROUTE_REPAIR ?= 0
+# repair at global route, whose estimate sign-off's extraction follows once each corner's RC is scaled alike
+# (flow/common.tcl). With overflow left the incremental route that follows it did not end in over an hour in
+# trials T2 to T4, and in R9 (414 overflow) it ended after 27 minutes in the legalizer (DPL-0036); with Metal5
+# open over the banks the overflow is small
+export GLOBAL_ROUTE_REPAIR ?= 1
+export GLOBAL_ROUTE_MARGIN ?= 15
+# the whole design is routed again after the repair, which moved the worst slack by 0.12 to 0.19 ns in the first
+# trial on R29's tree (+0.056 repaired, -0.065 and -0.125 after the next two routes)
+export GLOBAL_ROUTE_SETUP_MARGIN ?= 0.2
 export ANTENNA_REPAIR ?= 1
 # 0 routes to the end; a trial sets a number of iterations
 export DETAIL_ROUTE_END_ITER ?= 0

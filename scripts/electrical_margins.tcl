@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
+# exit 1 when a margin is missed, 2 when the check cannot run
+
 set margin [expr {[info exists ::env(MARGIN)] ? $::env(MARGIN) : 0.10}]
 set design_transition [expr {[info exists ::env(DESIGN_TRANSITION)] ? $::env(DESIGN_TRANSITION) : 1.0}]
 foreach name {CHECK_DB CHECK_SPEF_SLOW CHECK_SPEF_FAST CHECK_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL $name is not set or cannot be read"
-    exit 1
+    exit 2
   }
 }
 
@@ -31,7 +33,7 @@ foreach corner {slow fast} {
   if {$code || $warnings} {
     puts [join [lrange [split $text "\n"] 0 4] "\n"]
     puts "FAIL $spef: [expr {$code ? $message : "$warnings warnings"}]"
-    exit 1
+    exit 2
   }
 }
 
@@ -47,12 +49,12 @@ proc check_rows {check corner} {
       lappend rows [list $pin $limit $value]
     } elseif {![regexp {^(max (slew|capacitance)|Pin\s+Limit\s+\S+\s+Slack|-+|\s*)$} $line]} {
       puts "FAIL report_check_types -max_$check -corner $corner: line does not parse: $line"
-      exit 1
+      exit 2
     }
   }
   if {[llength $rows] == 0} {
     puts "FAIL report_check_types -max_$check -corner $corner reported no pins"
-    exit 1
+    exit 2
   }
   return $rows
 }
@@ -79,7 +81,7 @@ foreach row $slow_slews {
   set net [pin_net $pin]
   if {$net eq "NULL"} {
     puts "FAIL $pin has no net"
-    exit 1
+    exit 2
   }
   if {![dict exists $worst [$net getName]] || $slew > [lindex [dict get $worst [$net getName]] 0]} {
     dict set worst [$net getName] [list $slew $pin $net]
