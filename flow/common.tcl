@@ -227,6 +227,21 @@ proc route_globally {report} {
   set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
+  # a Metal5 track crosses a bank only between the supply pins, since each strap's via stacks land on every other
+  # pin row and the next strap's on the rows between (about 45% of the tracks pass), while global route counts
+  # each gcell's own tracks; run R31, without this, left 509 Metal5 shorts after 11 passes of the detailed router
+  # and one after 64. Region adjustments add up within a session, so they are set once
+  if {![info exists ::bank_adjustment]} {
+    set ::bank_adjustment 1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+          {expr {$value / double($dbu)}}] -layer Metal5 -adjustment $::env(ADJUST_METAL5_BANKS)
+      }
+    }
+  }
   global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
     -congestion_report_file $report -verbose
 }

@@ -9,6 +9,9 @@
 # of them the coefficient store's broadcast nets along the bank row, and the buffers in the channels and at their
 # mouths took the global route from 414 overflow (R8) to 2,558, 1,554 of it across the bank row and 915 at the
 # channel mouths, where detailed routing then stopped at 22 shorts on Metal5 after 64 iterations
+# With the design transition of 1.0 ns and the estimates at sign-off's scaling, a 40% slew margin put 3,394 buffers
+# in at placement (run R31), 54,065 um2 more cell area than R29 at global route; the slew margin is therefore
+# smaller than the capacitance margin, and repair at global route takes the rest on its more exact estimate
 proc repair_electrical {} {
-  repair_design -slew_margin 40 -cap_margin 40
+  repair_design -slew_margin $::env(PRE_ROUTE_SLEW_MARGIN) -cap_margin $::env(PRE_ROUTE_CAP_MARGIN)
 }

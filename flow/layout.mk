@@ -33,3 +33,6 @@ export SHIFT_HOLD_CELL = sg13g2_dlygate4sd1_1
 # SRAM inputs at least this far from their drivers (um) get a buffer beside the pin
 export SRAM_DRIVER_DISTANCE = 150
 export SRAM_DRIVER_CELL = sg13g2_buf_2
+# electrical repair margins before routing, in percent of each limit (flow/electrical.tcl)
+export PRE_ROUTE_SLEW_MARGIN ?= 20
+export PRE_ROUTE_CAP_MARGIN ?= 40

@@ -6,6 +6,8 @@
 export ADJUST_METAL2 = 0.65
 export ADJUST_METAL3 = 0.5
 export ADJUST_UPPER = 0.15
+# Metal5 over the banks (flow/common.tcl)
+export ADJUST_METAL5_BANKS = 0.5
 export CONGESTION_ITERATIONS = 10
 # repair at global route, whose estimate sign-off's extraction follows once each corner's RC is scaled alike
 # (flow/common.tcl). With overflow left the incremental route that follows it did not end in over an hour in
