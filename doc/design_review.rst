@@ -305,3 +305,67 @@ of each channel (trial R26b) moved the congestion into the channel mouths
 (7,504 overflow, setup -3.048 ns at global route). The coefficient store
 therefore keeps release 1.2's RTL, and its gates are left for a later
 change that fixes the structure of the broadcast nets.
+
+Review of the change after release 1.3
+--------------------------------------
+
+The change brings sign-off's figures forward to the stages before the
+routed ECO. It touches the constraints and the flow only. The RTL, the
+outline, the macros, the floorplan regions and the function stay as in
+release 1.3, and the testbench and B0's bench files stay locked. It was
+reviewed from the requirements, the plan's closure before the routed ECO,
+the flow's scripts and the records of runs R11, R25 and R29 and of runs C1
+and C2.
+
+.. list-table:: Findings of the review of the change after release 1.3
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - Q1
+     - high
+     - the first form sent the nets between channels north of the bank row. The 512x64's address and control pins sit 376 to 406 um along its 784 um pin edge, so such a net climbs one channel and comes down the next (about 780 um for a data pin) where crossing two banks is 386 um; trial R26b did this on 219 nets and read 7,504 overflow at the channel mouths and -3.048 ns on a bank address path
+     - the cause was found first. Global route blocks its top routing layer over every macro whose obstructions reach the layer below, so with Metal5 on top and the banks obstructing Metal4, Metal5 had no capacity over the banks although no grid shape blocks it there. Global route now takes TopMetal1 as the top of its range with no capacity (``set_route_layers`` in ``flow/common.tcl``), the detailed router Metal2 to Metal5 only, and no net is moved off the banks
+     - global-route overflow and guides over the banks, by layer, in the Thirteenth pass record (``scripts/congestion_areas.py``, ``scripts/bank_guides.py``); detailed route and sign-off's ``routing`` in the release run. Run R31 found that the tracks over the banks are fewer than global route counts, since a Metal5 track crosses a bank only between its supply pins, and global route now gives Metal5 over the banks half its capacity (trial R32)
+   * - Q2
+     - high
+     - the first form's 0.25 ns agreement between global route and the routed database measured the RC model, not congestion: estimates used nominal layer RC while extraction and sign-off scale capacitance by 1.12 slow (R11: -0.314 ns at global route, -0.325 ns nominal extraction, -0.787 ns scaled)
+     - placement, repair, tree, global-route and ECO sessions set each corner's layer and wire RC from the platform's values with the capacitance scaled as sign-off scales it (``set_corner_rc``)
+     - the stage-by-stage slack table of each mode (``reports/modes.txt``) against the nominal and scaled extraction in the Thirteenth pass record
+   * - Q3
+     - medium
+     - "no exception only in the flow" would remove the hold exclusion on cs_ready during hold repair; without it (runs C1 and C2) a 1.462 ns delay cell went on cs_ready for a 0.015 ns miss and setup fell to -1.517 ns
+     - timing constraints come from the two SDCs alone. The dont_use of the two larger delay cells and the cs_ready exclusion steer hold repair only and are lifted inside ``repair_hold`` before any report; shift hold repair picks scan inputs itself and sets no exception
+     - every per-mode report is written by ``flow/mode_report.tcl``, whose session reads one SDC and nothing else; the release run's ECO figures beside sign-off's
+   * - Q4
+     - high
+     - switching from shift to func inside one session reads the SDC after the SPEF; both SDCs carry set_load (50 fF on the codestream outputs), which is timed wrongly until the SPEF is read again, so the func setup that ends an ECO round would be wrong on every output path
+     - no session changes mode. Hold in shift is repaired in a session of its own after the tree, after global route and in every ECO round (``flow/shift_hold.tcl``, ``ECO_MODE=shift``), and func is timed again in the next session; every session reads its SDC before any parasitics
+     - the ECO's func output-path slack against sign-off's in the release run
+   * - Q5
+     - medium
+     - the first form asked the ECO to time the nets it changes with wires and to close in one round; the ECO script records three failed attempts (RSZ-0074, a crash without a global route, GRT-0008 with EST-0027), and its rounds stopped when no Liberty limit was broken, so 0.5815 ns and 297 fF counted as clean
+     - the ECO keeps judging each round on extracted wires and ends only when setup, hold in both modes, the 1.0 ns design transition and a 10% margin on every slew and capacitance limit are met; its rounds are reported, not targeted
+     - the ECO's round table and ``scripts/electrical_margins.tcl`` on the final databases in the release run
+
+The tests that have run are these. Q1: run R31 routed globally with 200
+overflow against R29's 465 and named every gcell left, and trial R32 routed
+in detail to 0 violations; the release run has not been made. Q2: R31's
+stage table, with the routed and extracted slack 0.241 ns from global
+route's estimate (R29: 0.797 ns). Q3 and Q4: the per-mode reports of R31's
+stages and trials R30b and R30c; the comparison with sign-off's func
+output-path slack waits for the release run. Q5: R31's first ECO round
+judged 32 slews over 1.0 ns on extracted wires and repaired them; no ECO
+has ended under the new rule yet.
+
+The review found these sound: dropping the flow's scan-enable proxy
+(sign-off never times scan_en at 120 MHz, and the scan flop's scan-data
+hold arc is unconditioned, so chain hold is seen in func too), shift hold
+cells on the scan-input branch only, the 1.0 ns design transition against
+Liberty's default of 2.507 ns and against B0's weakest spare (about
+0.88 ns), the 10% figures (0.9 of 0.5952 ns and of 300 fF), and the power,
+hold, clock-pin slew and utilization bounds.

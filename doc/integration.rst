@@ -59,7 +59,9 @@ Timing at the boundary
      - 10 ns in and out
 
 Every input is assumed driven by an ``sg13g2_buf_2`` and every output loaded
-by 20 fF unless stated. Port delays count from the mean clock arrival at the
+by 20 fF unless stated. Both modes' constraints set a maximum transition of
+1.0 ns on the whole design, ports included, so the chip's drivers must keep
+the slew at the block's inputs within 1.0 ns. Port delays count from the mean clock arrival at the
 block's port registers. ``rst_n`` and ``presetn`` are asynchronous and may
 be asserted at any time; each must stay low for at least two cycles of its
 own clock.

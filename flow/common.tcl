@@ -224,6 +224,12 @@ proc set_route_layers {} {
 # overflow left after the extra iterations stays in the congestion report, so that a pass with overflow still
 # reaches detailed routing and sign-off
 proc route_globally {report} {
+  set_route_adjustments
+  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $report -verbose
+}
+
+proc set_route_adjustments {} {
   set_global_routing_layer_adjustment Metal2 $::env(ADJUST_METAL2)
   set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
   set_global_routing_layer_adjustment Metal4-Metal5 $::env(ADJUST_UPPER)
@@ -242,8 +248,6 @@ proc route_globally {report} {
       }
     }
   }
-  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion \
-    -congestion_report_file $report -verbose
 }
 
 # the detailed router takes its layers from set_routing_layers as well, so it is given the signal layers alone

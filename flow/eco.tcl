@@ -216,6 +216,9 @@ if {$repair} {
   # with the global route's own guides read from a file the router gives no parasitics (GRT-0008), so the nets
   # that the repair changes are estimated without wires (EST-0027) and every other net keeps its extracted ones
   # (trial E2 on R8's routed database: setup from -1.462 to +0.054 ns in the repair's own reckoning)
+  # the incremental route takes global route's capacities; without them trial R32's first round put the ECO's
+  # nets over the banks at full Metal5 capacity and had 241 Metal5 shorts after six passes
+  set_route_adjustments
   global_route -start_incremental
   if {$mode eq "func"} {
     append summary "\nbuffers placed for electrical misses: [buffer_electrical]"
