@@ -52,9 +52,9 @@ Each transfer carries one code group. A precinct is 1,922 transfers: bands
 0 to 23 in order, and within a band its groups in position order, all with
 the same ``coef_line``. The positions 2 and 3 of the eighth group of bands
 8, 9, 16 and 17 are not coefficients; the block takes them as zero whatever
-their value. ``coef_ready`` is high whenever the clk domain is out of reset,
-so the transform block sees no stall. It is low during reset and rises at
-the third rising edge of clk after rst_n is released.
+their value. ``coef_ready`` is low during reset, rises at the third rising
+edge of clk after rst_n is deasserted, and then stays high, so the transform
+block sees no stall.
 
 The input unit is in one of two states. After ``rst_n``, and after an error,
 it drops transfers. In this state a transfer with ``coef_band`` = 0 and
@@ -75,7 +75,7 @@ a row that is 0 or one above the previous precinct's, and below 540.
      - wrong band, a changed row inside a precinct, or a row that is neither 0 nor the next one at a precinct start
      - the partial precinct is discarded, the transfer is dropped, and the unit drops until the next row 0
    * - overrun
-     - a precinct starts while the precinct two before it is not yet packed
+     - a precinct starts while the precinct two before it is not yet packed (its ``cs_last`` word transferred on an earlier clk edge)
      - the transfer is dropped and the unit drops until the next row 0
 
 A transfer that reveals an order error is itself tested as in the dropping
@@ -109,13 +109,14 @@ Figures of every run of the testbench:
 Registers
 ---------
 
-APB4 with zero wait states: ``apb_ready`` is high in the access phase
-whenever the pclk domain is out of reset and low while it is in reset.
-``apb_prot`` is ignored. Writes take effect at the end of the access phase.
-Bytes whose strobe is low are not written. Bits not listed read 0. An
-address not in the table reads 0 and answers ``apb_slverr`` = 1, and a write
-to it changes nothing. Writes to read-only registers are ignored without an
-error.
+APB4. ``apb_ready`` is low from the assertion of presetn until the third
+rising edge of pclk after presetn is deasserted, and high in every access
+phase after that edge, so an access phase that begins on the second edge has
+one wait state. There are no other wait states. ``apb_prot`` is ignored.
+Writes take effect at the end of the access phase. Bytes whose strobe is low
+are not written. Bits not listed read 0. An address not in the table reads 0
+and answers ``apb_slverr`` = 1, and a write to it changes nothing. Writes to
+read-only registers are ignored without an error.
 
 .. table:: Register map
 
@@ -151,9 +152,10 @@ time. BUSY is high from the commit until the transfer has ended.
 
 The clk side keeps the set it receives as pending. The pending set becomes
 the set in use when the search of a row-0 precinct starts, and that load adds
-one to the configuration loads count. A frame is therefore coded with one
-set, and one precinct's search and packing always see the same set. A set
-that arrives after a row-0 search has started waits for the next row 0.
+one to the configuration loads count. A row-0 search loads and counts a set
+only when one was received since the last load. A frame is therefore coded
+with one set, and one precinct's search and packing always see the same set.
+A set that arrives after a row-0 search has started waits for the next row 0.
 
 Before any set is loaded the clk side uses the reset values of the staging
 registers (rate 64, gains 0, priorities equal to the band number).
@@ -176,13 +178,16 @@ Resets
    ======= ==================== ===========================================================================
    rst_n   2 cycles of clk      clears the clk domain: input unit to the dropping state, queue, search,
                                 packer, buffer model, pending and active configuration (back to the reset
-                                values), status counts; ``coef_ready`` and ``cs_valid`` low
+                                values), status counts and STATUS_LAST; ``coef_ready`` and ``cs_valid``
+                                low
    presetn 2 cycles of pclk     clears the pclk domain: staging set to the reset values, COMMITTED and
                                 BUSY low, status registers to 0; ``apb_ready`` low
    ======= ==================== ===========================================================================
 
 Each reset is asserted asynchronously and released on the second rising edge
-of its own clock after it is deasserted. The memories are not cleared.
+of its own clock after it is deasserted. The domain's registers first change
+on the third edge, where ``coef_ready`` and ``apb_ready`` rise. The memories
+are not cleared.
 
 rst_n alone
    A precinct in arrival, search or packing is lost, and a partly sent
@@ -215,8 +220,10 @@ Requests that meet
    COMMIT while a transfer is outstanding      held and carried out at the end of the transfer, with the staging
                                                set of that time
    two COMMITs while a transfer is outstanding one held commit; the staging set at the end of the transfer is sent
-   a set arrives as a row-0 search starts      loaded at this start if received in an earlier cycle, else at the
-                                               next row 0
+   a set arrives as a row-0 search starts      a set whose transfer has ended (BUSY reads 0) before the
+                                               precinct's last group is transferred is loaded for it. One
+                                               committed after the first word of its codestream is offered
+                                               waits for the next row 0. Between the two, the outcome is free
    APB write to a BAND register during a       only the staging set changes; the set in use is unchanged
    search or packing
    input write and packer read on one bank     the read goes first and the write waits one cycle in the bank's
@@ -247,8 +254,9 @@ this document holds for B0 unchanged.
    ============== ======== ====== ============================================================= ===========
 
 NO_FIT sets for every precinct whose search finds no setting within its
-budget. Its search ends before the first word of its codestream is offered.
-The event crosses to pclk through a two-stage synchronizer, and the bit sets
+budget, apart from the cases near a reset in the B0 outcomes below. Its
+search ends before the first word of its codestream is offered. The event
+crosses to pclk through a two-stage synchronizer, and the bit sets
 on the third or fourth rising edge of pclk after the search ends (40 to
 80 ns). The read data of an APB read is taken when its setup phase ends, so
 a read whose setup phase ends on the fourth edge or later returns 1, and one
@@ -266,10 +274,13 @@ leaves it unchanged. COMMIT and NO_FIT are independent bits of one write.
    a set on the pclk edge that ends a clearing  the set wins and NO_FIT reads 1
    write's access phase
    rst_n alone                                 NO_FIT keeps its value, and the reset sets nothing. A precinct
-                                               whose search ended before rst_n was asserted sets the bit even if
-                                               its codestream is cut; one still in arrival or search does not
+                                               whose first codestream word was offered before rst_n was
+                                               asserted sets the bit even if its codestream is cut. One still in
+                                               arrival or search does not, and for one whose search had ended
+                                               but whose first word was not yet offered the outcome is free
    presetn alone                               NO_FIT clears. A search that ends while presetn is low, or
                                                before it, sets nothing after the release, and one that ends more
-                                               than one pclk cycle after presetn rises sets the bit
+                                               than three pclk cycles (60 ns) after presetn rises sets the bit.
+                                               For one that ends earlier, the outcome is free
    both together                               NO_FIT clears and sets again only for a later search
    =========================================== ================================================================

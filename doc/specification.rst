@@ -800,8 +800,10 @@ Packet alignment reserve
 No-fit status bit
    The search controller holds one clk flop, ``all_fit``, which falls at the
    end of a search that finds no fitting setting and rises when the next
-   search starts and at ``rst_n``. It stays low for at least the packing of
-   the precinct, far longer than a pclk period. The register file takes it
+   search starts and at ``rst_n``. It stays low until the next search starts
+   or ``rst_n`` is asserted. The blank precinct's first word is offered five
+   clk cycles after the fall, so the level of a precinct whose codestream has
+   started has been low for over two pclk periods. The register file takes it
    through an ``xs_sync`` synchronizer, keeps the synchronized value for one
    more cycle, and sets the sticky flop on a fall. Only a fall counts and the
    synchronizer resets low, so neither the rise at ``rst_n`` nor a level that

@@ -44,7 +44,7 @@ plusargs = ["+test=registers", "+test=reset_sweep"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["b0_eco_u_search_all_fit__DFFE_PN1P_"]
-reason = "no-fit level (u_search.all_fit in the RTL; the ECO sets it in a spare flop and names the flop's output net after the register), low from a search without a fit until the next search, through a two-stage synchronizer of pclk; only its fall is counted"
+reason = "no-fit level (u_search.all_fit in the RTL; the ECO sets it in a spare flop and names the flop's output net after the register), low from a search without a fit until the next search or rst_n, through a two-stage synchronizer of pclk; only its fall is counted"
 
 [[crossing]]
 scheme = "reset"

@@ -83,15 +83,16 @@ corners, gatesim, constrained, clocks, exceptions, sdc, power (43.33 mW),
 mutants (28 of 30, 17 of 20 in control logic), routing (0 violations, 0
 shorts, 0 opens), rtl, ir (VDD 0.083%, VSS 0.086%), antenna, lvs, drc
 (862 rules of the kit's deck; density is not checked by sign-off, and the
-SRAMs are black boxes) and goals. The project's own checks on A0's final
-database:
+SRAMs are black boxes) and goals. The project's own checks, on A0's final
+database except where named:
 
 - floorplan: utilization 52.2%, cell area 1,186,933 um2
 - pins and outline: pass
 - spares: pass (284 clk and 26 pclk clusters, 2.84% of the cell area)
 - scan shift through every chain: pass (1,201 to 1,202 flops on clk, 561
   on pclk)
-- reset simulation: pass
+- reset simulation: pass, on A0's synthesized netlist (Yosys's
+  `1_2_yosys.v`), not on the final database
 
 On B0, the base-layer XOR finds no difference on any of the five base
 layers present (Activ, GatPoly, Cont, pSD, NWell: 0 differences each), and
