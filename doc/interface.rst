@@ -103,8 +103,8 @@ Figures of every run of the testbench:
   cycle in which a word of its codestream is offered, for a precinct whose
   predecessor had been sent by then, at most 1,440 (the search and about 20
   cycles of packer start);
-- input stall: cycles in which ``coef_valid`` is high and ``coef_ready`` low
-  out of reset, 0.
+- input stall: cycles in which ``coef_valid`` is high and ``coef_ready`` low,
+  from the third rising edge of clk after rst_n is deasserted, 0.
 
 Registers
 ---------

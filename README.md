@@ -50,8 +50,9 @@ configuration synchronizer, with the function unchanged. Its verdicts:
   checks passed, `frozen` and `equiv` among them; rebuilt, levels, faults
   and record not applicable (B0's rows of `runs/signoff.csv`).
 - The project's own checks passed on A0's final database (floorplan and
-  pins, spares, scan shift through every chain, reset-x) and on B0's
-  (base-layer XOR, scan shift).
+  pins, spares, scan shift through every chain) and on B0's (base-layer
+  XOR, scan shift), and the reset simulation (reset-x) on A0's synthesized
+  netlist.
 - The release bars, `signoff run --release` on the same databases in
   their own output folders, side by side at seven cores each once `make
   signoff` had ended: **SIGNOFF PASS** for A0 (30 passed, `record` among
